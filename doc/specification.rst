@@ -1,0 +1,266 @@
+Torsk-SC specification
+======================
+
+Torsk-SC is the branch statistical corrector of our wide server core. Fetch
+sends one 64-byte block a cycle with up to eight conditional-branch slots, the
+base predictor follows two cycles later with a direction and a 3-bit
+confidence per slot, and seven cycles after the request we return the final
+direction of every slot. We invert a base prediction when the sum of our
+counter tables, the perceptron weights and the base confidence crosses the
+threshold of its PC bucket. The block is built for ASAP7 at 1.05 GHz (952 ps)
+at SS, 0.63 V, 100 C, and holds four hardened table clusters and the top's own
+logic with ten SRAMs, 50 SRAMs in all at the planned size.
+
+What is seen at the ports, and every rule that the testbench needs, is in the
+interface document. This document explains how the design does it and why.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level (RTL module and sign-off configuration)
+     - ``sc_top``, in outline A (base) and outline B (east strip removed)
+   * - Partition
+     - ``sc_cluster``, instances ``u_cluster0`` (north) to ``u_cluster3``
+       (south)
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+   * - Ring clock and reset
+     - ``ring_clk``, ``ring_rst_n``
+   * - Modes
+     - ``func``, ``shift``
+   * - Size parameter
+     - ``PERC_INPUTS``, perceptron inputs per slot, 64 planned, 16 to 80 in
+       steps of 16
+
+Pipeline
+--------
+
+A request is accepted in cycle 0. Every input port lands in a flop in the west
+band, and every crossing between the band and a cluster gets a whole cycle
+between flops, so the clusters can be timed alone and placed anywhere in their
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+     - Budget at SS
+   * - 0
+     - west band
+     - Index hashes for the twelve counter tables, the weight SRAMs and the
+       local-history store, from the request pins and the history registers,
+       into the band flops
+     - 380 ps input delay, 420 ps of logic
+   * - 1
+     - band to clusters
+     - Group A buses cross to the clusters' pin flops. Local-history queues
+       are searched and the banks that missed are read.
+     - wire and repeaters, 850 ps
+   * - 2
+     - cluster, band
+     - Cluster SRAMs read. Local history merged with the queue insert and the
+       five requests in flight, and registered. Base prediction captured.
+     - SRAM out 240 ps, 550 ps of merge
+   * - 3
+     - cluster, band to clusters
+     - Counter select and sum, global-input weight terms, plain sum of the
+       local weights. Local inputs cross to the clusters. Metadata written.
+     - SRAM out 240 ps, 550 ps of sum
+   * - 4
+     - cluster
+     - Local-input terms as twice the sum of xw less the sum of w, then the
+       carry-propagate add into the partial-sum flops at the cluster pins
+     - 800 ps
+   * - 5
+     - clusters to band
+     - Partial sums cross back into the combine. Bucket thresholds read.
+     - wire and repeaters, 850 ps
+   * - 6
+     - west band
+     - Six-operand sum of four partials, base confidence and the threshold,
+       in two signs (invert and confident) from one carry-save tree
+     - 650 ps
+   * - 7
+     - west edge
+     - ``pred_*`` driven from flops. Speculative history update, local-history
+       insert, resolve info written, redirect squash.
+     - 800 ps
+
+The threshold is read early and enters the adder as the sixth operand, so the
+compare costs no carry chain of its own. The history update works from the
+``pred_*`` flops in cycle 7 rather than behind the adder in cycle 6, which
+keeps cycle 6 to the sum. The cost is one more block in flight that the
+histories do not yet hold, and the interface states exactly which blocks a
+request sees.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - History unit
+     - ``sc_history``
+     - Speculative and committed global (96 bits), path (16), IMLI (10) and
+       last-taken-block (41) registers, the hashes of cycle 0, and the
+       restore on a flush
+   * - Local-history store
+     - ``sc_local_hist``, ``sc_local_bank``
+     - Eight 256x32 SRAMs, each with an eight-entry write queue that is also
+       the bypass, the merge of cycle 2 and the insert of cycle 7
+   * - Combine and thresholds
+     - ``sc_combine``
+     - Sixteen 10-bit bucket thresholds, the six-operand sum, ``pred_*``
+   * - Update scheduler
+     - ``sc_update_sched``
+     - Resolve info of every fetch-queue entry, training decision, threshold
+       adaptation, two held updates, the 64-entry metadata queue in two 64x256
+       SRAMs with a two-entry write buffer, and the table update
+   * - Register ring stop
+     - ``sc_ring_stop``, ``sc_ring_link``
+     - Ring registers in the ring clock, both toggle handshakes
+   * - Table cluster
+     - ``sc_cluster``
+     - Three counter tables of two 256x64 banks, ``PERC_INPUTS/16`` weight
+       SRAMs of 64x256, the partial sums and the saturating updates
+
+Global history and its restore
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speculative registers move with every final prediction. Their committed
+copies move with every resolve, and resolves come in program order, so when a
+flushed block resolves the committed copy is exactly the history before that
+block plus the block's own outcomes. A flush therefore restores from the
+committed copy in one cycle, and no checkpoint has to be stored per block. We
+pay for this with a second copy of 163 bits and the 41-bit block address in the
+resolve payload, which the path and IMLI updates need.
+
+The hashes are folded straight from the history registers in cycle 0, which
+costs four levels of XOR for the longest history (96 bits into 8) and needs no
+folded registers to restore.
+
+Local history
+~~~~~~~~~~~~~
+
+Slot s of a block uses bank (s + r) mod 8 with r from three address bits, so a
+block always uses one bank per slot and the busy first slots of different
+blocks spread over all eight banks. The SRAM holds speculative histories. Each
+bank has a write queue of eight entries with one entry per row, which is at the
+same time the bypass: a hit takes the entry's word and leaves the SRAM free, so
+a queue drains whenever its bank is not needed, even in a one-block loop. When
+a queue is full its oldest write is dropped and counted. That costs accuracy
+and never throughput.
+
+The five requests in flight at the merge have their base prediction but not
+yet their final one. We shift their base directions into the word. For a
+request that survives, those equal the final directions, because any
+difference up to the first taken slot redirects fetch and squashes every
+younger request.
+
+Local histories are not repaired on a flush. A flush would have to undo up to
+64 blocks of single-bit shifts on single-port SRAMs inside the two-cycle gap,
+and the wrong-path bits age out of the 32-bit histories.
+
+Update scheduler
+~~~~~~~~~~~~~~~~
+
+A resolve is decided in the cycle after it is accepted, from the resolve info
+of its fetch-queue entry (the ``pred_taken`` and ``pred_conf`` it was given).
+A writing update reads its metadata at once into a held entry, so a later
+request that reuses the fetch-queue id can never change what the update
+trains. The update takes two request cycles, in which no request is accepted,
+and uses exactly the SRAM port cycles that those two missing requests would
+have used: a read in the first and a read-modify-write in the second. It never
+collides with a prediction read, so no port arbitration is needed in the
+clusters.
+
+Metadata reads take the port first. A metadata write that meets a read waits
+in a two-entry buffer. The buffer cannot overflow: it grows only in a cycle
+with both a read and a write, every read belongs to a held update, at most two
+updates are held, and each held update is kept until its own two write-free
+cycles (``D+4`` and ``D+5``) have drained the buffer.
+
+Metadata entry
+~~~~~~~~~~~~~~
+
+The entry holds what an update needs and nothing it can recompute: twelve
+8-bit rows (96 bits), four 6-bit weight rows (24), the slot positions for the
+bank selects (32), the global inputs (32, or 48 at 80 inputs) and the eight
+32-bit local histories (256). That is 440 bits at 64 inputs and 456 at 80,
+within the 512 bits of two 64x256 SRAMs.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` drives the core logic and the four clusters. ``ring_clk`` drives the
+ring stop alone. The two are asynchronous. The ring image crosses into the
+core over a toggle handshake whose data is held stable until the toggle has
+been seen, and the status counters cross back the same way. The crossings are
+bounded by ``set_max_delay`` rather than clock groups, so they stay timed.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Inside a domain all resets are synchronous,
+because ASAP7's scan flops have no asynchronous reset. ``test_mode`` selects
+the reset pins past the synchronizers. Each reset is also synchronized into the
+other domain and clears that domain's end of both handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone it clears
+     - Minimum length
+   * - ``rst_n``
+     - All core state, the core end of both handshakes and, through its
+       synchronizer in the ring domain, the ring end. The ring registers stay.
+       The ring stop resends its image after the reset ends.
+     - 40 ns: two ring cycles to be seen in the ring domain, two more to
+       clear the ring end, and margin for the phase
+   * - ``ring_rst_n``
+     - The ring registers (to their reset values), the ring end of both
+       handshakes and, through its synchronizer in the core, the core end. The
+       core keeps predicting and loads the resent image.
+     - 40 ns: five ring cycles, which also covers the two core cycles of its
+       synchronizer in the core
+
+Scan shift runs both clocks at 100 MHz from the tester with ``scan_en`` and
+``test_mode`` high. The top has four chains of its own (three on ``clk``, one on
+``ring_clk``) and each cluster four behind its own scan ports, so no chain mixes
+clocks. Clock gates take ``scan_en`` as their test enable. The flow's
+constraints leave ``scan_en`` free, so that shift paths and gated registers are
+timed and repaired, and the sign-off modes fix it by case analysis.
+
+Floorplan
+---------
+
+The four clusters stand in one column on the east side, each with its pins on
+its west edge. The top's logic, its ten SRAMs and the ring stop fill a band
+along the west edge, where the core interfaces are. The buses to the clusters
+run north and south in the band on M5 and M7 and turn east into each cluster
+on M4 and M6. M7 over a cluster cannot reach its pins, so the band is sized for
+its vertical tracks as well as its cells. Channels between clusters are just
+wide enough for what crosses them, at most 12 um, and are blocked for
+placement. The ring pins sit on the east edge level with the middle channel.
+Test pins sit on the south edge within the band.
+
+The floorplan document derives both outlines from the first synthesis.
+
+Power and IR
+------------
+
+Partitions route signals and power on M1 to M6, with their supply pins on M6.
+The top routes signals on M1 to M7 and power on M8 and M9, and reaches the
+clusters' M6 pins through M7 straps. The static IR budget of 2.5% per rail is
+split into 1.0% inside a cluster and 1.5% in the top, because the drops of the
+two levels add. SRAM power for IR is taken as 1.2 mW per 256x64, 2.0 mW per
+64x256 and 0.8 mW per 256x32, which are estimates.

@@ -1,0 +1,87 @@
+# sc_top: the whole corrector, outlines A and B
+kind = "block"
+kit = "asap7"
+
+# Planned size of the top's own logic is 35,000 instances; the ceiling is twice that.
+cells = 70000
+
+[limits]
+# 2.5% per rail in all, of which the top takes 1.5%
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_256x32 = 0.8
+macro_mw.fakeram7_64x256 = 2.0
+
+# Clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# West edge, core clock
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["base_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["rslv_*"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["pred_*", "req_ready", "rslv_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.430]
+
+# East edge, ring clock
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# Scan shift, tester budget
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Drivers and loads, every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Sustained workload: one block a cycle less two cycles for each writing update
+[[goal]]
+figure = "bench_throughput_pct"
+min = 100.0
