@@ -287,7 +287,10 @@ A request is squashed when
   set differs from the first slot with ``base_taken`` set ("none" counts as a
   slot). A squashed request never redirects.
 
-A squashed request still receives its ``pred_*`` in cycle ``a+7``. It makes no
+A flush squashes from the end of cycle ``f`` and a redirect from the end of
+cycle ``p+7``, in which P's ``pred_*`` is driven: a rule that asks whether a
+request is squashed at the start of a cycle counts every squash of earlier
+cycles. A squashed request still receives its ``pred_*`` in cycle ``a+7``. It makes no
 history update, no local-history write and no entry for its resolve. Its
 fetch-queue id is free again, and fetch never resolves it. After a redirect,
 fetch offers only the corrected path from cycle ``p+8`` on.

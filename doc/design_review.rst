@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again when later work changed the
+architecture. Each row is a fault shown with a concrete case, the fix that the
+specification now carries, and the test or run that covers it. Bench runs are
+named by their plusargs (``sc_tb``), and runs of the flow by their record in
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ring reset alone after an odd number of image transfers flips the
+       ring's toggle back, so the core sees a transfer that never happened.
+       After an even number nothing happens. A core reset alone makes the core
+       replay the last transfer.
+     - high
+     - Each reset is synchronized into the other domain and clears both ends
+       of the handshakes. After either reset ends the ring stop resends its
+       whole image.
+     - ``test=ring_reset``: each reset alone after odd and even transfer
+       counts and in every core cycle of one transfer, enables and seeds
+       checked through the predictions
+   * - R2
+     - A column of 106 um tall clusters is 460 um, and a band of at least
+       37 um leaves the top's own logic at 23% to 44% in outline B.
+     - high
+     - The outline's height is derived from the band. Clusters are short and
+       wide, channels are blocked and at most 12 um, and band wires run over
+       the SRAMs.
+     - Floorplan derivation in the floorplan document and the floorplan
+       check on the placed top
+   * - R3
+     - ``rst_n`` falls 300 ps after an edge with ``req_valid`` high. A
+       synchronous reset keeps ``req_ready`` high to the next edge, and fetch
+       counts a request that is dropped. The ring cannot refuse in the two
+       ring cycles after reset.
+     - high
+     - Both readies are gated by the asynchronously asserted reset. A ring
+       stop in reset leaves the response bit clear. Reset lengths count the
+       synchronizer cycles of both clocks.
+     - ``test=reset_phase``: resets at random phases under full traffic, and
+       a request, a resolve and a ring access in each of the first three
+       cycles after each reset ends
+   * - R4
+     - A flush leaves younger requests in flight whose history updates land
+       on top of the restore. After an inversion that moves the first taken
+       slot their updates also land. A checkpoint taken at acceptance misses
+       older blocks in flight.
+     - high
+     - A flush squashes every request in flight, an inversion that moves the
+       first taken slot squashes the seven younger ones, and the restore comes
+       from the committed history, which holds every older block.
+     - ``test=flush``: a flush with the pipeline full, a flush of the oldest
+       entry, two flushes back to back, an inversion followed by fall-through
+       requests
+   * - R5
+     - A one-block loop reads slot 0's SRAM every cycle, so its writes never
+       drain, and more than half of slot 0's writes are dropped.
+     - high
+     - Slot rotation by address bits, the write queue doubles as the bypass,
+       one entry per row, and a hit frees the SRAM for a write. Drops are
+       counted.
+     - ``test=loop`` and the drop rate printed by ``test=workload``
+   * - R6
+     - A base predictor that times from the offer instead of the acceptance
+       sends a stalled request's base in the wrong cycle.
+     - medium
+     - ``base_*`` belongs to the request accepted two cycles earlier.
+     - ``test=stall``: stall-heavy traffic with distinct base values
+   * - R7
+     - Speculative histories kept only in a bypass would need 64 entries per
+       slot, about 21,000 flops.
+     - medium
+     - The SRAM holds the speculative histories, so the queue needs only the
+       writes that are not yet in it.
+     - Cell count of the top's first synthesis
+   * - R8
+     - A request pin hashed straight into a local-history SRAM leaves about
+       76 ps at SS, and the stock tree clocks SRAMs about 150 ps early.
+     - medium
+     - Every input lands in a flop first, the local-history SRAMs read in
+       cycle 1, cluster buses land in flops, and SRAM clock pins hang on the
+       register tree.
+     - Timing of the first placed databases of both levels
+   * - R9
+     - M7 over a cluster cannot reach its pins, and in outline B a ring pin
+       in front of a cluster has no way in.
+     - medium
+     - The band is sized for its vertical tracks, and the ring pins face the
+       middle channel in both outlines.
+     - Global route of outline B with the cluster views
+   * - R10
+     - With ``scan_en`` held high in the flow's constraints, gated registers
+       pass no clock in the flow's timer, and shift-mode hold on them is never
+       repaired.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and the sign-off modes
+       fix it by case analysis.
+     - Shift-mode hold in the first full sign-off run of each level
+
+Second review and architecture changes
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One request and one resolve every cycle, all correct and confident:
+       each committed branch would need its 32-bit history written, which the
+       resolve cannot carry and a metadata read per resolve cannot fetch at
+       full rate.
+     - high
+     - The SRAMs hold speculative histories, written in cycle 7 from the word
+       the request merged, so no committed write exists and a resolve reads
+       no metadata.
+     - ``test=workload`` at one request and one resolve a cycle
+   * - S2
+     - A loop of 20 blocks, each with one branch in bank 0, resolving 40
+       cycles after the request: an eight-entry bypass of speculative
+       histories has lost block 1's entry before it is requested again.
+     - high
+     - As for S1. A queue entry leaves only when it is written to the SRAM or
+       dropped (and counted), so every speculative history stays visible.
+     - ``test=local_hazard``
+   * - S3
+     - Fetch reuses the id of a resolved block while its table update is
+       deferred, and the update reads the new block's metadata.
+     - high
+     - A writing update reads its metadata into a held entry in the cycle
+       after the resolve, and ``rslv_ready`` stays low while two are held.
+     - ``test=workload`` with immediate id reuse
+   * - S4
+     - After a corrector redirect, ``pred_*`` reaches fetch too late in cycle
+       7 for the request of that cycle, which is on the wrong path.
+     - high
+     - Requests accepted in ``p+1`` to ``p+7`` are squashed, and fetch offers
+       only the corrected path from ``p+8``.
+     - ``test=flush`` and the fetch model of every run
+   * - S5
+     - The top's IR check has no load for the clusters.
+     - medium
+     - None needed: the sign-off command adds each hardened block's own
+       sign-off power to its instances in the top's IR analysis. The clusters'
+       SRAM powers are in the cluster's limits.
+     - IR drop of the top's first full sign-off run
+   * - S6
+     - A checkpoint of every history per metadata entry (the 96-bit global
+       history and the folded registers) does not fit the 512-bit entry next
+       to the update's fields.
+     - medium
+     - Restore from the committed copy, which equals the checkpoint because
+       resolves come in program order. The resolve carries the block address
+       for the committed path and IMLI updates.
+     - ``test=flush``
+   * - S7
+     - The history update behind the six-operand adder in cycle 6 adds a
+       variable shift to the tightest stage.
+     - medium
+     - The update works from the ``pred_*`` flops in cycle 7. The squash
+       windows are set by that cycle.
+     - Timing of cycle 6 and 7 paths at the top's placement
