@@ -388,7 +388,9 @@ Held updates run in the order of their resolves. An update starts in cycle
 and at least two cycles after the previous update's start. ``req_ready`` is low
 in ``D+1`` and ``D+2``. The update reads every table row that its block used
 and writes it back in cycle ``D+4``, so predictions accepted in ``D+3`` or
-later see it. With ``x`` the block's own inputs (``G`` and ``L`` as recorded
+later see it. Its group A enters the band flops at the end of ``D+1`` and
+reaches the clusters at the end of ``D+2``, which read at the end of ``D+3``
+and write at the end of ``D+4``. With ``x`` the block's own inputs (``G`` and ``L`` as recorded
 in its metadata) and ``o = rslv_taken[s]``, for every slot with ``train[s]``:
 
 - ``c_t[s] = sat8(c_t[s] + (o ? 1 : -1))`` in the bank that ``sel_t[s]``
@@ -432,7 +434,8 @@ Register ring
 A ring packet enters on ``ring_in_*`` and leaves on ``ring_out_*`` two ring
 cycles later, with its fields unchanged unless the stop serves it. The stop
 serves a packet with ``ring_in_valid`` set and ``ring_in_addr[7:2] = 6'h10``
-(addresses 0x40 to 0x43) unless the ring domain is in reset. A served packet
+(addresses 0x40 to 0x43) unless the ring domain is in reset, which lasts
+until two ring edges after ``ring_rst_n`` rises (its synchronizer). A served packet
 leaves with ``ring_out_ack`` set and, for a read, the register in
 ``ring_out_data``. A packet that is not served leaves with ``ring_in_ack`` as
 it came, so a stop in reset refuses an access by leaving the bit clear.
@@ -478,7 +481,9 @@ enables. Writes that come while a transfer is in flight are sent together when
 it ends. A prediction accepted while a new image may be arriving may see
 either image, so the testbench leaves predictions in that window unchecked.
 ``STATUS`` follows the core's counters with the same delay in the other
-direction.
+direction. After a ring reset it reads zero until the first status transfer,
+and during and just after a core reset it keeps its last value until the next
+one, so the testbench reads it only after traffic has stopped.
 
 Where requests meet
 -------------------
@@ -552,7 +557,7 @@ the end of it, group L in ``a+3``, and ``partial`` is driven during ``a+5``.
    * - ``a_enable``
      - in
      - 4
-     - Enables of tables 0 to 2 and of the weights
+     - ``[2:0]`` enables of tables 0 to 2, ``[3]`` enable of the weights
    * - ``a_taken``, ``a_train``
      - in
      - 8, 8
@@ -580,4 +585,5 @@ the same rows at the end of its cycle 2 and writes them at the end of its cycle
 3, with ``a_taken``, ``a_train``, ``a_ghist`` and ``a_local``. A clear op
 writes zeros to row ``a_row[7:0]`` of the six counter banks and row ``a_widx``
 of the weight SRAMs. ``partial`` after an idle, update or clear op is
-unspecified, and the top never uses it.
+unspecified, and the top never uses it. An update op is always followed by an
+idle op, because its write takes the SRAM port cycle of the next op.
