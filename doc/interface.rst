@@ -326,7 +326,8 @@ The store has eight banks (256 rows of 32 bits). Slot s of a request uses
 bank ``B(s) = (s + r) mod 8`` and row ``lrow``. Every bank has a write queue of
 up to eight entries (row, word) in age order, with at most one entry per row.
 
-For every valid slot of a request accepted in cycle ``a``:
+For every valid slot of a request accepted in cycle ``a``, squashed or not
+(a squashed request still searches and reads in cycle ``a+1``):
 
 1. In cycle ``a+1`` the queue of bank ``B(s)`` is searched for ``lrow``. On a
    hit the entry's word is taken and the bank's SRAM is not read. On a miss the
@@ -335,7 +336,7 @@ For every valid slot of a request accepted in cycle ``a``:
    of ``a+1`` replaces the word. Then, for each request accepted in ``a-5``,
    ``a-4``, ... ``a-1`` in that order which is not squashed at the start of
    ``a+2`` and has a valid slot s' with ``B(s') = B(s)``, row ``lrow`` and s' no
-   later than its first slot with ``base_taken`` set, the word shifts left by
+   later than its first valid slot with ``base_taken`` set, the word shifts left by
    one and takes that request's ``base_taken[s']``. The result is ``L[s]``.
 
 ``L[s]`` is zero for an invalid slot.
@@ -350,7 +351,7 @@ the word ``{L[s][30:0], pred_taken[s]}`` to row ``lrow`` of bank ``B(s)``:
   its oldest entry is dropped and the drop counter (16 bits, saturating) counts
   one.
 
-In every cycle in which a bank's SRAM is not read (step 1 missed, or no slot
+In every cycle in which a bank's SRAM is not read (step 1 hit, or no slot
 used it) and its queue is not empty, the oldest entry is written to the SRAM
 and leaves the queue, before the insertions at the end of that cycle.
 Local histories are not repaired on a flush. A wrong-path block leaves its
