@@ -163,7 +163,9 @@ after it ends until
 1. every row of every SRAM has been written with zeros (256 cycles), and
 2. the register image of the ring stop has arrived since the core reset ended.
 
-Both then rise together. A core reset clears the histories, the thresholds
+Both then rise together. Predictions in flight when ``rst_n`` falls are
+lost, and ``pred_*`` is zero from the second ``clk`` edge after ``rst_n``
+falls. A core reset clears the histories, the thresholds
 (to the seeds of the image that arrives next), the local-history queues, the
 update scheduler and all counters. Tables and SRAMs read zero after the clear.
 
@@ -361,7 +363,8 @@ Resolve and training
 --------------------
 
 A block accepted in cycle ``a`` may be resolved from cycle ``a+8`` on. Every
-block that is not squashed is resolved exactly once, in program order.
+block that is not squashed and not younger than a flushed block is resolved
+exactly once, in program order.
 
 ``rslv_ready`` is low in reset and start-up, and in cycle ``c+1`` when the
 number of held updates at the end of cycle ``c`` plus one for a resolve
@@ -472,13 +475,14 @@ it came, so a stop in reset refuses an access by leaving the bit clear.
 
 Unused bits read zero and writes to them are ignored. A write to ``STATUS`` is
 served and changes nothing. A served write takes effect at the end of the ring
-cycle after the packet enters.
+cycle after the packet enters, so a read that enters in the next ring cycle
+sees it.
 
 After each served write to ``ENABLE``, ``SEED01`` or ``SEED23``, and after
 either reset ends, the stop sends its image to the core over a toggle
 handshake. The core loads it within 8 ring cycles plus 4 core cycles of the
-write's ring cycle, and then sets every ``T[b]`` to its seed and takes the
-enables. Writes that come while a transfer is in flight are sent together when
+write's ring cycle, or of the end of the later reset, and then sets every
+``T[b]`` to its seed and takes the enables. Writes that come while a transfer is in flight are sent together when
 it ends. A prediction accepted while a new image may be arriving may see
 either image, so the testbench leaves predictions in that window unchecked.
 ``STATUS`` follows the core's counters with the same delay in the other
