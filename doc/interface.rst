@@ -422,7 +422,7 @@ free. An entry holds at most 456 of its 512 bits (440 at P = 64).
    * - ``[151:120]``
      - ``req_slot_pos``
    * - ``[183:152]``
-     - ``G[31:0]``
+     - ``G[31:0]``, zero above ``G[4*NG-1]``
    * - ``[439:184]``
      - ``L[s]`` at ``[184+32s+31:184+32s]``
    * - ``[455:440]``
@@ -508,8 +508,9 @@ Where requests meet
    * - Local-history queue full
      - The oldest entry is dropped and counted. Predictions never stall.
    * - Metadata read of a writing resolve against a metadata write
-     - The read goes first. The write waits in a two-entry buffer, which the
-       read searches, so the read sees every write to its entry.
+     - The read goes first. The write waits in a two-entry buffer. A block's
+       metadata is written by ``a+7`` at the latest and its resolve is read no
+       earlier than ``a+9``, so the read always finds its entry in the SRAM.
    * - Flush while an update is held or running
      - The update runs as if there were no flush. Its ``req_ready`` cycles and
        the flush's may overlap.
