@@ -1,0 +1,108 @@
+{
+  "top": "sc_top",
+  "files": [
+    "rtl/sc_sync.sv",
+    "rtl/sc_reset_sync.sv",
+    "rtl/sc_clock_gate.sv",
+    "rtl/sc_sram_256x32.sv",
+    "rtl/sc_sram_256x64.sv",
+    "rtl/sc_sram_64x256.sv",
+    "rtl/sc_cluster_step.sv",
+    "rtl/sc_cluster_csa.sv",
+    "rtl/sc_cluster_adder.sv",
+    "rtl/sc_cluster_counters.sv",
+    "rtl/sc_cluster_weights.sv",
+    "rtl/sc_cluster.sv",
+    "rtl/sc_ring_stop.sv",
+    "rtl/sc_ring_link.sv",
+    "rtl/sc_history.sv",
+    "rtl/sc_local_bank.sv",
+    "rtl/sc_local_hist.sv",
+    "rtl/sc_combine.sv",
+    "rtl/sc_update_sched.sv",
+    "rtl/sc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sc_tb",
+    "files": [
+      "tb/sc_model.sv",
+      "tb/sc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=ring_resets",
+      "+test=core_resets",
+      "+test=random_resets",
+      "+test=flushes",
+      "+test=loop",
+      "+test=local_hazard",
+      "+test=stalls",
+      "+test=min_resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/sc_model.sv",
+  "macros": [
+    {
+      "name": "sc_cluster"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "models/fakeram_256x64.v"
+      ]
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": [
+        "models/fakeram7_256x32.v"
+      ]
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "models/fakeram7_64x256.v"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sc_top/config.mk",
+    "sdc": [
+      "constraints/sc_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
