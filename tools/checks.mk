@@ -1,0 +1,68 @@
+# Project checks: X after reset, equivalence, scan shift
+# Read after the Makefile, for its levels: make -f Makefile -f tools/checks.mk TARGET
+# Each *-case target passes only when its check fails on the broken input of
+# tests/cases/ in the way that input is meant to show.
+
+CHECKS_DIR ?= $(shell mkdir -p $(BUILD) && realpath $(BUILD))/checks
+EQ_BUDGET ?= 3600
+CHECK_THREADS ?= 3
+
+.PHONY: checks xcheck xcheck-case eqcheck-cluster eqcheck-cluster-place eqcheck-top eqcheck-case \
+  scan-cluster scan-case
+checks: xcheck eqcheck-cluster eqcheck-top scan-cluster
+
+# X after reset
+xcheck:
+	tools/xcheck.sh rtl $(CHECKS_DIR)/xcheck
+
+xcheck-case:
+	rm -rf $(CHECKS_DIR)/xcheck-case && mkdir -p $(CHECKS_DIR)/xcheck-case/rtl
+	cp rtl/*.sv $(CHECKS_DIR)/xcheck-case/rtl/
+	sed -i -f tests/cases/xcheck/clearing_without_reset.sed $(CHECKS_DIR)/xcheck-case/rtl/sc_top.sv
+	! cmp -s rtl/sc_top.sv $(CHECKS_DIR)/xcheck-case/rtl/sc_top.sv
+	! tools/xcheck.sh $(CHECKS_DIR)/xcheck-case/rtl $(CHECKS_DIR)/xcheck-case/run
+	grep -q '^xcheck: unknown samples after core reset [1-9]' $(CHECKS_DIR)/xcheck-case/run/xcheck.log
+
+# Equivalence
+# eq_run: level, top, clocks, black boxes, netlist
+define eq_run
+EQ_DIR=$(CHECKS_DIR)/eqcheck/$(1)$(if $(5),-case) EQ_TOP=$(2) EQ_NETLIST=$(or $(5),$(BUILD)/$(1)/synth.v) \
+	  EQ_STAGES=$(BUILD)/$(1)/stages EQ_RTL='$($(1)_rtl)' EQ_CLOCKS='$(3)' EQ_BOXES='$(4)' \
+	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$($(1)_macros),$(PLATFORM_LIB)/$(macro).lib)' \
+	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh
+endef
+
+eqcheck-cluster:
+	$(call eq_run,cluster,sc_cluster,clk,)
+
+# The stitched netlist that scan-cluster writes from the placed DEF
+eqcheck-cluster-place:
+	EQ_DIR=$(CHECKS_DIR)/eqcheck/cluster-place EQ_TOP=sc_cluster EQ_NETLIST=$(CHECKS_DIR)/scan/cluster/netlist.v \
+	  EQ_STAGES=$(BUILD)/cluster/stages EQ_RTL='$(cluster_rtl)' EQ_CLOCKS=clk \
+	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$(cluster_macros),$(PLATFORM_LIB)/$(macro).lib)' \
+	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh
+
+eqcheck-top:
+	$(call eq_run,top_a,sc_top,clk ring_clk,sc_cluster)
+
+eqcheck-case:
+	mkdir -p $(CHECKS_DIR)/eqcheck-case-input
+	sed -f tests/cases/equivalence/and_to_or.sed $(BUILD)/cluster/synth.v > $(CHECKS_DIR)/eqcheck-case-input/synth.v
+	! cmp -s $(BUILD)/cluster/synth.v $(CHECKS_DIR)/eqcheck-case-input/synth.v
+	$(call eq_run,cluster,sc_cluster,clk,,$(CHECKS_DIR)/eqcheck-case-input/synth.v); \
+	  status=$$?; echo "expected exit 1 (not equivalent), got $$status"; test $$status -eq 1
+
+# Scan shift
+# scan_run: level, top, chains, clocks, sed script that cuts the netlist
+define scan_run
+SCAN_DIR=$(CHECKS_DIR)/scan/$(1)$(if $(5),-case) SCAN_DEF=$(BUILD)/$(1)/place.def SCAN_TOP=$(2) \
+	  SCAN_CHAINS=$(3) SCAN_CLOCKS='$(4)' SCAN_MACROS='$($(1)_macros)' SCAN_CUT=$(5) SCAN_NETLIST=$(SCAN_NETLIST) tools/scan.sh
+endef
+
+scan-cluster:
+	$(call scan_run,cluster,sc_cluster,4,clk)
+
+scan-case:
+	! $(call scan_run,cluster,sc_cluster,4,clk,tests/cases/scan/cut_chain_3.sed)
+	grep -q '^FAIL chain 3: broken: the chain from scan_out\[3\] starts at an open' $(CHECKS_DIR)/scan/cluster-case/chains.log
+	grep -q 'chain 3: scan_out x' $(CHECKS_DIR)/scan/cluster-case/shift.log
