@@ -163,7 +163,7 @@ after it ends until
 1. every row of every SRAM has been written with zeros (256 cycles), and
 2. the register image of the ring stop has arrived since the core reset ended.
 
-Both then rise together. Predictions in flight when ``rst_n`` falls are
+Both then rise together, within four cycles of the later of the two. Predictions in flight when ``rst_n`` falls are
 lost, and ``pred_*`` is zero from the second ``clk`` edge after ``rst_n``
 falls. A core reset clears the histories, the thresholds
 (to the seeds of the image that arrives next), the local-history queues, the
@@ -438,8 +438,10 @@ Register ring
 A ring packet enters on ``ring_in_*`` and leaves on ``ring_out_*`` two ring
 cycles later, with its fields unchanged unless the stop serves it. The stop
 serves a packet with ``ring_in_valid`` set and ``ring_in_addr[7:2] = 6'h10``
-(addresses 0x40 to 0x43) unless the ring domain is in reset, which lasts
-until two ring edges after ``ring_rst_n`` rises (its synchronizer). A served packet
+(addresses 0x40 to 0x43) unless the ring domain is in reset. A packet that
+enters at the second ring edge after ``ring_rst_n`` rises, or later, is
+served, and one that enters at the first is refused (the reset's
+synchronizer). A served packet
 leaves with ``ring_out_ack`` set and, for a read, the register in
 ``ring_out_data``. A packet that is not served leaves with ``ring_in_ack`` as
 it came, so a stop in reset refuses an access by leaving the bit clear.

@@ -35,7 +35,8 @@ Names
      - ``func``, ``shift``
    * - Size parameter
      - ``PERC_INPUTS``, perceptron inputs per slot, 64 planned, 16 to 80 in
-       steps of 16
+       steps of 16. The cluster is hardened with its own default, so both
+       ``sc_top`` and ``sc_cluster`` must be built with the same value.
 
 Pipeline
 --------

@@ -43,6 +43,11 @@ module sc_cluster #(
   localparam logic [1:0] OP_UPDATE = 2'd2;
   localparam logic [1:0] OP_CLEAR = 2'd3;
 
+  // Supported sizes
+  if (PERC_INPUTS < 16 || PERC_INPUTS > 80 || PERC_INPUTS % 16 != 0) begin : g_size_check
+    $error("PERC_INPUTS must be 16 to 80 in steps of 16");
+  end
+
   logic [1:0]      s2_op;
   logic [23:0]     s2_row;
   logic [23:0]     s2_sel;
@@ -53,10 +58,14 @@ module sc_cluster #(
   logic [7:0]      s2_train;
   logic [8*NL-1:0] s2_local;
   logic            s2_predict;
+  // The latch of the clock-gate cell model reads these enables, so lint
+  // takes them for asynchronous signals as well.
+  /* verilator lint_off SYNCASYNCNET */
   logic            s2_update;
   logic            s2_clear;
 
   logic            s3_predict;
+  /* verilator lint_on SYNCASYNCNET */
   logic            s3_update;
   logic [23:0]     s3_row;
   logic [23:0]     s3_sel;

@@ -82,8 +82,8 @@ module sc_local_hist (
   assign chain_enable[3] = rotl8(through_first(slot_valid[3], s3_base_taken), rotation[3]);
   assign chain_bit[3] = rotl8(s3_base_taken, rotation[3]);
 
-  always_ff @(posedge clk) begin
-    for (int k = 4; k <= 7; k++) begin
+  for (genvar k = 4; k <= 7; k++) begin : g_chain
+    always_ff @(posedge clk) begin
       chain_enable[k] <= chain_enable[k-1];
       chain_bit[k] <= chain_bit[k-1];
     end

@@ -58,6 +58,11 @@ module sc_top #(
   localparam int NG          = PERC_INPUTS / 4 - NL;
   localparam int GLOBAL_BITS = 4 * NG;
 
+  // Supported sizes
+  if (PERC_INPUTS < 16 || PERC_INPUTS > 80 || PERC_INPUTS % 16 != 0) begin : g_size_check
+    $error("PERC_INPUTS must be 16 to 80 in steps of 16");
+  end
+
   // Resets
   logic core_rst_n;
   logic ready_rst_n;

@@ -172,7 +172,7 @@ module sc_update_sched #(
   // Every writing update leaves two stage-3 bubbles behind its req_ready-low
   // cycles, and those drain the buffer, so with at most two held updates it
   // never has to take a third write.
-  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(meta_insert && !meta_drain && buffer_used == 2'd2));
 
   // A block's metadata is written in its stage 3 and waits at most four
@@ -186,7 +186,7 @@ module sc_update_sched #(
     end
   end
 
-  read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+  read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(meta_read && |buffer_hit));
 
   // Metadata SRAMs
@@ -322,7 +322,7 @@ module sc_update_sched #(
   end
 
   // rslv_ready keeps the held updates to two
-  held_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  held_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(r1_writing && held_valid[alloc_slot] && !(started[3] && retire_slot == alloc_slot)));
 
   // Held updates at the end of this cycle, for rslv_ready

@@ -293,7 +293,7 @@ package sc_model_pkg;
         int bank;
         bit hit = 0;
         if (!r.bank_of(s, bank)) continue;
-        foreach (local_queue[bank][e]) begin
+        for (int e = 0; e < local_queue[bank].size(); e++) begin
           if (local_queue[bank][e].row == r.lrow) begin
             hit = 1;
             r.word[s] = local_queue[bank][e].word;
@@ -396,7 +396,7 @@ package sc_model_pkg;
       int held_count;
 
       if (unsettled) last_unsettled = cycle;
-      pred_known = (cycle > reset_fell + 8);
+      pred_known = (cycle >= reset_fell + 2);
 
       // Reset and start-up
       if (rst_low) begin
@@ -406,7 +406,7 @@ package sc_model_pkg;
         in_startup = 1;
         if (seen.req_ready || seen.rslv_ready)
           err = {err, $sformatf(" req_ready=%0b rslv_ready=%0b expected 0 in reset (Reset and start-up);", seen.req_ready, seen.rslv_ready)};
-        if (cycle > reset_fell + 8 && (seen.pred_taken | seen.pred_invert | seen.pred_conf) != 0)
+        if (cycle >= reset_fell + 2 && (seen.pred_taken | seen.pred_invert | seen.pred_conf) != 0)
           err = {err, $sformatf(" pred %s expected zero in reset (Acceptance and timing);", fmt_pred(seen.pred_taken, seen.pred_invert, seen.pred_conf))};
         cycle++;
         return err;
@@ -555,7 +555,7 @@ package sc_model_pkg;
         int bank = inserted_now[i].bank;
         bit found = 0;
         local_writes++;
-        foreach (local_queue[bank][e]) begin
+        for (int e = 0; e < local_queue[bank].size(); e++) begin
           if (local_queue[bank][e].row == inserted_now[i].row) begin
             local_queue[bank][e].word = inserted_now[i].word;
             found = 1;

@@ -466,7 +466,7 @@ module sc_tb;
     if (!rst_low && model.in_startup) begin
       automatic realtime image_time = (ring_release_time > core_release_time) ? ring_release_time : core_release_time;
       automatic realtime deadline = core_release_time + (CLEAR_CYCLES + 8) * period_ns * 1ns;
-      if (image_time + 24 * RING_NS * 1ns > deadline) deadline = image_time + 24 * RING_NS * 1ns;
+      if (image_time + image_bound() > deadline) deadline = image_time + image_bound();
       model.startup_max = core_cycle + longint'((deadline - $realtime) / (period_ns * 1ns)) + 8;
       if (!ring_rst_n) model.startup_max = core_cycle + 100000;
     end
@@ -655,6 +655,7 @@ module sc_tb;
   longint       ring_cycle = 0;
   bit           ring_check_on = 0;
   bit           ring_junk = 1;
+  bit           ring_tight = 0;
 
   function automatic string fmt_packet(ring_packet_t p);
     return $sformatf("valid=%0b write=%0b ack=%0b addr=%02h data=%08h", p.valid, p.write, p.ack, p.addr, p.data);
@@ -698,7 +699,11 @@ module sc_tb;
     if (!ring_rst_n || !ring_model.serves(incoming)) begin
       expect_now.mode = RING_PASS;
       expect_now.served = '0;
-    end else if (ring_release_edges <= 3) begin
+    end else if (ring_release_edges == 1) begin
+      if (incoming.write) fail("bench: ring write issued during the reset release");
+      expect_now.mode = RING_PASS;
+      expect_now.served = '0;
+    end else if (ring_release_edges == 2) begin
       if (incoming.write) fail("bench: ring write issued during the reset release");
       expect_now.mode = RING_EITHER;
       expect_now.served = ring_model.serve(incoming, model.status());
@@ -726,7 +731,7 @@ module sc_tb;
       ring_in_ack <= p.ack;
       ring_in_addr <= p.addr;
       ring_in_data <= p.data;
-      if (p.write) ring_gap = 2;
+      if (p.write && !ring_tight) ring_gap = 2;
     end else begin
       automatic bit other = ring_junk && chance(150);
       automatic bit [7:0] addr = 8'(rand32());
@@ -759,6 +764,23 @@ module sc_tb;
     ring_tx_ticket.push_back(ticket);
     while (sent_ticket != ticket) @(posedge ring_clk);
     @(posedge ring_clk);
+  endtask
+
+  // Write, then read the same register in the next ring cycle
+  task automatic ring_write_read(bit [7:0] addr, bit [31:0] data);
+    int ticket = ring_next_ticket;
+    ring_next_ticket += 2;
+    hold_resolves();
+    ring_tight = 1;
+    ring_tx.push_back('{valid: 1'b1, write: 1'b1, ack: 1'b0, addr: addr, data: data});
+    ring_tx_ticket.push_back(ticket);
+    ring_tx.push_back('{valid: 1'b1, write: 1'b0, ack: 1'b0, addr: addr, data: rand32()});
+    ring_tx_ticket.push_back(ticket + 1);
+    while (ring_done_ticket < ticket + 1) @(posedge ring_clk);
+    ring_tight = 0;
+    ring_response.delete(ticket);
+    ring_response.delete(ticket + 1);
+    release_resolves();
   endtask
 
   task automatic ring_write(bit [7:0] addr, bit [31:0] data);
@@ -830,7 +852,7 @@ module sc_tb;
     #(length_ns * 1ns);
     rst_n = 1'b1;
     core_release_time = $realtime;
-    open_window($realtime, 24 * RING_NS * 1ns);
+    open_window($realtime, image_bound());
   endtask
 
   task automatic ring_reset_assert();
@@ -845,7 +867,7 @@ module sc_tb;
     ring_rst_n = 1'b1;
     ring_release_time = $realtime;
     window_end = $realtime;
-    open_window($realtime, 24 * RING_NS * 1ns);
+    open_window($realtime, image_bound());
   endtask
 
   task automatic both_resets(real core_ns, real ring_ns, real ring_delay_ns);
@@ -1168,6 +1190,7 @@ module sc_tb;
     traffic(800);
     image_write(8'h40, 32'h0000A5F3);
     image_write(8'h41, 32'h00300011);
+    ring_write_read(8'h42, 32'h00280019);
     traffic(600);
     // core alone
     hold_resolves();
@@ -1193,6 +1216,14 @@ module sc_tb;
       check_registers();
       traffic(500);
     end
+    // ring reset ending after the clear, so the image ends the start-up
+    hold_resolves();
+    align_phase();
+    both_resets(40.0, 320.0, 8.0);
+    wait_core_up();
+    release_resolves();
+    check_registers();
+    traffic(500);
     drain_and_status(status_value);
     if (status_value != model.status())
       fail($sformatf("STATUS %08h expected %08h (Register ring)", status_value, model.status()));
