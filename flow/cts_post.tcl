@@ -1,0 +1,138 @@
+# After the clock tree
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# SRAM clocks onto the register tree
+# Each SRAM gets a buffer of its own at its clock pin. The buffer is tried
+# on the nearest nets of the tree that arrive 30 to 150 ps ahead of the
+# registers' mean clock arrival, each timed, and kept on the one that
+# clocks the SRAM closest to that mean. A leaf net of the registers would
+# carry 25 fF a pin across the channel and clock the SRAM some 250 ps late.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set candidates 16
+set window_early 150.0
+set window_late 30.0
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Buffer tree below a root net, through buffers and inverters alone
+proc tree_nets {root} {
+  set nets [list $root]
+  set result {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend result $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $result
+}
+
+proc mean_register_arrival {block} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$clock_pin ne ""} {
+      set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set units [$block getDbUnitsPerMicron]
+set number 0
+foreach entry $::sram_clocks {
+  lassign $entry sram root_name
+  set root [$block findNet $root_name]
+  set sram_pin [$sram findITerm clk]
+  lassign [$sram_pin getAvgXY] found x y
+
+  # Nearest tree nets whose arrival leaves room for one buffer and its wire
+  set target [mean_register_arrival $block]
+  set near {}
+  set any {}
+  foreach net [tree_nets $root] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [string match sram_clock_* [$net getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    lappend any [list $distance $net]
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $target - $window_early && $arrival < $target - $window_late} {
+      lappend near [list $distance $net]
+    }
+  }
+  if {[llength $near] == 0} {
+    set near $any
+  }
+  set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
+
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$number"]
+  set leaf [odb::dbNet_create $block "sram_clock_$number"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $sram_pin connect $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  set best NULL
+  set best_error 1e30
+  foreach item $near {
+    set net [lindex $item 1]
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set target [mean_register_arrival $block]
+    set arrival [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+      set best_arrival $arrival
+      set best_target $target
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $best
+  utl::info FLW 933 "[$sram getName] on [$best getName]: clock at [format %.1f $best_arrival] ps, registers [format %.1f $best_target] ps"
+  incr number
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 932 "$number SRAM clock pins hung on the register tree"
+
+# Repair with the tree built
+# The stock step repairs before this hook runs, so SKIP_CTS_REPAIR_TIMING is
+# set and the repair happens here, on the propagated clocks of the SDC.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,110 @@
+# Figures of a saved stage: cells, area, utilization, Vt mix and slack
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library $platform/lib/NLDM
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $library/asap7sc7p5t_[format $group $vt $process]
+    }
+  }
+  foreach lib $::env(REPORT_MACRO_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(STAGE_ODB)
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Parasitics of the stage: estimates up to the tree, extraction once routed
+set parasitics placement
+if {[info exists ::env(PARASITICS)]} {
+  set parasitics $::env(PARASITICS)
+}
+if {$parasitics eq "extraction"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(LEVEL_DIR)/[file rootname [file tail $::env(STAGE_ODB)]].spef
+  write_spef $spef
+  read_spef $spef
+} elseif {$parasitics eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Port budgets count from the mean clock arrival, which needs the wires
+read_sdc $::env(FLOW_SDC)
+
+# Cells
+set block [ord::get_db_block]
+set counts [dict create total 0 macro 0 physical 0 R 0 L 0 SL 0]
+set cell_area 0.0
+set macro_area 0.0
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+  if {[$master isBlock]} {
+    dict incr counts macro
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    dict incr counts physical
+    continue
+  }
+  dict incr counts total
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
+
+# Free area: core less the macros with their halos
+set halo $::env(MACRO_HALO)
+set blocked 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set blocked [expr {$blocked + ([$box dx] / double($units) + 2 * $halo) * ([$box dy] / double($units) + 2 * $halo)}]
+  }
+}
+set free_area [expr {$core_area - $blocked}]
+set total [dict get $counts total]
+
+puts "figure cells $total"
+puts "figure cell_area_um2 [format %.1f $cell_area]"
+puts "figure macros [dict get $counts macro] ([format %.1f $macro_area] um2)"
+puts "figure core_um2 [format %.1f $core_area]"
+puts "figure free_um2 [format %.1f $free_area]"
+puts "figure utilization_pct [format %.1f [expr {100.0 * $cell_area / $free_area}]]"
+foreach vt {R L SL} {
+  puts "figure vt_${vt}_pct [format %.1f [expr {100.0 * [dict get $counts $vt] / $total}]]"
+}
+foreach corner {slow fast} {
+  puts "figure setup_wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]"
+  puts "figure hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]"
+}
+report_tns
+
+# Functional mode as sign-off times it, scan_en and test_mode held low
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach corner {slow fast} {
+  puts "figure func_setup_wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]"
+  puts "figure func_hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]"
+}
+report_tns
+if {$::clock_tree_built} {
+  report_clock_skew
+  report_clock_latency
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1

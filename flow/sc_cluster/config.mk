@@ -1,0 +1,65 @@
+# sc_cluster, hardened once and placed four times in sc_top
+
+export DESIGN_NAME = sc_cluster
+export DESIGN_NICKNAME = sc_cluster
+export PLATFORM = asap7
+
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR := $(REPO)/flow
+LEVEL_DIR ?= $(REPO)/build/cluster
+
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth.v
+export SDC_FILE = $(REPO)/constraints/sc_cluster.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline
+# Two rows of SRAMs: the 64x256 pairs along the north edge and the 256x64
+# pairs along the south edge, 10 um of logic on the west side for the pins.
+export DIE_AREA = 0 0 173.88 99.36
+export CORE_AREA = 0 0 173.88 99.36
+export MACRO_HALO = 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sc_cluster/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/sc_cluster/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/sc_cluster/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export FASTROUTE_TCL = $(FLOW_DIR)/sc_cluster/fastroute.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export DONT_BUFFER_PORTS = 0
+
+# Scan
+export SCAN_CHAINS = clk:0:4
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Placement repair
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,63 @@
+# SRAM placement of sc_cluster
+# Each pair faces its pins across a shared access channel: the west macro
+# is mirrored (MY) so that its pins face east.
+
+set block [ord::get_db_block]
+
+proc macros_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Keep-out of MACRO_HALO on every side, the same as the rows cut by the taps
+proc set_halo {name} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
+}
+
+# x on the site grid, y on the M4 track pitch, so the pins stay on track
+proc place_pair {names x y width channel} {
+  set site 0.054
+  set track 0.048
+  set y [expr {round($y / $track) * $track}]
+  set west_x [expr {round($x / $site) * $site}]
+  set east_x [expr {ceil(($west_x + $width + $channel) / $site) * $site}]
+  place_macro -macro_name [lindex $names 0] -location [list $west_x $y] -orientation MY
+  place_macro -macro_name [lindex $names 1] -location [list $east_x $y] -orientation R0
+  foreach name $names {
+    set_halo $name
+  }
+  return [expr {$east_x + $width}]
+}
+
+set west_margin 10.0
+set pair_gap 4.0
+set edge_margin 1.0
+set die [$block getDieArea]
+set die_height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
+
+# Weights along the north edge, 12 um channels for their 521 pins a side
+set weights [macros_of fakeram7_64x256]
+set y [expr {floor(($die_height - $edge_margin - 46.8) / 0.048) * 0.048}]
+set x $west_margin
+foreach {west east} $weights {
+  set x [expr {[place_pair [list $west $east] $x $y 33.25 12.0] + $pair_gap}]
+}
+
+# Counter banks along the south edge, one pair for each table
+set x $west_margin
+foreach table {0 1 2} {
+  set banks {}
+  foreach name [macros_of fakeram_256x64] {
+    if {[string first "table\[$table\]" [string map {\\ {}} $name]] >= 0} {
+      lappend banks $name
+    }
+  }
+  set x [expr {[place_pair $banks $x $edge_margin 16.72 6.0] + $pair_gap}]
+}

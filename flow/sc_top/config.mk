@@ -1,0 +1,71 @@
+# sc_top in outline A or B (OUTLINE=a|b)
+
+export DESIGN_NAME = sc_top
+export DESIGN_NICKNAME = sc_top
+export PLATFORM = asap7
+
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR := $(REPO)/flow
+OUTLINE ?= a
+LEVEL_DIR ?= $(REPO)/build/top_$(OUTLINE)
+CLUSTER_DIR := $(REPO)/build/cluster
+
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth.v
+export SDC_FILE = $(REPO)/constraints/sc_top.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(CLUSTER_DIR)/sc_cluster.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/sc_cluster_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/sc_cluster_fast.lib
+
+# Outline
+# B: the band (40 um) and the cluster column, 4 x 99.36 um with three 12 um
+# channels and 2.16 um at each end. A is B's width / 0.92, with the extra
+# east strip for the grid, decap and the ring wires alone.
+export OUTLINE_HEIGHT = 437.76
+ifeq ($(OUTLINE),b)
+OUTLINE_WIDTH = 216.0
+else
+OUTLINE_WIDTH = 234.792
+endif
+export OUTLINE_WIDTH
+export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
+export CORE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
+export PIN_ORDER_FILE = $(FLOW_DIR)/sc_top.pins
+export MACRO_HALO = 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sc_top/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/sc_top/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/sc_top/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.68
+
+# Scan
+# Chains 4 to 19 pass straight to the clusters in the RTL.
+export SCAN_CHAINS = clk:0:3 ring_clk:3:1
+export SCAN_SKIP = *.meta*
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
