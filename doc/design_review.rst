@@ -29,7 +29,7 @@ First review
      - Each reset is synchronized into the other domain and clears both ends
        of the handshakes. After either reset ends the ring stop resends its
        whole image.
-     - ``test=ring_reset``: each reset alone after odd and even transfer
+     - ``test=ring_resets`` and ``test=core_resets``: each reset alone after odd and even transfer
        counts and in every core cycle of one transfer, enables and seeds
        checked through the predictions
    * - R2
@@ -50,7 +50,7 @@ First review
      - Both readies are gated by the asynchronously asserted reset. A ring
        stop in reset leaves the response bit clear. Reset lengths count the
        synchronizer cycles of both clocks.
-     - ``test=reset_phase``: resets at random phases under full traffic, and
+     - ``test=random_resets``: resets at random phases under full traffic, and
        a request, a resolve and a ring access in each of the first three
        cycles after each reset ends
    * - R4
@@ -62,7 +62,7 @@ First review
      - A flush squashes every request in flight, an inversion that moves the
        first taken slot squashes the seven younger ones, and the restore comes
        from the committed history, which holds every older block.
-     - ``test=flush``: a flush with the pipeline full, a flush of the oldest
+     - ``test=flushes``: a flush with the pipeline full, a flush of the oldest
        entry, two flushes back to back, an inversion followed by fall-through
        requests
    * - R5
@@ -78,7 +78,7 @@ First review
        sends a stalled request's base in the wrong cycle.
      - medium
      - ``base_*`` belongs to the request accepted two cycles earlier.
-     - ``test=stall``: stall-heavy traffic with distinct base values
+     - ``test=stalls``: stall-heavy traffic with distinct base values
    * - R7
      - Speculative histories kept only in a bypass would need 64 entries per
        slot, about 21,000 flops.
@@ -153,7 +153,7 @@ Second review and architecture changes
      - high
      - Requests accepted in ``p+1`` to ``p+7`` are squashed, and fetch offers
        only the corrected path from ``p+8``.
-     - ``test=flush`` and the fetch model of every run
+     - ``test=flushes`` and the fetch model of every run
    * - S5
      - The top's IR check has no load for the clusters.
      - medium
@@ -169,7 +169,7 @@ Second review and architecture changes
      - Restore from the committed copy, which equals the checkpoint because
        resolves come in program order. The resolve carries the block address
        for the committed path and IMLI updates.
-     - ``test=flush``
+     - ``test=flushes``
    * - S7
      - The history update behind the six-operand adder in cycle 6 adds a
        variable shift to the tightest stage.

@@ -1,0 +1,88 @@
+Verification
+============
+
+The reference model (``tb/sc_model.sv``) and the self-checking testbench
+(``tb/sc_tb.sv``) were written from the interface document before they were
+run against the RTL. The model keeps every piece of state that the interface
+names (histories and their committed copies, the local-history banks and
+queues, tables, thresholds, held updates, resolve info, ring registers) and
+predicts every output in every cycle. The bench drives a fetch model with a
+64-entry fetch queue, a base predictor, a back end that resolves in program
+order, and a ring master, and compares ``req_ready``, ``rslv_ready``,
+``pred_*`` and ``ring_out_*`` with the model each cycle. The only outputs it
+leaves unchecked are the predictions that the interface lets see either ring
+image while one may be arriving.
+
+The same bench covers the clusters where they stand, so ``sc_cluster`` is
+signed off with the top's bench and ``dut.u_cluster0`` as its instance.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``test=workload``
+     - A request offered every cycle with realistic slot mixes, resolves,
+       flushes and writing updates. Prints ``FIGURE throughput_pct`` (100 x
+       accepted requests over the cycles with a request offered, less two for
+       each writing update) and ``FIGURE drop_rate_pct`` (local-history drops
+       per 100 writes, read from ``STATUS`` at the end)
+   * - ``test=ring_resets``, ``test=core_resets``
+     - Each reset alone, in each of 77 core cycles from a ring write onwards,
+       after odd and even transfer counts, with enables and seeds checked
+       through the predictions and ring reads
+   * - ``test=random_resets``
+     - Resets of either or both domains at random phases under traffic, and
+       requests, resolves and ring accesses in the first cycles after each
+       reset ends
+   * - ``test=flushes``
+     - A flush with the pipeline full, a flush at ``a+8``, with the fetch
+       queue full, back to back, and an inversion ahead of younger requests
+   * - ``test=loop``
+     - A one-block loop at full rate
+   * - ``test=local_hazard``
+     - The same branch in consecutive requests and in loops longer than the
+       queue
+   * - ``test=stalls``
+     - Stall-heavy traffic with a distinct base prediction per request
+   * - ``test=min_resets``
+     - Resets at their 40 ns minimum from power-up, alone and together,
+       a read right after a ring write, and a ring reset that ends after
+       the start-up clear
+
+The runs take about 10 s together in Verilator. They also pass in the
+four-state simulator.
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it shows
+   * - Throughput across the size range
+     - ``tests/param_throughput.sh``
+     - The workload at ``PERC_INPUTS`` 16 and 80 gives 100 percent or more;
+       a size of 24 is rejected at elaboration
+   * - Unknowns after reset
+     - ``make -f Makefile -f tools/checks.mk xcheck``
+     - No control output is X after a core reset, a ring reset or both, from
+       an all-X start
+   * - Scan shift
+     - ``make -f Makefile -f tools/checks.mk scan-cluster``
+     - A pattern shifts through every chain of the stitched netlist, with
+       each chain's length, polarity and clock traced from the netlist
+   * - Equivalence
+     - ``make -f Makefile -f tools/checks.mk eqcheck-cluster eqcheck-top``
+     - The synthesized netlists equal the RTL, scan held off
+   * - Floorplan and scan targets
+     - ``make check-floorplan-LEVEL``
+     - Utilization, channels, keep-outs, pin sides, macro orientation, chains
+       and routing layers of a placed level
+
+Each of these is seen to fail on a broken input kept in ``tests/cases/``.
