@@ -2,6 +2,8 @@
 #
 # make                     every level to its final layout
 # make cluster-place       one level up to one stage
+# make cluster-views       the cluster's LEF and its slow and fast Liberty
+# make top_b-groute-check  global route of a placed top, with the ring nets
 #
 # Each stage keeps its database and DEF under build/LEVEL/. A stage runs
 # again only when the content of its inputs changes: its .sum file lists
@@ -37,6 +39,7 @@ top_a_rtl := $(top_rtl)
 top_a_sdc := constraints/sc_top.sdc
 top_a_macros := $(top_macros)
 top_a_boxes := sc_cluster
+top_a_box_libs := $(BUILD)/cluster/sc_cluster_slow.lib
 top_a_vars := OUTLINE=a
 
 top_b_design := sc_top
@@ -57,7 +60,7 @@ define sum_file
 endef
 
 # Stage scripts
-floorplan_scripts = $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl
+floorplan_scripts = $(wildcard flow/$(1)/*.tcl flow/$(1).pins) flow/scan_swap.tcl
 place_scripts = flow/scan_stitch.tcl flow/place_repair.tcl
 cts_scripts = flow/cts_pre.tcl flow/cts_post.tcl
 groute_scripts = $(wildcard flow/$(1)/fastroute.tcl)
@@ -94,12 +97,12 @@ $(1)_flow := $$(patsubst flow/%/config.mk,%,$$($(1)_config))
 $(1): $(1)-final
 $(1)-synth: $$($(1)_dir)/synth.v
 
-$$($(1)_dir)/synth.sum: $$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl tools/tools.mk FORCE
+$$($(1)_dir)/synth.sum: $$($(1)_rtl) $$($(1)_sdc) $$($(1)_box_libs) tools/synth.tcl tools/tools.mk FORCE
 	$$(call sum_file,$$($(1)_macros) $$($(1)_boxes) $$(DONT_USE) $$(SYNTH_VT))
 
 $(if $($(1)_synth_from),,$$($(1)_dir)/synth.v: $$($(1)_dir)/synth.sum
 	$$(call synth_run,$$($(1)_dir),$$($(1)_design),$$($(1)_rtl),$$($(1)_sdc),\
-	  $$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib),\
+	  $$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib) $$($(1)_box_libs),\
 	  $$($(1)_macros) $$($(1)_boxes))
 	@grep -h 'FLOW-040' $$($(1)_dir)/synth.log)
 endef
@@ -135,6 +138,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,floorplan place cts groute route final,\
   $(eval $(call stage_rules,$(level),$(stage)))))
 
+# Global route of a placed top, for overflow by layer and the ring nets
+.PHONY: top_a-groute-check top_b-groute-check
+top_a-groute-check top_b-groute-check: top_%-groute-check: $(BUILD)/top_%/place.odb flow/groute_check.tcl
+	STAGE_ODB=$(abspath $<) FASTROUTE_TCL=$(CURDIR)/flow/sc_top/fastroute.tcl \
+	  BAND_WIDTH=$$(sed -n 's/^export BAND_WIDTH = //p' flow/sc_top/config.mk) \
+	  $(call pnr_script,$(BUILD)/top_$*,flow/groute_check.tcl,groute_check)
+
 # Views of the hardened cluster, one session a corner
 cluster_views := $(BUILD)/cluster/sc_cluster.lef $(BUILD)/cluster/sc_cluster_slow.lib $(BUILD)/cluster/sc_cluster_fast.lib
 .PHONY: cluster-views
@@ -162,6 +172,7 @@ $(BUILD)/top_a/floorplan.odb $(BUILD)/top_b/floorplan.odb: $(cluster_views)
 
 # Pictures
 %.png: %.def
-	$(call picture,$(@D),$<,$@)
+	PICTURE_LEFS='$(if $(findstring top_,$(@D)),$(abspath $(BUILD)/cluster/sc_cluster.lef))' \
+	  $(call picture,$(@D),$<,$@)
 
 FORCE:

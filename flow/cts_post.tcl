@@ -3,12 +3,12 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # SRAM clocks onto the register tree
-# Each SRAM gets a buffer of its own at its clock pin. The buffer is tried
+# Each SRAM gets a buffer of its own on the register tree. The buffer is tried
 # on the nearest nets of the tree that arrive 30 to 150 ps ahead of the
 # registers' mean clock arrival, each timed, and kept on the one that
 # clocks the SRAM closest to that mean. A leaf net of the registers would
 # carry 25 fF a pin across the channel and clock the SRAM some 250 ps late.
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set candidates 16
 set window_early 150.0
 set window_late 30.0
@@ -71,7 +71,9 @@ foreach entry $::sram_clocks {
   set sram_pin [$sram findITerm clk]
   lassign [$sram_pin getAvgXY] found x y
 
-  # Nearest tree nets whose arrival leaves room for one buffer and its wire
+  # Nearest tree nets whose arrival leaves room for one buffer and its wire.
+  # The buffer stands beside the net's sink nearest to the SRAM and drives
+  # the long wire itself, so the tree net only gains a short stub.
   set target [mean_register_arrival $block]
   set near {}
   set any {}
@@ -80,45 +82,55 @@ foreach entry $::sram_clocks {
     if {$driver eq "NULL" || [string match sram_clock_* [$net getName]]} {
       continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    lappend any [list $distance $net]
+    set closest ""
+    set distance 1e30
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set gap [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$gap < $distance} {
+        set distance $gap
+        set closest [list $sink_x $sink_y]
+      }
+    }
+    lappend any [list $distance $net $closest]
     set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival > $target - $window_early && $arrival < $target - $window_late} {
-      lappend near [list $distance $net]
+      lappend near [list $distance $net $closest]
     }
   }
   if {[llength $near] == 0} {
     set near $any
   }
-  set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
+  set near [lrange [lsort -real -index 0 $near] 0 [expr {$candidates - 1}]]
 
   set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$number"]
   set leaf [odb::dbNet_create $block "sram_clock_$number"]
   $leaf setSigType CLOCK
   [$buffer findITerm Y] connect $leaf
   $sram_pin connect $leaf
-  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  set best NULL
+  set best ""
   set best_error 1e30
   foreach item $near {
-    set net [lindex $item 1]
+    lassign $item distance net place
     [$buffer findITerm A] connect $net
+    $buffer setLocation {*}$place
     estimate_parasitics -placement
     set target [mean_register_arrival $block]
     set arrival [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]
     set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
       set best_error $error
-      set best $net
+      set best $item
       set best_arrival $arrival
       set best_target $target
     }
     [$buffer findITerm A] disconnect
   }
+  lassign $best distance best place
+  $buffer setLocation {*}$place
   [$buffer findITerm A] connect $best
   utl::info FLW 933 "[$sram getName] on [$best getName]: clock at [format %.1f $best_arrival] ps, registers [format %.1f $best_target] ps"
   incr number

@@ -40,6 +40,59 @@ if {$parasitics eq "extraction"} {
 # Port budgets count from the mean clock arrival, which needs the wires
 read_sdc $::env(FLOW_SDC)
 
+# Registers that a signal port reaches through logic alone
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc port_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set depth 0} {$depth < 24 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+            continue
+          }
+          if {[is_register $inst]} {
+            if {![string match ICG* [[$inst getMaster] getName]]} {
+              dict set found [$inst getName] 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} {
+              continue
+            }
+            if {$output ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+              continue
+            }
+            if {![dict exists $seen [$other_net getName]]} {
+              dict set seen [$other_net getName] 1
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+
 # Cells
 set block [ord::get_db_block]
 set counts [dict create total 0 macro 0 physical 0 R 0 L 0 SL 0]
@@ -104,6 +157,25 @@ report_tns
 if {$::clock_tree_built} {
   report_clock_skew
   report_clock_latency
+
+  # Port registers against the mean register clock arrival, slow corner
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set worst 0.0
+  foreach name [port_registers $block] {
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {$clock_pin ne ""} {
+      set gap [expr {abs([get_property $clock_pin arrival_max_rise] - $mean)}]
+      set worst [expr {max($worst, $gap)}]
+    }
+  }
+  puts "figure register_clock_mean_ps [format %.1f $mean]"
+  puts "figure port_register_clock_offset_ps [format %.1f $worst]"
 }
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1

@@ -27,14 +27,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/s
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/sc_cluster_fast.lib
 
 # Outline
-# B: the band (40 um) and the cluster column, 4 x 99.36 um with three 12 um
-# channels and 2.16 um at each end. A is B's width / 0.92, with the extra
-# east strip for the grid, decap and the ring wires alone.
+# The height holds the cluster column: 2.112 um below the south cluster, four
+# clusters of 99.36 um with 12 um channels between them, and 2.208 um above.
+# B is the band and the column with a 2.16 um east margin. A is B's width
+# / 0.92, and the extra east strip holds only the grid, decap and the ring
+# wires.
 export OUTLINE_HEIGHT = 437.76
+export BAND_WIDTH = 48.816
+export CLUSTER_EAST_MARGIN = 2.16
+OUTLINE_WIDTH_B := $(shell echo "$(BAND_WIDTH) + 173.88 + $(CLUSTER_EAST_MARGIN)" | bc)
 ifeq ($(OUTLINE),b)
-OUTLINE_WIDTH = 216.0
+OUTLINE_WIDTH := $(OUTLINE_WIDTH_B)
 else
-OUTLINE_WIDTH = 234.792
+OUTLINE_WIDTH := $(shell echo "scale=6; w = $(OUTLINE_WIDTH_B) / 0.92 / 0.054; scale=0; s = w / 1; if (s < w) s += 1; s * 0.054" | bc)
 endif
 export OUTLINE_WIDTH
 export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
@@ -47,10 +52,12 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sc_top/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/sc_top/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/sc_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/sc_top/strip.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/sc_top/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
@@ -62,10 +69,14 @@ export SCAN_SKIP = *.meta*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Placement repair
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
 # Clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

@@ -5,8 +5,9 @@ import sys
 
 # Outline B height (um) and the band's width, from the floorplan derivation
 HEIGHT = 437.76
-BAND = 40.0
-MIDDLE_CHANNEL = HEIGHT / 2
+BAND = 48.816
+# Middle channel between u_cluster2 and u_cluster1, from the macro placement
+MIDDLE_CHANNEL = 2.112 + 2 * (99.36 + 12.0) - 6.0
 
 WEST = [
     ("clk", 1), ("rst_n", 1),
@@ -40,11 +41,11 @@ def bits(ports):
                 yield f"{name}[{index}]"
 
 
-def column(names, centre, pitch):
-    """Pins centred on a height, alternating M4 and M6."""
+def column(names, centre, pitch, layers):
+    """Pins centred on a height, taking the layers in turn."""
     start = centre - pitch * (len(names) - 1) / 2
     for number, name in enumerate(names):
-        layer = "M4" if number % 2 == 0 else "M6"
+        layer = layers[number % len(layers)]
         yield name, layer, round(start + number * pitch, 3)
 
 
@@ -52,10 +53,11 @@ def main():
     lines = ["# Pin order of sc_top, written by flow/sc_top/make_pins.py",
              "# port edge layer offset_um (from the south-west corner along the edge)"]
     west = list(bits(WEST))
-    for name, layer, offset in column(west, HEIGHT / 2, 1.152):
+    # West pins stay on M6, which passes over the band's SRAMs
+    for name, layer, offset in column(west, HEIGHT / 2, 1.152, ["M6"]):
         lines.append(f"{name} west {layer} {offset}")
     east = list(bits(EAST))
-    for name, layer, offset in column(east, MIDDLE_CHANNEL, 0.096):
+    for name, layer, offset in column(east, MIDDLE_CHANNEL, 0.096, ["M4", "M6"]):
         lines.append(f"{name} east {layer} {offset}")
     south = list(bits(SOUTH))
     pitch = (BAND - 4.0) / (len(south) - 1)
