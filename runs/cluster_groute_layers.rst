@@ -43,10 +43,10 @@ free tracks left. Detailed routing was clean within five passes in each run.
      - 8 / 8
      - +12.2
      - 
-   * - as above, hold margin 20 ps (final)
-     - 4 / 4
-     - -4.8 (+9.3 routed)
-     - layer table: M3 4, M4 1, M6 1
+   * - as above, final margins and SRAM clock buffers
+     - 5 / 5
+     - +26.4 (+21.7 routed)
+     - layer table: M2 1, M3 5, M4 2, M5 1
 
 Keeping the placer out of the north channel mouths and the strip of middle
 channel below them (soft blockages from 4 um below to 6 um above the row's
@@ -56,12 +56,12 @@ channel, and the overflow moved to the south row's pins.
 Final congestion table of the last run::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2              181471         52465           28.91%             0 /  0 /  0
-    M3              233376         88121           37.76%             0 /  2 /  4
-    M4              174173         68829           39.52%             1 /  0 /  1
-    M5              470532         95464           20.29%             0 /  0 /  0
-    M6              347168        152897           44.04%             1 /  0 /  1
-    Total          1406720        457776           32.54%             2 /  2 /  6
+    M2              181330         53195           29.34%             1 /  0 /  1
+    M3              233376         88457           37.90%             0 /  2 /  5
+    M4              174173         69198           39.73%             1 /  0 /  2
+    M5              470532         96771           20.57%             0 /  1 /  1
+    M6              347168        153026           44.08%             0 /  0 /  0
+    Total          1406579        460647           32.75%             2 /  3 /  9
 
 The overflow is not zero. It lies within the real tracks and is run to run
 noise of a few tracks at the channel mouths, and the detailed router cleared
