@@ -6,10 +6,12 @@
 CHECKS_DIR ?= $(shell mkdir -p $(BUILD) && realpath $(BUILD))/checks
 EQ_BUDGET ?= 3600
 CHECK_THREADS ?= 3
+# Stage whose DEF gives the stitched netlist of the layout checks
+SCAN_STAGE ?= final
 
-.PHONY: checks xcheck xcheck-case eqcheck-cluster eqcheck-cluster-place eqcheck-top eqcheck-case \
+.PHONY: checks xcheck xcheck-case eqcheck-cluster eqcheck-cluster-layout eqcheck-top eqcheck-case \
   scan-cluster scan-case
-checks: xcheck eqcheck-cluster eqcheck-top scan-cluster
+checks: xcheck eqcheck-cluster eqcheck-cluster-layout eqcheck-top scan-cluster
 
 # X after reset
 xcheck:
@@ -35,9 +37,9 @@ endef
 eqcheck-cluster:
 	$(call eq_run,cluster,sc_cluster,clk,)
 
-# The stitched netlist that scan-cluster writes from the placed DEF
-eqcheck-cluster-place:
-	EQ_DIR=$(CHECKS_DIR)/eqcheck/cluster-place EQ_TOP=sc_cluster EQ_NETLIST=$(CHECKS_DIR)/scan/cluster/netlist.v \
+# The stitched netlist that scan-cluster writes from the layout's DEF
+eqcheck-cluster-layout: scan-cluster
+	EQ_DIR=$(CHECKS_DIR)/eqcheck/cluster-layout EQ_TOP=sc_cluster EQ_NETLIST=$(CHECKS_DIR)/scan/cluster/netlist.v \
 	  EQ_STAGES=$(BUILD)/cluster/stages EQ_RTL='$(cluster_rtl)' EQ_CLOCKS=clk \
 	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$(cluster_macros),$(PLATFORM_LIB)/$(macro).lib)' \
 	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh
@@ -55,7 +57,7 @@ eqcheck-case:
 # Scan shift
 # scan_run: level, top, chains, clocks, sed script that cuts the netlist
 define scan_run
-SCAN_DIR=$(CHECKS_DIR)/scan/$(1)$(if $(5),-case) SCAN_DEF=$(BUILD)/$(1)/place.def SCAN_TOP=$(2) \
+SCAN_DIR=$(CHECKS_DIR)/scan/$(1)$(if $(5),-case) SCAN_DEF=$(BUILD)/$(1)/$(SCAN_STAGE).def SCAN_TOP=$(2) \
 	  SCAN_CHAINS=$(3) SCAN_CLOCKS='$(4)' SCAN_MACROS='$($(1)_macros)' SCAN_CUT=$(5) SCAN_NETLIST=$(SCAN_NETLIST) tools/scan.sh
 endef
 
