@@ -176,3 +176,5 @@ $(BUILD)/top_a/floorplan.odb $(BUILD)/top_b/floorplan.odb: $(cluster_views)
 	  $(call picture,$(@D),$<,$@)
 
 FORCE:
+
+include project.mk

@@ -132,11 +132,12 @@ if {$mode eq "flow"} {
     # test_mode is static in function and only selects the reset pins past
     # the synchronizers; its paths are timed in the shift mode of sign-off.
     set_case_analysis 0 [get_ports test_mode]
-    # scan_en reaches registers of both clocks, so it gets a budget in each,
-    # which gives it its buffer tree.
-    set_input_delay {*}$core_edge -max 380 [get_ports scan_en]
+    # scan_en is timed at the core clock here only so that it gets a buffer
+    # tree and the gated registers stay timed. It switches only in the shift
+    # mode, whose 10 ns period sign-off checks, so it takes no pin budget.
+    set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-    set_input_delay {*}$ring_edge -max 380 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_edge -max 0 -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 }
 

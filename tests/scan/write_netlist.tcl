@@ -1,4 +1,4 @@
-# Verilog netlist of a placed level, for the scan shift simulation
+# Verilog netlist of a placed or routed level, for the scan shift simulation
 # Reads SCAN_DEF, SCAN_LEFS and writes SCAN_NETLIST.
 
 foreach lef $::env(SCAN_LEFS) {
@@ -6,5 +6,5 @@ foreach lef $::env(SCAN_LEFS) {
 }
 read_def $::env(SCAN_DEF)
 
-# Tap cells have no logic
-write_verilog -remove_cells {TAPCELL*} $::env(SCAN_NETLIST)
+# Tap, fill and decap cells have no logic
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(SCAN_NETLIST)

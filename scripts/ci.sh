@@ -1,0 +1,61 @@
+#!/bin/sh
+# Landing checks: sign-off function groups, the flow at full size, the early
+# sign-off run, equivalence, the floorplan check and the own checks. Every
+# step runs, and the script fails if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+export THREADS
+out=build/ci
+mkdir -p "$out"
+failed=""
+
+step() {
+    name=$1
+    shift
+    echo "== $name"
+    start=$(date +%s)
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "   pass ($(( $(date +%s) - start )) s)"
+    else
+        echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+        failed="$failed $name"
+    fi
+}
+
+# Sign-off: lock, design, bench, coverage and mutants
+step lock signoff lock
+step function-top signoff run signoff/sc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/top-function
+step function-cluster signoff run signoff/sc_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/cluster-function
+
+# Throughput over the size range
+step param-throughput tests/param_throughput.sh
+
+# Flow at full size, as far as each level goes
+step flow-cluster make cluster-$(make -s print-cluster_check_stage)
+step flow-top_a make top_a-$(make -s print-top_a_check_stage)
+step flow-top_b make top_b-$(make -s print-top_b_check_stage)
+step flow-results make check-flow
+step layout-case make check-layout-case
+
+# Early sign-off on each level's placed layout
+step early-cluster signoff run signoff/sc_cluster.toml --early build/cluster/place.def --out build/ci/signoff/cluster-early
+step early-top_a signoff run signoff/sc_top.toml --early build/top_a/place.def --out build/ci/signoff/top_a-early
+step early-top_b signoff run signoff/sc_top.toml -D outline=b --early build/top_b/place.def --out build/ci/signoff/top_b-early
+
+# Equivalence of the last netlists, floorplan targets, own checks
+step equivalence make eqcheck-cluster eqcheck-cluster-layout eqcheck-top
+step floorplan-cluster make check-floorplan-cluster
+step floorplan-top_a make check-floorplan-top_a
+step floorplan-top_b make check-floorplan-top_b
+step floorplan-case make -f tests/cases/floorplan/check_floorplan.mk check-floorplan-case
+step own-checks make xcheck scan-cluster
+step own-check-cases make xcheck-case scan-case eqcheck-case
+
+if [ -n "$failed" ]; then
+    echo "CI FAIL:$failed"
+    exit 1
+fi
+echo "CI PASS"
