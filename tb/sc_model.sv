@@ -202,6 +202,12 @@ package sc_model_pkg;
     longint local_hits;
     longint chain_shifts;
 
+    // Steps held at a limit, and updates in which every counter and weight of
+    // a trained slot was held there
+    longint held_up = 0;
+    longint held_down = 0;
+    int     full_holds[bit [41:0]];
+
     bit     in_reset = 1;
     bit     in_startup = 1;
     longint reset_fell;
@@ -359,20 +365,60 @@ package sc_model_pkg;
       end
     endfunction
 
+    // Saturating step that counts a step held at the limit
+    function byte step8(byte value, bit up, ref int held);
+      if (up ? value == 127 : value == -128) begin
+        held++;
+        if (up) held_up++;
+        else held_down++;
+        return value;
+      end
+      return up ? value + 1 : value - 1;
+    endfunction
+
     function void apply_update(sc_update u);
       sc_request m = u.meta;
       for (int s = 0; s < 8; s++) begin
         bit o;
+        int held = 0;
         if (!u.train[s]) continue;
         o = u.taken[s];
         for (int t = 0; t < 12; t++) begin
           int bank = m.sel(t, s);
-          counters[t][bank][m.row[t]][s] = byte'(sat8(int'(counters[t][bank][m.row[t]][s]) + (o ? 1 : -1)));
+          counters[t][bank][m.row[t]][s] = step8(counters[t][bank][m.row[t]][s], o, held);
         end
         for (int k = 0; k < 4; k++)
           for (int i = 0; i < NI; i++)
-            weights[k][m.widx[k]][i][s] = byte'(sat8(int'(weights[k][m.widx[k]][i][s]) + ((o == m.input_bit(k, i, s)) ? 1 : -1)));
+            weights[k][m.widx[k]][i][s] = step8(weights[k][m.widx[k]][i][s], o == m.input_bit(k, i, s), held);
+        if (held == 12 + 4 * NI) full_holds[m.block] = full_hold_count(m.block) + 1;
       end
+    endfunction
+
+    // Sum of one slot of a block accepted next, with nothing in flight
+    function int preview_sum(bit [41:0] block, bit [31:0] pos, bit [7:0] valid, int slot, bit [15:0] mask);
+      core_inputs_t in = '0;
+      sc_request r;
+      int bank;
+      int sum = 0;
+      in.req_addr = block;
+      in.req_slot_valid = valid;
+      in.req_slot_pos = pos;
+      r = accept(in);
+      void'(r.bank_of(slot, bank));
+      r.local_hist[slot] = local_sram[bank][r.lrow];
+      foreach (local_queue[bank][e])
+        if (local_queue[bank][e].row == r.lrow) r.local_hist[slot] = local_queue[bank][e].word;
+      for (int t = 0; t < 12; t++)
+        if (mask[t]) sum += counters[t][r.sel(t, slot)][r.row[t]][slot];
+      for (int k = 0; k < 4; k++)
+        if (mask[12 + k])
+          for (int i = 0; i < NI; i++)
+            sum += r.input_bit(k, i, slot) ? weights[k][r.widx[k]][i][slot] : -weights[k][r.widx[k]][i][slot];
+      return sum;
+    endfunction
+
+    function int full_hold_count(bit [41:0] block);
+      return full_holds.exists(block) ? full_holds[block] : 0;
     endfunction
 
     function void squash_young();
@@ -404,7 +450,9 @@ package sc_model_pkg;
         clear_state();
         in_reset = 1;
         in_startup = 1;
-        if (seen.req_ready || seen.rslv_ready)
+        // A ready flop that starts high at power-up clears only at the first
+        // clk edge when its synchronizer starts low and so sees no falling edge.
+        if (cycle > 0 && (seen.req_ready || seen.rslv_ready))
           err = {err, $sformatf(" req_ready=%0b rslv_ready=%0b expected 0 in reset (Reset and start-up);", seen.req_ready, seen.rslv_ready)};
         if (cycle >= reset_fell + 2 && (seen.pred_taken | seen.pred_invert | seen.pred_conf) != 0)
           err = {err, $sformatf(" pred %s expected zero in reset (Acceptance and timing);", fmt_pred(seen.pred_taken, seen.pred_invert, seen.pred_conf))};

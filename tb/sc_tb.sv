@@ -4,7 +4,7 @@ module sc_tb;
 
   // DUT ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        req_valid = 1'b0;
   wire         req_ready;
   logic [41:0] req_addr = '0;
@@ -24,7 +24,7 @@ module sc_tb;
   logic [7:0]  rslv_taken = '0;
   logic [40:0] rslv_addr = '0;
   logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b1;
   logic        ring_in_valid = 1'b0;
   logic        ring_in_write = 1'b0;
   logic        ring_in_ack = 1'b0;
@@ -147,6 +147,7 @@ module sc_tb;
   } block_desc_t;
 
   block_desc_t custom[bit [41:0]];
+  bit [3:0]    fixed_base[bit [41:0]];
   bit [63:0]   program_salt = 64'h1234;
   bit [41:0]   region_base = '0;
   int          region_bits = 8;
@@ -315,6 +316,9 @@ module sc_tb;
       if (!d.valid[s]) begin
         taken = rand32() % 2 == 1;
         conf = range(0, 7);
+      end else if (fixed_base.exists(block)) begin
+        taken = fixed_base[block][3];
+        conf = int'(fixed_base[block][2:0]);
       end else if (base_mode == 1) begin
         taken = rand32() % 2 == 1;
         conf = range(0, 7);
@@ -1095,10 +1099,142 @@ module sc_tb;
     custom[block] = d;
   endfunction
 
-  // loop: one-block loops at full rate
+  // One-slot block with a fixed base prediction (taken, confidence 0)
+  function automatic void add_slot0_block(bit [41:0] block, int kind, bit base_taken);
+    block_desc_t d = '0;
+    d.valid[0] = 1;
+    d.pos[3:0] = 4'b0101;
+    d.kind[2:0] = 3'(kind);
+    d.target[41:0] = block;
+    custom[block] = d;
+    fixed_base[block] = {base_taken, 3'd0};
+  endfunction
+
+  // Script mode until the model holds every counter and weight of slot 0 of
+  // the watched block at a limit in one update
+  task automatic train_until_held(bit [41:0] first, bit [41:0] second, bit [41:0] watched);
+    int target = model.full_hold_count(watched) + 1;
+    int guard = 0;
+    script_on = 1;
+    fetch_on = 1;
+    while (model.full_hold_count(watched) < target) begin
+      if (script.size() < 4) begin
+        script.push_back(first);
+        script.push_back(second);
+      end
+      @(posedge clk);
+      if (++guard > 20000) fail("saturation: counters and weights were not driven to a limit");
+    end
+    drain();
+    script.delete();
+  endtask
+
+  task automatic run_script(bit [41:0] blocks[$]);
+    script_on = 1;
+    script = blocks;
+    fetch_on = 1;
+    while (script.size() > 0) @(posedge clk);
+    drain();
+  endtask
+
+  task automatic set_seeds(int value);
+    image_write(8'h41, 32'((value << 16) | value));
+    image_write(8'h42, 32'((value << 16) | value));
+  endtask
+
+  localparam int REVEAL_BOTH = 0;
+  localparam int REVEAL_FALL = 1;
+  localparam int REVEAL_RISE = 2;
+
+  // One prediction of slot 0 with only the tables and weights of mask
+  // enabled, the thresholds placed 100 from the model's sum on the side that
+  // a wrapped value would cross
+  task automatic reveal(bit [41:0] block, bit [15:0] mask, int side);
+    int sum = model.preview_sum(block, custom[block].pos, custom[block].valid, 0, mask);
+    int threshold = side == REVEAL_BOTH ? 112 : side == REVEAL_FALL ? sum - 100 : -sum - 100;
+    int checked_before = checked_preds;
+    if (threshold < 0 || threshold > 1023 || (side == REVEAL_BOTH && (sum < -80 || sum > 80)))
+      fail($sformatf("saturation: sum %0d with enables %04h is out of reach of a threshold", sum, mask));
+    image_write(8'h40, 32'(mask));
+    set_seeds(threshold);
+    run_script('{block});
+    if (checked_preds == checked_before) fail("saturation: the revealing prediction was not checked");
+  endtask
+
+  // Saturation of every counter and weight of slot 0, upwards and downwards.
+  // With no table enabled and the thresholds high no prediction is confident,
+  // so every resolve trains. Each direction ends with predictions that sit
+  // between the thresholds, so that a value that wraps instead of holding at
+  // its limit moves pred_* away from the model.
+  task automatic run_saturation();
+    bit [41:0] block = region_base ^ 42'h10040;
+    bit [41:0] partner = region_base ^ 42'h10184;
+    bit [41:0] quiet = block ^ 42'h8;
+    bit [41:0] filler[2] = '{region_base ^ 42'h20010, region_base ^ 42'h20124};
+    bit [41:0] blocks[$];
+    longint held_before = model.held_up + model.held_down;
+    add_slot0_block(block, KIND_ALWAYS, 1);
+    add_slot0_block(partner, KIND_ALWAYS, 1);
+    add_slot0_block(quiet, KIND_NEVER, 0);
+    add_slot0_block(filler[0], KIND_ALWAYS, 1);
+    add_slot0_block(filler[1], KIND_ALWAYS, 1);
+    extra_flush_permille = 0;
+    latency_mode = 2;
+    drain();
+    image_write(8'h40, 32'h0);
+    set_seeds(1023);
+
+    // Upwards, taken with every input 1. The partner keeps IMLI at zero, and
+    // every taken block has A[1:0] = 0, so PH stays zero.
+    train_until_held(block, partner, block);
+    reveal(block, 16'h00FF, REVEAL_FALL);
+    run_script('{partner});
+    reveal(block, 16'h0F00, REVEAL_FALL);
+
+    // Not-taken blocks clear the global inputs while the local ones stay 1,
+    // so the weights cancel
+    blocks.delete();
+    for (int i = 0; i < 40; i++) blocks.push_back(quiet);
+    run_script(blocks);
+    reveal(block, 16'hF000, REVEAL_BOTH);
+    run_script('{partner});
+
+    // Downwards, not taken against a taken base: every resolve flushes, the
+    // local inputs stay 1 and the global ones 0
+    custom[block].kind[2:0] = 3'(KIND_NEVER);
+    image_write(8'h40, 32'h0);
+    set_seeds(1023);
+    train_until_held(block, block, block);
+
+    // Taken blocks set the global inputs, whose weights sit at +127 against
+    // -128 of the local ones
+    blocks.delete();
+    for (int i = 0; i < 40; i++) blocks.push_back(filler[i % 2]);
+    run_script(blocks);
+    reveal(block, 16'hF000, REVEAL_BOTH);
+
+    // Back to the training context for the tables
+    blocks.delete();
+    for (int i = 0; i < 100; i++) blocks.push_back(quiet);
+    run_script(blocks);
+    reveal(block, 16'h00FF, REVEAL_RISE);
+    reveal(block, 16'h0F00, REVEAL_RISE);
+
+    script_on = 0;
+    image_write(8'h40, 32'hFFFF);
+    image_write(8'h41, 32'h00400040);
+    image_write(8'h42, 32'h00400040);
+    extra_flush_permille = 5;
+    latency_mode = 0;
+    $display("saturation: %0d steps held at a limit", model.held_up + model.held_down - held_before);
+  endtask
+
+  // loop: saturation of one slot, then one-block loops at full rate
   task automatic run_loop();
     bit [31:0] status_value;
     start_run();
+    run_saturation();
+    fetch_pc = region_base;
     for (int i = 0; i < 6; i++) begin
       bit [41:0] block = region_add(region_base, 16 * i + 5);
       add_loop_block(block, 1 + i % 4 + (i == 5 ? 4 : 0), 400 + 50 * i);
@@ -1271,7 +1407,11 @@ module sc_tb;
 
   // Main
   initial begin
+    // Both resets start high and fall after time 0, because the asynchronous
+    // clears of the reset synchronizers act only on a falling edge.
     #(1ps);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     $display("sc_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":      run_workload();
