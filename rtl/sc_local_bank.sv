@@ -3,7 +3,9 @@
 // entry per row. A stage-1 search that hits takes the queue word and leaves the
 // SRAM free, and every cycle with a free SRAM port writes the oldest entry back.
 // Stage-7 inserts update a matching entry in place or append, dropping the oldest
-// when a ninth entry would be needed.
+// when a ninth entry would be needed. In stage 2 the word is shifted left by the
+// count of in-flight directions and takes them in its low bits, the stage-3
+// direction last.
 
 module sc_local_bank (
   input  logic        clk,
@@ -12,7 +14,12 @@ module sc_local_bank (
 
   input  logic        search_valid,
   input  logic [7:0]  search_row,
-  output logic [31:0] read_word,
+
+  input  logic [4:0]  shift_select,
+  input  logic [3:0]  shift_bits,
+  input  logic        stage3_shift,
+  input  logic        stage3_bit,
+  output logic [31:0] merged_word,
 
   input  logic        insert_valid,
   input  logic [7:0]  insert_row,
@@ -76,7 +83,7 @@ module sc_local_bank (
     .rdata (sram_rdata)
   );
 
-  // Stage-2 word select
+  // Stage-1 word hold
   // An insert to the searched row in the search cycle is newer than both the
   // queue and the SRAM, so it takes priority in the held word.
   logic        bypass;
@@ -101,7 +108,33 @@ module sc_local_bank (
     held_select <= bypass || search_hit;
   end
 
-  assign read_word = held_select ? held_word : sram_rdata;
+  // Stage-2 merge
+  // shift_select is one-hot in the count of stages 4 to 7, or zero for an
+  // unused bank. The held word and the new bits come from flops, so they are
+  // merged ahead of the SRAM data, which then passes through one AND-OR level
+  // and the stage-3 mux. The stage-3 term comes last because it is the latest.
+  logic [4:0]  sram_select;
+  logic [31:0] early_word;
+  logic [31:0] count_word;
+
+  always_comb begin
+    sram_select = held_select ? 5'b0 : shift_select;
+    early_word = {28'b0, shift_bits};
+    for (int n = 0; n < 5; n++) begin
+      if (held_select && shift_select[n]) begin
+        early_word = early_word | (held_word << n);
+      end
+    end
+  end
+
+  always_comb begin
+    count_word = early_word;
+    for (int n = 0; n < 5; n++) begin
+      count_word = count_word | ({32{sram_select[n]}} & (sram_rdata << n));
+    end
+  end
+
+  assign merged_word = stage3_shift ? {count_word[30:0], stage3_bit} : count_word;
 
   // Queue update
   // The write-back leaves the queue before the insert looks at it, so an insert

@@ -2,8 +2,9 @@
 // Stage 1 searches every bank queue and reads the SRAM on a miss. Stage 2 takes
 // the word from the queue, the same-cycle insert or the SRAM, and then shifts in
 // the base directions of the live requests in stages 3 to 7 that hit the same row.
-// Each request carries its row and words down to stage 7, where it inserts its
-// predicted directions into the queues.
+// The words stay in bank order down to stage 7, where each request inserts its
+// predicted directions into the queues, and s3_local is put in slot order after
+// the stage-3 flops.
 
 module sc_local_hist (
   input  logic         clk,
@@ -76,43 +77,112 @@ module sc_local_hist (
   end
 
   // Chain terms of stages 3 to 7, in bank order
-  logic [7:0] chain_enable [3:7];
+  // For each bank, the valid slot that uses it and the valid slots ahead of
+  // that one are registered a stage early, so the stage-3 terms are a single
+  // AND-OR over s3_base_taken rather than a rotation of it.
+  logic [7:0] bank_slot [8];
+  logic [7:0] earlier_slots [8];
+  logic [7:0] chain_enable [3:6];
   logic [7:0] chain_bit [3:7];
 
-  assign chain_enable[3] = rotl8(through_first(slot_valid[3], s3_base_taken), rotation[3]);
-  assign chain_bit[3] = rotl8(s3_base_taken, rotation[3]);
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] slot;
+      logic [7:0] slot_bit;
+      slot = 3'(b) - rotation[2];
+      slot_bit = 8'b1 << slot;
+      bank_slot[b] <= {8{slot_valid[2][slot]}} & slot_bit;
+      earlier_slots[b] <= slot_valid[2] & (slot_bit - 8'd1);
+    end
+  end
 
-  for (genvar k = 4; k <= 7; k++) begin : g_chain
-    always_ff @(posedge clk) begin
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      chain_enable[3][b] = |bank_slot[b] && !(|(earlier_slots[b] & s3_base_taken));
+      chain_bit[3][b] = |(bank_slot[b] & s3_base_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 4; k <= 6; k++) begin
       chain_enable[k] <= chain_enable[k-1];
+    end
+    for (int k = 4; k <= 7; k++) begin
       chain_bit[k] <= chain_bit[k-1];
     end
   end
 
   // Stage-7 insert terms
-  logic [255:0] s4_local;
-  logic [255:0] s5_local;
-  logic [255:0] s6_local;
-  logic [255:0] s7_local;
+  logic [255:0] s3_word;
+  logic [255:0] s4_word;
+  logic [255:0] s5_word;
+  logic [255:0] s6_word;
+  logic [255:0] s7_word;
   logic [7:0]  insert_slots;
   logic [7:0]  bank_insert;
+  logic [7:0]  bank_insert_taken;
   logic [31:0] bank_insert_word [8];
 
   assign insert_slots = through_first(slot_valid[7], insert_taken);
   assign bank_insert = {8{insert_valid}} & rotl8(insert_slots, rotation[7]);
+  assign bank_insert_taken = rotl8(insert_taken, rotation[7]);
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [2:0] slot;
-      slot = 3'(b) - rotation[7];
-      bank_insert_word[b] = {s7_local[32*slot +: 31], insert_taken[slot]};
+      bank_insert_word[b] = {s7_word[32*b +: 31], bank_insert_taken[b]};
     end
   end
 
+  // Stage-2 merge terms
+  // Every select of the merge comes from flops: the row compares and the chain
+  // terms of stages 4 to 7 are taken one cycle ahead, and only the stage-3 term
+  // waits for s3_base_taken. Stages are applied oldest first, so the stage-7
+  // direction ends up in the highest new bit.
+  logic        row_match;
+  logic [7:0]  chain_candidate [4:7];
+  logic [7:0]  bank_used;
+  logic [7:0]  chain_match [4:7];
+  logic [4:0]  shift_select [8];
+  logic [3:0]  shift_bits [8];
+  logic [7:0]  stage3_shift;
+
+  always_ff @(posedge clk) begin
+    row_match <= lrow[2] == s1_lrow;
+    for (int k = 4; k <= 7; k++) begin
+      chain_candidate[k] <= {8{lrow[k-1] == s1_lrow}} & chain_enable[k-1];
+    end
+    bank_used <= rotl8(s1_slot_valid, s1_rotation);
+  end
+
+  for (genvar k = 4; k <= 7; k++) begin : g_match
+    assign chain_match[k] = {8{stage_live[k]}} & chain_candidate[k];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [4:0] count;
+      logic [3:0] bits;
+      count = 5'b1;
+      bits = '0;
+      for (int k = 7; k >= 4; k--) begin
+        if (chain_match[k][b]) begin
+          count = {count[3:0], 1'b0};
+          bits = {bits[2:0], chain_bit[k][b]};
+        end
+      end
+      shift_select[b] = {5{bank_used[b]}} & count;
+      shift_bits[b] = {4{bank_used[b]}} & bits;
+    end
+  end
+
+  // The stage-3 term is the latest, and it comes last in the chain, so it is
+  // applied by a 2:1 mux after the rest.
+  assign stage3_shift = {8{stage_live[3] && row_match}} & bank_used & chain_enable[3];
+
   // Banks
   logic [7:0]  bank_search;
-  logic [31:0] bank_word [8];
   logic [7:0]  bank_drop;
+  logic [255:0] merged_word;
 
   assign bank_search = {8{s1_valid}} & rotl8(s1_slot_valid, s1_rotation);
 
@@ -123,7 +193,11 @@ module sc_local_hist (
       .scan_en      (scan_en),
       .search_valid (bank_search[b]),
       .search_row   (s1_lrow),
-      .read_word    (bank_word[b]),
+      .shift_select (shift_select[b]),
+      .shift_bits   (shift_bits[b]),
+      .stage3_shift (stage3_shift[b]),
+      .stage3_bit   (chain_bit[3][b]),
+      .merged_word  (merged_word[32*b +: 32]),
       .insert_valid (bank_insert[b]),
       .insert_row   (lrow[7]),
       .insert_word  (bank_insert_word[b]),
@@ -133,31 +207,9 @@ module sc_local_hist (
     );
   end
 
-  // Stage-2 chain
-  // Requests in flight are applied oldest first, so the stage-7 request's
-  // direction ends up in the highest new bit.
-  logic [31:0]  merged_word [8];
-  logic [255:0] local_next;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      merged_word[b] = bank_word[b];
-      for (int k = 7; k >= 3; k--) begin
-        if (stage_live[k] && lrow[k] == lrow[2] && chain_enable[k][b]) begin
-          merged_word[b] = {merged_word[b][30:0], chain_bit[k][b]};
-        end
-      end
-    end
-
-    for (int s = 0; s < 8; s++) begin
-      logic [2:0] bank;
-      bank = 3'(s) + rotation[2];
-      local_next[32*s +: 32] = {32{slot_valid[2][s]}} & merged_word[bank];
-    end
-  end
-
-  // Local words of stages 3 to 7
+  // Local words of stages 3 to 7, in bank order
   logic [7:3] stage_clk;
+  logic [2:0] s3_rotation;
 
   for (genvar k = 3; k <= 7; k++) begin : g_stage_gate
     sc_clock_gate u_gate (
@@ -169,23 +221,33 @@ module sc_local_hist (
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    s3_local <= local_next;
+    s3_word <= merged_word;
+    s3_rotation <= rotation[2];
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    s4_local <= s3_local;
+    s4_word <= s3_word;
   end
 
   always_ff @(posedge stage_clk[5]) begin
-    s5_local <= s4_local;
+    s5_word <= s4_word;
   end
 
   always_ff @(posedge stage_clk[6]) begin
-    s6_local <= s5_local;
+    s6_word <= s5_word;
   end
 
   always_ff @(posedge stage_clk[7]) begin
-    s7_local <= s6_local;
+    s7_word <= s6_word;
+  end
+
+  // Slot order for the clusters and the metadata
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [2:0] bank;
+      bank = 3'(s) + s3_rotation;
+      s3_local[32*s +: 32] = s3_word[32*bank +: 32];
+    end
   end
 
   // Drop counter
