@@ -12,8 +12,8 @@ top_b_lefs := $(top_lefs)
 
 # Stage that each level's checks read: the furthest one the flow reaches
 cluster_check_stage ?= final
-top_a_check_stage ?= place
-top_b_check_stage ?= place
+top_a_check_stage ?= final
+top_b_check_stage ?= final
 
 include tools/checks.mk
 

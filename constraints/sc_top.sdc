@@ -117,14 +117,16 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ring_edge -max 4000 $ring_outputs
     set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
-    # South edge, scan pins at the request and prediction budgets
-    set_input_delay {*}$core_edge -max 380 $core_scan_in
+    # South edge, scan pins. They carry no functional data: with scan_en low
+    # no register takes scan_in, and nothing samples scan_out. The tester's
+    # budgets apply in shift, so here they only have to fit the cycle.
+    set_input_delay {*}$core_edge -max 0 $core_scan_in
     set_input_delay {*}$core_edge -min 0 $core_scan_in
-    set_output_delay {*}$core_edge -max 430 $core_scan_out
+    set_output_delay {*}$core_edge -max 0 $core_scan_out
     set_output_delay {*}$core_edge -min 0 $core_scan_out
-    set_input_delay {*}$ring_edge -max 380 $ring_scan_in
+    set_input_delay {*}$ring_edge -max 0 $ring_scan_in
     set_input_delay {*}$ring_edge -min 0 $ring_scan_in
-    set_output_delay {*}$ring_edge -max 430 $ring_scan_out
+    set_output_delay {*}$ring_edge -max 0 $ring_scan_out
     set_output_delay {*}$ring_edge -min 0 $ring_scan_out
 }
 
@@ -152,6 +154,13 @@ if {$mode ne "shift"} {
     set_max_delay 952 -ignore_clock_latency -from $reset_inputs
     # Removal and hold on the reset pins mean nothing, since the release is resynchronized
     set_false_path -hold -from $reset_inputs
+} else {
+    # In shift, test_mode takes the reset pins past the synchronizers, and the
+    # tester holds them steady while it shifts. Only the asynchronous clears
+    # (the synchronizers and the ready flops) see a pin edge at no fixed time,
+    # so only their removal check is dropped; the reset paths into the logic
+    # keep theirs.
+    set_false_path -hold -from $reset_inputs -to [get_pins */RESETN]
 }
 
 # Core and ring crossings

@@ -34,9 +34,11 @@ step function-cluster signoff run signoff/sc_cluster.toml --only lock,design,ben
 step param-throughput tests/param_throughput.sh
 
 # Flow at full size, as far as each level goes
-step flow-cluster make cluster-$(make -s print-cluster_check_stage)
-step flow-top_a make top_a-$(make -s print-top_a_check_stage)
-step flow-top_b make top_b-$(make -s print-top_b_check_stage)
+for level in cluster top_a top_b; do
+    stage=$(make -s print-${level}_check_stage)
+    step flow-$level make $level-$stage $level-$stage-report
+done
+step cluster-views make cluster-views
 step flow-results make check-flow
 step layout-case make check-layout-case
 

@@ -16,16 +16,18 @@ name = "shift"
 sdc = ["constraints/sc_top.sdc"]
 vars = { sdc_mode = "shift" }
 
-# Scan pins in functional mode, at the request and prediction budgets
+# Scan pins in functional mode carry no data (scan_en is low and nothing
+# samples scan_out), so they only have to fit the cycle; the tester's budget
+# applies in shift.
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.430]
+output_ns = [0.0, 0.0]
 
 # Hardened cluster and the memories
 [[macro]]
@@ -47,6 +49,13 @@ name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
 # Resets and the ring crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_cluster0.rst_n", "u_cluster1.rst_n", "u_cluster2.rst_n", "u_cluster3.rst_n"]
+modes = ["func"]
+reason = "each cluster takes the core reset from the top's synchronizer as a synchronous reset into its own flops, which its own sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
