@@ -1,0 +1,53 @@
+# Top placement settings of the place-and-route tool, before global placement
+# They are kept in the database for every later step.
+
+# No repairs against crosstalk
+# The tool's default repair buffers nets into or over hardened blocks, and
+# resets, for crosstalk that no limit of the sign-off asks for. At global
+# route it put 16,351 buffers on 14,035 nets of the top and missed setup by
+# 216 ps.
+set_signoff_parts -noise_cures 0
+
+# Every input and output keeps a buffer of its own
+# Repair took out the input buffers of three ring inputs, which sign-off's
+# electrical check asks for at each port that switches.
+set_opt_config -keep_port_buffers 1
+
+# Upper layers for the nets that cross the cluster column
+# The scan ports of the northern clusters' chains sit on the south edge,
+# 250 to 420 um from their cluster pins, and still carry the request and
+# prediction budgets in the functional mode. Estimated on the lower layers,
+# repair strung a BUFx6f every 30 um on them, so they are kept to M5 to M7.
+# rst_n reaches registers over the whole band within one cycle less the
+# tree's latency, so it gets the same layers.
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set long_nets {}
+
+# Scan nets longer than 200 um between their port and a cluster pin
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set port [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set length [expr {(abs($x - [$port xMin]) + abs($y - [$port yMin])) / double($units)}]
+    if {$length > 200.0} {
+      lappend long_nets [$net getName]
+    }
+  }
+}
+
+lappend long_nets [[[$block findBTerm rst_n] getNet] getName]
+set long_nets [lsort -unique $long_nets]
+set_net_routing -layers M5-M7 [get_nets $long_nets]
+utl::info FLW 962 "[llength $long_nets] nets on M5 to M7: [join $long_nets { }]"
