@@ -2,12 +2,14 @@
 #
 # make                     every level to its final layout
 # make cluster-place       one level up to one stage
-# make cluster-views       the cluster's LEF and its slow and fast Liberty
+# make cluster-views       the cluster's LEF and its slow, typical and fast Liberty
 # make top_b-groute-check  global route of a placed top, with the ring nets
+# make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both
+#                          outlines and the cluster, under build/handoff/
 #
-# Each stage keeps its database and DEF under build/LEVEL/. A stage runs
-# again only when the content of its inputs changes: its .sum file lists
-# their hashes and is rewritten only when one of them differs.
+# Each stage keeps its database, DEF and picture under build/LEVEL/. A
+# stage runs again only when the content of its inputs changes: its .sum
+# file lists their hashes and is rewritten only when one of them differs.
 
 include tools/tools.mk
 
@@ -40,6 +42,7 @@ top_a_sdc := constraints/sc_top.sdc
 top_a_macros := $(top_macros)
 top_a_boxes := sc_cluster
 top_a_box_libs := $(BUILD)/cluster/sc_cluster_slow.lib
+top_a_box_views := $(BUILD)/cluster/sc_cluster
 top_a_vars := OUTLINE=a
 
 top_b_design := sc_top
@@ -48,21 +51,24 @@ top_b_rtl := $(top_rtl)
 top_b_sdc := constraints/sc_top.sdc
 top_b_macros := $(top_macros)
 top_b_boxes := sc_cluster
+top_b_box_views := $(BUILD)/cluster/sc_cluster
 top_b_vars := OUTLINE=b
 top_b_synth_from := top_a
 
 # Content hashes
 # sum_file: the hashes of the prerequisites and the words given
+# The list goes to a file of the shell's own, so that makes run side by side
+# do not share it.
 define sum_file
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs of $@ changed"; fi
 endef
 
 # Stage scripts
 floorplan_scripts = $(wildcard flow/$(1)/*.tcl flow/$(1).pins) flow/scan_swap.tcl
-place_scripts = flow/scan_stitch.tcl flow/place_repair.tcl
-cts_scripts = flow/cts_pre.tcl flow/cts_post.tcl
+place_scripts = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter sc_top,$(1)),tools/top_place.tcl flow/sc_top/tie_nets.tcl)
+cts_scripts = flow/cts_pre.tcl flow/cts_post.tcl $(wildcard flow/$(1)/cts_post.tcl)
 groute_scripts = $(wildcard flow/$(1)/fastroute.tcl)
 route_scripts =
 final_scripts =
@@ -120,7 +126,9 @@ $(1)-$(2)-report: $$($(1)_dir)/$(2).rpt
 $$($(1)_dir)/$(2).rpt: $$($(1)_dir)/$(2).odb flow/report.tcl
 	STAGE_ODB=$$(abspath $$<) FLOW_SDC=$$(abspath $$($(1)_sdc)) CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(2)),0,1) \
 	  PARASITICS=$(if $(filter floorplan place cts,$(2)),placement,$(if $(filter groute,$(2)),global_routing,extraction)) \
-	  REPORT_MACRO_LIBS='$$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib)' MACRO_HALO=2 \
+	  REPORT_SLOW_LIBS='$$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib) $$(addsuffix _slow.lib,$$($(1)_box_views))' \
+	  REPORT_FAST_LIBS='$$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib) $$(addsuffix _fast.lib,$$($(1)_box_views))' \
+	  MACRO_HALO=2 \
 	  $$(call pnr_script,$$($(1)_dir),flow/report.tcl,$(2)_report)
 	grep '^figure' $$($(1)_dir)/$(2)_report.log > $$@
 
@@ -132,6 +140,8 @@ $$($(1)_dir)/$(2).odb: $$($(1)_dir)/$(2).sum
 	cp $$($(1)_results)/$(orfs_out_$(2)).odb $$@
 	STAGE_ODB=$$(abspath $$@) STAGE_DEF=$$(abspath $$($(1)_dir)/$(2).def) \
 	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,$(2)_def)
+	PICTURE_LEFS='$$(if $$($(1)_boxes),$$(abspath $$(BUILD)/cluster/sc_cluster.lef))' \
+	  $$(call picture,$$($(1)_dir),$$($(1)_dir)/$(2).def,$$($(1)_dir)/$(2).png)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -147,8 +157,9 @@ top_a-groute-check top_b-groute-check: top_%-groute-check: $(BUILD)/top_%/place.
 
 # Views of the hardened cluster, one session a corner
 cluster_views := $(BUILD)/cluster/sc_cluster.lef $(BUILD)/cluster/sc_cluster_slow.lib $(BUILD)/cluster/sc_cluster_fast.lib
+cluster_typical_view := $(BUILD)/cluster/sc_cluster_typical.lib
 .PHONY: cluster-views
-cluster-views: $(cluster_views)
+cluster-views: $(cluster_views) $(cluster_typical_view)
 
 $(BUILD)/cluster/sc_cluster_slow.lib $(BUILD)/cluster/sc_cluster.lef &: $(BUILD)/cluster/final.odb flow/write_views.tcl $(cluster_sdc)
 	STAGE_ODB=$(abspath $<) FLOW_SDC=$(abspath $(cluster_sdc)) VIEW_CORNER=slow \
@@ -156,11 +167,52 @@ $(BUILD)/cluster/sc_cluster_slow.lib $(BUILD)/cluster/sc_cluster.lef &: $(BUILD)
 	  VIEW_LIB=$(abspath $(BUILD)/cluster/sc_cluster_slow.lib) VIEW_LEF=$(abspath $(BUILD)/cluster/sc_cluster.lef) \
 	  $(call pnr_script,$(BUILD)/cluster,flow/write_views.tcl,views_slow)
 
-$(BUILD)/cluster/sc_cluster_fast.lib: $(BUILD)/cluster/final.odb flow/write_views.tcl $(cluster_sdc)
-	STAGE_ODB=$(abspath $<) FLOW_SDC=$(abspath $(cluster_sdc)) VIEW_CORNER=fast \
+$(BUILD)/cluster/sc_cluster_fast.lib $(BUILD)/cluster/sc_cluster_typical.lib: $(BUILD)/cluster/sc_cluster_%.lib: \
+    $(BUILD)/cluster/final.odb flow/write_views.tcl $(cluster_sdc)
+	STAGE_ODB=$(abspath $<) FLOW_SDC=$(abspath $(cluster_sdc)) VIEW_CORNER=$* \
 	  VIEW_MACRO_LIBS='$(foreach macro,$(cluster_macros),$(PLATFORM_LIB)/$(macro).lib)' \
 	  VIEW_LIB=$(abspath $@) VIEW_LEF= \
-	  $(call pnr_script,$(BUILD)/cluster,flow/write_views.tcl,views_fast)
+	  $(call pnr_script,$(BUILD)/cluster,flow/write_views.tcl,views_$*)
+
+# Views of the routed tops, one session a corner
+# top_views: level
+define top_views
+$$($(1)_dir)/sc_top_slow.lib $$($(1)_dir)/sc_top.lef &: $$($(1)_dir)/final.odb flow/write_views.tcl $$($(1)_sdc) $$(cluster_views)
+	STAGE_ODB=$$(abspath $$<) FLOW_SDC=$$(abspath $$($(1)_sdc)) VIEW_CORNER=slow \
+	  VIEW_MACRO_LIBS='$$(foreach macro,$$($(1)_macros),$$(abspath $$(PLATFORM_LIB)/$$(macro).lib)) $$(abspath $$(BUILD)/cluster/sc_cluster_slow.lib)' \
+	  VIEW_LIB=$$(abspath $$($(1)_dir)/sc_top_slow.lib) VIEW_LEF=$$(abspath $$($(1)_dir)/sc_top.lef) \
+	  $$(call pnr_script,$$($(1)_dir),flow/write_views.tcl,views_slow)
+
+$$($(1)_dir)/sc_top_fast.lib: $$($(1)_dir)/final.odb flow/write_views.tcl $$($(1)_sdc) $$(cluster_views)
+	STAGE_ODB=$$(abspath $$<) FLOW_SDC=$$(abspath $$($(1)_sdc)) VIEW_CORNER=fast \
+	  VIEW_MACRO_LIBS='$$(foreach macro,$$($(1)_macros),$$(abspath $$(PLATFORM_LIB)/$$(macro).lib)) $$(abspath $$(BUILD)/cluster/sc_cluster_fast.lib)' \
+	  VIEW_LIB=$$(abspath $$@) VIEW_LEF= \
+	  $$(call pnr_script,$$($(1)_dir),flow/write_views.tcl,views_fast)
+endef
+$(foreach level,top_a top_b,$(eval $(call top_views,$(level))))
+
+# Hand-off: both outlines and the cluster once, with the pin order
+HANDOFF := $(BUILD)/handoff
+
+# handoff_level: level, folder name, views folder
+define handoff_level
+	mkdir -p $(HANDOFF)/$(2)
+	cp $($(1)_results)/6_final.gds $(HANDOFF)/$(2)/$($(1)_design).gds
+	cp $($(1)_results)/6_final.v $(HANDOFF)/$(2)/$($(1)_design).v
+	cp $($(1)_results)/6_final.spef $(HANDOFF)/$(2)/$($(1)_design).spef
+	cp $($(1)_results)/6_final.sdc $(HANDOFF)/$(2)/$($(1)_design).sdc
+	cp $(3)/$($(1)_design).lef $(3)/$($(1)_design)_slow.lib $(3)/$($(1)_design)_fast.lib $(HANDOFF)/$(2)/
+
+endef
+
+.PHONY: handoff
+handoff: $(cluster_views) $(foreach level,top_a top_b,$(BUILD)/$(level)/sc_top_slow.lib $(BUILD)/$(level)/sc_top.lef $(BUILD)/$(level)/sc_top_fast.lib)
+	rm -rf $(HANDOFF)
+	$(call handoff_level,cluster,sc_cluster,$(BUILD)/cluster)
+	$(call handoff_level,top_a,sc_top_a,$(BUILD)/top_a)
+	$(call handoff_level,top_b,sc_top_b,$(BUILD)/top_b)
+	cp flow/sc_top.pins $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 
 # The top is synthesized once for both outlines
 $(BUILD)/top_b/synth.v: $(BUILD)/top_a/synth.v

@@ -10,7 +10,7 @@ foreach {corner process} {slow SS fast FF} {
       read_liberty -corner $corner $library/asap7sc7p5t_[format $group $vt $process]
     }
   }
-  foreach lib $::env(REPORT_MACRO_LIBS) {
+  foreach lib $::env(REPORT_[string toupper $corner]_LIBS) {
     read_liberty -corner $corner $lib
   }
 }
@@ -158,23 +158,38 @@ if {$::clock_tree_built} {
   report_clock_skew
   report_clock_latency
 
-  # Port registers against the mean register clock arrival, slow corner
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  set mean [expr {$total / $count}]
-  set worst 0.0
+  # Port registers against the mean clock arrival of their own clock's
+  # registers, slow corner. Macros' clock pins are left out of the mean.
+  set on_ports [dict create]
   foreach name [port_registers $block] {
-    set clock_pin [get_pins -quiet "$name/CLK"]
-    if {$clock_pin ne ""} {
-      set gap [expr {abs([get_property $clock_pin arrival_max_rise] - $mean)}]
-      set worst [expr {max($worst, $gap)}]
+    dict set on_ports $name 1
+  }
+  set worst 0.0
+  foreach clock [all_clocks] {
+    set arrivals {}
+    set port_arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set name [file dirname [get_full_name $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      if {[dict exists $on_ports $name]} {
+        lappend port_arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set clock_name [get_property $clock full_name]
+    puts "figure register_clock_mean_${clock_name}_ps [format %.1f $mean]"
+    foreach arrival $port_arrivals {
+      set worst [expr {max($worst, abs($arrival - $mean))}]
     }
   }
-  puts "figure register_clock_mean_ps [format %.1f $mean]"
   puts "figure port_register_clock_offset_ps [format %.1f $worst]"
 }
 report_checks -path_delay max -group_path_count 3 -format end

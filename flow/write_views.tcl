@@ -5,7 +5,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
-set process [dict get {slow SS fast FF} $::env(VIEW_CORNER)]
+set process [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {

@@ -12,3 +12,26 @@ top_floorplan,top_b,place,-21.7,,5.8,,,7738.4,53726,band 47.088 um; check utiliz
 top_floorplan,top_b,place,-60.0,-3216.6,2.9,,,7589.1,51820,band 48.816 um; check utilization 62.5%; floorplan check pass
 top_floorplan,top_a,place,-73.1,-5920.3,6.0,,,7601.1,51846,width 244.458 um; strip of decap; floorplan check pass
 top_b_groute,top_b,groute,,,,43,,7589.1,51820,before the tree; M3 17 M5 13 M7 13; 88 ring nets in the middle channel
+top_place_paths,top_a,place,-73.1,-5920.3,6.0,,,7601.1,51846,scan_en at 380 ps in the flow SDC (rerun: same)
+top_place_paths,top_a,place,35.5,0,6.0,,,7603.4,51874,scan_en without budget; SRAM views only in the report
+top_place_paths,top_b,place,25.9,0,6.1,,,,,scan_en without budget; SRAM views only in the report
+top_place_paths,top_a,place,16.0,,4.9,,,,,request-stage band flops in a region (rejected)
+top_place_paths,top_b,place,-0.1,,7.4,,,,,request-stage band flops in a region (rejected)
+top_place_paths,top_a,place,-35.1,,6.0,,,7603.4,51874,cluster views loaded; worst u_cluster0 scan_out
+top_place_paths,top_a,place,37.5,0,5.8,,,,51999,clock and rst_n at y 209; long scan nets and rst_n on M5-M7
+top_place_paths,top_b,place,42.4,0,5.8,,,,51560,clock and rst_n at y 209; long scan nets and rst_n on M5-M7
+top_clock_tree,top_a,cts,-126.7,-50316.3,3.6,,,8061.6,56946,clock at y 96; RVT tree; latency 602 ps
+top_clock_tree,top_a,groute,-216.3,,10.5,,,9658.6,76038,crosstalk repairs on: 16351 buffers; latency 674 ps
+top_clock_tree,top_a,groute,-118.8,,9.5,13,,,59192,crosstalk repairs off; latency 649 ps
+top_clock_tree,top_a,groute,-95.7,,17.1,,,,60671,CTS_BUF_DISTANCE 60 (rejected); latency 693 ps
+top_clock_tree,top_a,groute,-58.6,,19.6,,,,57218,SLVT tree; trunks M6-M7; latency 525 ps
+top_clock_tree,top_a,groute,-68.4,,16.5,21,,,56321,netlist with local-history change; latency 458 ps
+top_route_final,top_a,groute,-28.8,,18.8,49,,,55335,reserves M3 M5 M7 0.20; latency 517 ps
+top_route_final,top_b,groute,-45.1,,19.8,40,,,55833,reserves M3 M5 M7 0.20; latency 466 ps
+top_route_final,top_a,final,-2.4,,9.0,,0,7951.3,55335,extracted; miss u_cluster0 scan_out[0] to scan_out[4]
+top_route_final,top_b,final,-23.7,,11.7,,0,7973.0,55833,extracted; miss u_cluster0 scan_out[0] to scan_out[4]
+top_route_final,top_a,floorplan,,,,,,,,grid: clusters' power alone; drop 1.29% with M7 at 10.8 um and 0.68% at 5.4 um
+top_route_final,top_a,groute,26.1,,18.8,54,,,56020,M7 supply at 5.4 um; tie net renamed; shift-mode hold repair (8 buffers); latency 498 ps
+top_route_final,top_b,groute,12.1,,20.0,25,,,56349,M7 supply at 5.4 um; tie net renamed; shift-mode hold repair (none); latency 521 ps
+top_route_final,top_a,final,38.2,,13.7,,0,7966.6,56020,extracted; latency 476 ps
+top_route_final,top_b,final,40.5,,15.6,,0,7973.5,56349,extracted; latency 488 ps

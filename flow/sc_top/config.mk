@@ -25,6 +25,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/sc_cluster_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/sc_cluster_fast.lib
+export ADDITIONAL_GDS = $(CLUSTER_DIR)/orfs/results/asap7/sc_cluster/base/6_final.gds
 
 # Outline
 # The height holds the cluster column: 2.112 um below the south cluster, four
@@ -61,6 +62,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/sc_top/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
+export PRE_GLOBAL_PLACE_TCL = $(REPO)/tools/top_place.tcl
 
 # Scan
 # Chains 4 to 19 pass straight to the clusters in the RTL.
@@ -70,13 +72,17 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Placement repair
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sc_top/tie_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/sc_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# SLVT clock buffers, because the tree's latency comes off the reset's cycle.
+# With RVT buffers and trunks on M4 to M7 (fastroute.tcl), the registers
+# came at 650 ps on global routes, and with these at 525 ps.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

@@ -10,10 +10,12 @@ BAND = 48.816
 MIDDLE_CHANNEL = 2.112 + 2 * (99.36 + 12.0) - 6.0
 
 WEST = [
-    ("clk", 1), ("rst_n", 1),
     ("req_valid", 1), ("req_ready", 1), ("req_addr", 42, 6), ("req_id", 6),
     ("req_slot_valid", 8), ("req_slot_pos", 32),
-    ("base_taken", 8), ("base_conf", 24),
+    # The core clock and reset enter near the middle of the edge, level
+    # with the middle channel, so that the tree and the reset reach the
+    # north and south clusters alike
+    ("base_taken", 8), ("clk", 1), ("rst_n", 1), ("base_conf", 24),
     ("pred_taken", 8), ("pred_invert", 8), ("pred_conf", 8),
     ("rslv_valid", 1), ("rslv_ready", 1), ("rslv_id", 6), ("rslv_flush", 1),
     ("rslv_mask", 8), ("rslv_taken", 8), ("rslv_addr", 41, 6),
