@@ -119,14 +119,14 @@ if {$mode eq "shift"} {
 
     # South edge, scan pins. They carry no functional data: with scan_en low
     # no register takes scan_in, and nothing samples scan_out. The tester's
-    # budgets apply in shift, so here they only have to fit the cycle.
-    set_input_delay {*}$core_edge -max 0 $core_scan_in
+    # budgets apply in shift, so here they take a token 50 ps.
+    set_input_delay {*}$core_edge -max 50 $core_scan_in
     set_input_delay {*}$core_edge -min 0 $core_scan_in
-    set_output_delay {*}$core_edge -max 0 $core_scan_out
+    set_output_delay {*}$core_edge -max 50 $core_scan_out
     set_output_delay {*}$core_edge -min 0 $core_scan_out
-    set_input_delay {*}$ring_edge -max 0 $ring_scan_in
+    set_input_delay {*}$ring_edge -max 50 $ring_scan_in
     set_input_delay {*}$ring_edge -min 0 $ring_scan_in
-    set_output_delay {*}$ring_edge -max 0 $ring_scan_out
+    set_output_delay {*}$ring_edge -max 50 $ring_scan_out
     set_output_delay {*}$ring_edge -min 0 $ring_scan_out
 }
 

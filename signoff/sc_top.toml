@@ -17,17 +17,17 @@ sdc = ["constraints/sc_top.sdc"]
 vars = { sdc_mode = "shift" }
 
 # Scan pins in functional mode carry no data (scan_en is low and nothing
-# samples scan_out), so they only have to fit the cycle; the tester's budget
-# applies in shift.
+# samples scan_out), so they take a token 50 ps; the tester's budget applies
+# in shift.
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.050]
 
 # Hardened cluster and the memories
 [[macro]]
