@@ -100,7 +100,8 @@ First review
      - medium
      - The band is sized for its vertical tracks, and the ring pins face the
        middle channel in both outlines.
-     - Global route of outline B with the cluster views
+     - Global route of outline B with the cluster views: all 88 ring nets
+       in the middle channel (``runs/top_b_groute.rst``)
    * - R10
      - With ``scan_en`` held high in the flow's constraints, gated registers
        pass no clock in the flow's timer, and shift-mode hold on them is never
@@ -158,9 +159,10 @@ Second review and architecture changes
      - The top's IR check has no load for the clusters.
      - medium
      - None needed: the sign-off command adds each hardened block's own
-       sign-off power to its instances in the top's IR analysis. The clusters'
-       SRAM powers are in the cluster's limits.
-     - IR drop of the top's first full sign-off run
+       sign-off power to its instances in the top's IR analysis. The top's
+       first run drew 241 mW in its macros, the four clusters included, and
+       its worst drop sat at ``u_cluster0``.
+     - IR drop of outline A's sign-off runs (``runs/signoff_top_a.rst``)
    * - S6
      - A checkpoint of every history per metadata entry (the 96-bit global
        history and the folded registers) does not fit the 512-bit entry next
