@@ -35,3 +35,7 @@ top_route_final,top_a,groute,26.1,,18.8,54,,,56020,M7 supply at 5.4 um; tie net 
 top_route_final,top_b,groute,12.1,,20.0,25,,,56349,M7 supply at 5.4 um; tie net renamed; shift-mode hold repair (none); latency 521 ps
 top_route_final,top_a,final,38.2,,13.7,,0,7966.6,56020,extracted; latency 476 ps
 top_route_final,top_b,final,40.5,,15.6,,0,7973.5,56349,extracted; latency 488 ps
+top_route_final,top_a,groute,39.6,,19.1,78,,7944.4,55485,port buffers kept; scan pins at 50 ps; shift-mode hold repair (17 buffers); latency 445 ps
+top_route_final,top_b,groute,36.4,,18.7,32,,7973.1,56048,port buffers kept; scan pins at 50 ps; shift-mode hold repair (none); latency 508 ps
+top_route_final,top_a,final,58.0,,11.8,,0,7944.4,55485,extracted; latency 433 ps
+top_route_final,top_b,final,34.0,,7.3,,0,7973.1,56048,extracted; latency 486 ps; sign-off +62.1/+7.1 ps; fails only a stale pending row

@@ -10,8 +10,8 @@ top's own scan outputs, and that net also tied bit 511 of the metadata SRAM's
 write data, so ``scan_out[0]`` had two drivers. It also failed IR (1.92% on
 VDD at ``u_cluster0`` against the top's 1.5%, with the clusters' own sign-off
 power of about 50 mW each drawn at their pins), and setup by 2.3 ps on a scan
-path that the functional mode held to the request budget. The stitcher now
-gives each port a net of its own, the grid over the clusters is stronger, and
+path that the functional mode held to the request budget. The tie net no
+longer bears the port's name, the grid over the clusters is stronger, and
 scan pins take only a token budget in the functional mode.
 
 The second run passed slack, IR, equivalence, structure, DRC, LVS, power and

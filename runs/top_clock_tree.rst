@@ -61,18 +61,21 @@ M7 brought the estimate to 430 ps and the global routes to 525 ps.
    * - and a fifth of M3, M5 and M7 in reserve
      - 429 / 517
      - -50.1 / -28.8
-   * - and M7 supply straps at twice the density (final)
+   * - and M7 supply straps at twice the density
      - 459 / 498
      - +26.8 / +26.1
+   * - and port buffers kept, scan pins at 50 ps (final)
+     - 429 / 445
+     - +18.0 / +39.6
 
-On the final layouts, extracted, the registers arrive at 465 to 486 ps in
-A and 479 to 501 ps in B (slow corner). The clusters' own registers, at
-their pin's arrival plus the view's insertion delay, land 18 to 28 ps (A)
-and 17 to 34 ps (B) ahead of the registers' mean. At the fast corner they
-land 36 to 45 ps (A) and 27 to 44 ps (B) ahead, because a cluster's
-insertion delay shrinks to 55% there and the top's tree only to 64%.
-Registers on port paths stay within 8.3 ps of their clock's mean, against
-sign-off's 47.6 ps.
+On the final layouts, extracted, the registers arrive at 425 to 445 ps in
+A and 478 to 498 ps in B (slow corner). The clusters' own registers, at
+their pin's arrival plus the view's insertion delay, land 4 to 17 ps after
+the registers' mean in A and 22 to 29 ps ahead of it in B. At the fast
+corner they land 15 to 27 ps (A) and 33 to 41 ps (B) ahead, because a
+cluster's insertion delay shrinks to 55% there and the top's tree only to
+63 to 64%. Registers on port paths stay within 4.6 ps of their clock's mean,
+against sign-off's 47.6 ps.
 
 Not checked: a tree with its own spine for the cluster pins, and the
 clusters' balance at the fast corner against hold at sign-off.

@@ -8,15 +8,15 @@ routing, fill cells and the GDS merge, with the cluster's GDS merged in
 
 Global routing keeps a quarter of the tracks in reserve, and a fifth on M3,
 M5 and M7, the vertical layers that carry the buses north and south in the
-band. After the repairs on global routes, 54 gcell edges of A and 25 of B
+band. After the repairs on global routes, 78 gcell edges of A and 32 of B
 end one track over that reserve. Every edge still has free tracks, so no
 edge is over its real track count. The detailed router was clean after five
-passes (7,015, 1,642, 474, 169, 100, then 0 violations in A), in 16 s on
+passes (6,932, 1,504, 457, 105, 62, then 0 violations in A), in 13 s on
 8 threads.
 
 The first routed layouts missed setup by 2.4 ps (A) and 23.7 ps (B) on the
 path from cluster 0's ``scan_out[0]`` to the port ``scan_out[4]``, and the
-first sign-off run of A found three more faults, all mended since:
+first two sign-off runs of A found four more faults, all mended since:
 
 - The scan stitching takes the top's own ``scan_out`` ports off the tie-low
   net that synthesis gave them. That net kept the name ``scan_out[0]``
@@ -25,16 +25,21 @@ first sign-off run of A found three more faults, all mended since:
   differed from the RTL, 21 registers behind that SRAM were undecided, and
   ``scan_out[0]`` had two drivers. Such nets are renamed before detailed
   placement (``flow/sc_top/tie_nets.tcl``).
-- The shift mode times the removal of ``rst_n`` at the reset synchronizers,
-  which the flow SDC cuts, and it missed by 55 ps at SS once ``rst_n``
-  entered beside them. Holds are repaired once more after the tree with the
-  shift mode's constraints (``flow/sc_top/cts_post.tcl``). That added 8
-  hold buffers in A and none in B.
+- The shift mode timed the removal of ``rst_n`` at the reset synchronizers,
+  which the flow SDC cuts, and it missed by 55 ps at SS. The SDC now drops
+  that check at the asynchronous clears, and the shift mode keeps hold from
+  the reset pins into the logic. Holds are repaired once more after the
+  tree with the shift mode's constraints (``flow/sc_top/cts_post.tcl``):
+  17 hold buffers in A, none in B.
+- Repair had taken out the input buffers of three ring inputs, which the
+  electrical check wants at every port. Port buffers are now kept
+  (``set_opt_config -keep_port_buffers 1`` in ``tools/top_place.tcl``).
 - Static drop reached 1.92% (VDD) and 1.72% (VSS) at the clusters, against
   1.5%. With the solver's resistances scaled one layer at a time, most of
   the drop was in M6 between the M7 straps. The M7 straps now stand at
   5.4 um instead of 10.8 um; on the floorplan, with the clusters' power
-  alone, the drop fell from 1.29% to 0.68%.
+  alone, the drop fell from 1.29% to 0.68%, and sign-off read 1.17% (VDD)
+  and 0.77% (VSS) in A.
 
 .. list-table::
    :header-rows: 1
@@ -60,22 +65,37 @@ first sign-off run of A found three more faults, all mended since:
      - 55,833
      - 7,973.0
      - 0
-   * - A
+   * - A, with the stronger grid
      - +38.2
      - 40.4 / 13.7
      - 476
      - 56,020
      - 7,966.6
      - 0
-   * - B
+   * - B, with the stronger grid
      - +40.5
      - 40.5 / 15.6
      - 488
      - 56,349
      - 7,973.5
      - 0
+   * - A, port buffers kept, scan pins at 50 ps (final)
+     - +58.0
+     - 35.2 / 11.8
+     - 433
+     - 55,485
+     - 7,944.4
+     - 0
+   * - B, the same (final)
+     - +34.0
+     - 27.3 / 7.3
+     - 486
+     - 56,048
+     - 7,973.1
+     - 0
 
-The scan path from cluster 0 stays the one to watch. The cluster's view
+Since the functional mode gives the scan pins a token 50 ps, the scan path
+from cluster 0 no longer binds, but its cause is still there. The cluster's view
 takes 583 ps from its clock pin to ``scan_out[0]`` (first B), because its
 own last flop drives the pin over a long wire: the view gives that pin
 11.8 fF of its own (``scan_out[2]`` 29.9 fF), and the ``scan_in`` pins take

@@ -1,0 +1,49 @@
+sc_top outline B: first whole sign-off run
+==========================================
+
+The routed outline B (224.856 x 437.76 um, 56,048 placed cells, four cluster
+views and ten SRAMs) went through one whole sign-off run, with the flow and
+constraints that followed the runs of outline A: tie nets renamed, port
+buffers kept, M7 supply straps at 5.4 um and scan pins at 50 ps in the
+functional mode. It took 19 minutes.
+
+Every check that judges the layout passed. Two items are left, and neither
+is the layout's:
+
+- ``electrical``: its pending row (three ring inputs without a port buffer
+  in A) no longer matches anything and has to be removed. The check itself
+  passed, port buffers included.
+- ``crossings``: ``rst_n`` still reaches ``band_op`` and the other core
+  flops through the ``test_mode`` mux of the reset wrapper, as in A. It is
+  open on its pending row, for an RTL change.
+
+``record`` stays open until a run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS
+     - +62.1 ps (``u_local_hist.s3_word[223]`` to ``u_meta_low`` ``wd_in[247]``)
+   * - Hold slack, func and shift, FF
+     - +7.1 ps (``req_addr[42]`` to ``stage_block[1][36]``)
+   * - Clock latency, skew, port skew
+     - 458 ps, 19 ps, 9.5 ps
+   * - Power on the workload
+     - 263.0 mW, 241.3 mW of it in the macros
+   * - Static drop, VDD / VSS
+     - 1.17% / 0.79% at ``u_cluster0`` / ``u_cluster1``
+   * - DRC markers beyond the stock ones
+     - 0
+
+Report lines::
+
+    PASS  slack        48 of 48 items passed, 209 s
+    FAIL  electrical   13 of 14 items passed, 204 s
+            fail pending/*: nothing fails under the pending row sc_top:electrical: remove the row
+    OPEN  crossings    6 of 7 items passed, 278 s
+    PASS  ir           2 of 2 items passed, 624 s
+    PASS  drc          3 of 3 items passed, 1125 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL sc_top-b (not signed off): 27 passed; failed: electrical; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults
