@@ -39,3 +39,6 @@ top_route_final,top_a,groute,39.6,,19.1,78,,7944.4,55485,port buffers kept; scan
 top_route_final,top_b,groute,36.4,,18.7,32,,7973.1,56048,port buffers kept; scan pins at 50 ps; shift-mode hold repair (none); latency 508 ps
 top_route_final,top_a,final,58.0,,11.8,,0,7944.4,55485,extracted; latency 433 ps
 top_route_final,top_b,final,34.0,,7.3,,0,7973.1,56048,extracted; latency 486 ps; sign-off +62.1/+7.1 ps; fails only a stale pending row
+top_route_final,top_a,final,45.9,,17.7,41,0,8012.8,56450,slew margin 10%; extracted; latency 475 ps
+top_route_final,top_b,final,34.0,,10.6,106,0,7956.9,55388,slew margin 10%; extracted; latency 487 ps
+top_route_final,top_a,final,27.0,,17.0,51,0,8008.7,55976,rows for the ring pins' buffers in the strip; ring_in_data[28] slew 10 ps; latency 411 ps

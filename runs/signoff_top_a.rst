@@ -68,3 +68,52 @@ Figures of the second run: setup +39.9 ps at SS, hold +10.7 ps at FF, clock
 latency 452 ps and skew 23 ps, power 262.8 mW on the workload (241.3 mW of it
 in the macros, the four clusters included), static drop 1.17% on VDD and
 0.77% on VSS, 0 DRC markers beyond the stock ones.
+
+A third run, on the layout with port buffers kept and the scan pins at
+50 ps, ended OPEN with setup +60.2 ps (``req_valid`` into
+``band_sel[1][5]``), hold +10.1 ps, clock latency 410 ps and skew 18 ps,
+static drop 1.17% on VDD and 0.77% on VSS, and no DRC marker beyond the
+stock ones. Structure, equivalence, the RTL check, IR and sdc passed. Two
+pins broke the slew limit at SS, both on one net from a cluster output::
+
+    fail slew/func/SS: 2 pins over; worst load_slew9998/A 0.3237 ns (at most 0.32), u_cluster3/partial[13] 0.3237 ns (at most 0.32)
+
+The flow's slew repair now keeps 10% of each limit in hand. ``crossings``
+stays open on its RTL row.
+
+The fourth run, with that margin, still read one pin over at SS::
+
+    fail slew/func/SS: 1 pins over; worst input151/A 0.3316 ns (at most 0.32)
+
+``input151`` buffers ``ring_in_data[28]``, whose pin stands on A's east
+edge, 198 um from the buffer in the band: the strip had no rows level with
+the middle channel, and its other rows are full of fixed decap. The middle
+channel now keeps rows in A's strip, free of decap, and the buffer stands
+at the pin.
+
+The fifth run ended OPEN, with 28 checks passed and only ``crossings`` (its
+RTL row) and ``record`` open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS
+     - +37.2 ps (``u_local_hist.s3_word[226]`` to ``u_meta_low`` ``wd_in[218]``)
+   * - Hold slack, FF
+     - +16.6 ps (``info_conf_q[34][6]`` to ``info_final_q[40][0]/SI``)
+   * - Clock latency, skew, port skew
+     - 389 ps, 43 ps, 34.4 ps (limit 47.6 ps)
+   * - Worst slew at SS
+     - 301 ps (``rebuffer1537/A``, limit 320 ps)
+   * - Power on the workload
+     - 262.7 mW, 241.3 mW of it in the macros
+   * - Static drop, VDD / VSS
+     - 1.17% / 0.77%
+   * - DRC markers beyond the stock ones
+     - 0
+
+::
+
+    SIGNOFF OPEN sc_top-a (not signed off): 28 passed; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults

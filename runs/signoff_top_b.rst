@@ -47,3 +47,13 @@ Report lines::
     PASS  drc          3 of 3 items passed, 1125 s
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF FAIL sc_top-b (not signed off): 27 passed; failed: electrical; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults
+
+A second run, on the layout with 10% of each slew limit kept in hand
+(55,388 placed cells), ended OPEN with 28 checks passed and only
+``crossings`` (its RTL row) and ``record`` open. Setup is +57.4 ps at SS
+(``u_local_hist.s3_word[229]`` to ``u_cluster0/l_local[61]``) and hold
++8.8 ps, clock latency 461 ps, skew 23 ps and port skew 10.4 ps, the worst
+slew 307 ps against 320 (``input133/A``), static drop 1.17% on VDD and
+0.79% on VSS, power 262.8 mW, and no DRC marker beyond the stock ones::
+
+    SIGNOFF OPEN sc_top-b (not signed off): 28 passed; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults

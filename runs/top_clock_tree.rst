@@ -64,18 +64,24 @@ M7 brought the estimate to 430 ps and the global routes to 525 ps.
    * - and M7 supply straps at twice the density
      - 459 / 498
      - +26.8 / +26.1
-   * - and port buffers kept, scan pins at 50 ps (final)
+   * - and port buffers kept, scan pins at 50 ps
      - 429 / 445
      - +18.0 / +39.6
+   * - and 10% of each slew limit in hand
+     - 474 / 506
+     - +16.9 / +20.3
+   * - and rows for the ring pins' buffers in A's strip (final)
+     - 409 / 436
+     - +28.9 / +30.4
 
-On the final layouts, extracted, the registers arrive at 425 to 445 ps in
-A and 478 to 498 ps in B (slow corner). The clusters' own registers, at
-their pin's arrival plus the view's insertion delay, land 4 to 17 ps after
-the registers' mean in A and 22 to 29 ps ahead of it in B. At the fast
-corner they land 15 to 27 ps (A) and 33 to 41 ps (B) ahead, because a
-cluster's insertion delay shrinks to 55% there and the top's tree only to
-63 to 64%. Registers on port paths stay within 4.6 ps of their clock's mean,
-against sign-off's 47.6 ps.
+On the final layouts, extracted, the registers arrive at 389 to 439 ps in
+A and 478 to 495 ps in B (slow corner). The clusters' own registers, at
+their pin's arrival plus the view's insertion delay, land 37 to 45 ps after
+the registers' mean in A and 27 to 42 ps ahead of it in B. At the fast
+corner they land within 5 ps of the mean in A and 38 to 49 ps ahead in B,
+because a cluster's insertion delay shrinks to 55% there and the top's tree
+only to 62 to 63%. Registers on port paths stay within 10.8 ps of their
+clock's mean, against sign-off's 47.6 ps.
 
 Not checked: a tree with its own spine for the cluster pins, and the
 clusters' balance at the fast corner against hold at sign-off.

@@ -71,6 +71,10 @@ export SCAN_SKIP = *.meta*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Slew repair keeps 10% of each limit in hand. Without it, sign-off's
+# extraction read a cluster output in A at 324 ps against its 320 ps.
+export SLEW_MARGIN = 10
+
 # Placement repair
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sc_top/tie_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

@@ -81,19 +81,25 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 # Rows in the channels end at the band's halo, so that no rail runs
-# through a channel without straps to feed it
+# through a channel without straps to feed it. In outline A the middle
+# channel keeps its rows in the east strip, under the strip's own straps,
+# for the port buffers of the ring pins.
 set cut_x [dbu [expr {$cluster_x - $halo}]]
+set strip_x [dbu [expr {$cluster_east + $::env(CLUSTER_EAST_MARGIN)}]]
+set die_x [[$block getDieArea] xMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] <= $cut_x} {
     continue
   }
   set in_channel 0
+  set in_middle 0
   for {set index 0} {$index < 3} {incr index} {
     set y_low [dbu [expr {$cluster_y0 + $index * ($cluster_height + $channel) + $cluster_height}]]
     set y_high [expr {$y_low + [dbu $channel]}]
     if {[$box yMax] > $y_low && [$box yMin] < $y_high} {
       set in_channel 1
+      set in_middle [expr {$index == 1}]
     }
   }
   if {!$in_channel} {
@@ -107,6 +113,12 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
+  }
+  set width [$site getWidth]
+  set east_x [expr {$origin_x + (($strip_x - $origin_x + $width - 1) / $width) * $width}]
+  set east_sites [expr {([$box xMax] - $east_x) / $width}]
+  if {$in_middle && $east_sites > 0} {
+    odb::dbRow_create $block ${name}_strip $site $east_x $origin_y $orient HORIZONTAL $east_sites $width
   }
 }
 

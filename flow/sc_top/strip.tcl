@@ -2,6 +2,9 @@
 # Every free site of the strip's rows is filled here, after the taps, with
 # fixed decap cells and, in gaps under the smallest decap, fill cells. No
 # other cell can then be placed there. Outline B has no strip.
+# The rows level with the middle channel stay free for the ring pins' port
+# buffers. Filled, they left ring_in_data[28] driving 198 um of wire from
+# the pin to its buffer in the band, at 332 ps of slew against 320.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -26,9 +29,14 @@ if {[$die xMax] - $strip_x > 0} {
   }
 
   set count 0
+  set channel_low [expr {round((2.112 + 2 * 99.36 + 12.0) * $units)}]
+  set channel_high [expr {$channel_low + round(12.0 * $units)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] <= $strip_x} {
+      continue
+    }
+    if {[$box yMax] > $channel_low && [$box yMin] < $channel_high} {
       continue
     }
     set site [[$row getSite] getWidth]
