@@ -8,6 +8,7 @@ module sc_reset_sync (
 
   logic meta;
   logic held;
+  logic functional;
 
   // asserted at once, released after two edges
   always_ff @(posedge clk or negedge arst_n) begin
@@ -20,7 +21,18 @@ module sc_reset_sync (
     end
   end
 
-  // In test mode the reset comes straight from the pin, so the tester controls it.
-  assign rst_n = test_mode ? arst_n : held;
+  // Test-mode bypass
+  // The mux is an instantiated AND-OR cell. Left to synthesis it became an
+  // OA222 whose consensus term (arst_n | held) gave the pin a path past the
+  // synchronizer that test_mode = 0 does not block.
+  assign functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (functional),
+    .B2 (held),
+    .Y  (rst_n)
+  );
 
 endmodule
