@@ -70,19 +70,37 @@ Other checks
      - The workload at ``PERC_INPUTS`` 16 and 80 gives 100 percent or more;
        a size of 24 is rejected at elaboration
    * - Unknowns after reset
-     - ``make -f Makefile -f tools/checks.mk xcheck``
+     - ``make xcheck``
      - No control output is X after a core reset, a ring reset or both, from
        an all-X start
    * - Scan shift
-     - ``make -f Makefile -f tools/checks.mk scan-cluster``
-     - A pattern shifts through every chain of the stitched netlist, with
-       each chain's length, polarity and clock traced from the netlist
+     - ``make scan-cluster scan-top_a scan-top_b``
+     - A pattern shifts through every chain of the final netlist, with each
+       chain's length, polarity and clock traced from the netlist. At the top
+       the cluster's final netlist stands in each of the four copies, and
+       chains 4 to 19 must run through the cluster chain that the interface
+       document assigns them (20 chains, 15,291 scan flops)
    * - Equivalence
-     - ``make -f Makefile -f tools/checks.mk eqcheck-cluster eqcheck-top``
+     - ``make equivalence-cluster equivalence-top``
      - The synthesized netlists equal the RTL, scan held off
    * - Floorplan and scan targets
      - ``make check-floorplan-LEVEL``
      - Utilization, channels, keep-outs, pin sides, macro orientation, chains
        and routing layers of a placed level
+   * - SLVT share
+     - ``make check-targets-slvt``
+     - At most 32% of the logic cells of each final layout are SLVT; taps,
+       fill and decap cells are left out and their share is printed too
+   * - IR split
+     - ``make check-targets-ir``
+     - The worst static drop of each rail is within 1.0% in the cluster and
+       1.5% in the top, and the two add to at most 2.5%, read from the last
+       whole sign-off run of each level
+   * - Request-to-prediction latency
+     - ``make check-targets-latency``
+     - In 4,000 requests with redirects, flushes, resolves and stalls, no
+       accepted request waits more than seven cycles for its final
+       prediction (``tests/latency/latency_tb.sv``, which prints the longest
+       and shortest wait)
 
 Each of these is seen to fail on a broken input kept in ``tests/cases/``.

@@ -48,13 +48,13 @@ step early-top_a signoff run signoff/sc_top.toml --early build/top_a/place.def -
 step early-top_b signoff run signoff/sc_top.toml -D outline=b --early build/top_b/place.def --out build/ci/signoff/top_b-early
 
 # Equivalence of the last netlists, floorplan targets, own checks
-step equivalence make eqcheck-cluster eqcheck-cluster-layout eqcheck-top
+step equivalence make equivalence-cluster equivalence-cluster-layout equivalence-top
 step floorplan-cluster make check-floorplan-cluster
 step floorplan-top_a make check-floorplan-top_a
 step floorplan-top_b make check-floorplan-top_b
 step floorplan-case make -f tests/cases/floorplan/check_floorplan.mk check-floorplan-case
-step own-checks make xcheck scan-cluster
-step own-check-cases make xcheck-case scan-case eqcheck-case
+step own-checks make xcheck scan-cluster scan-top_a scan-top_b check-targets-slvt check-targets-latency
+step own-check-cases make xcheck-case scan-case scan-top-case equivalence-case check-targets-case
 
 if [ -n "$failed" ]; then
     echo "CI FAIL:$failed"

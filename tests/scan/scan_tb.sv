@@ -14,6 +14,7 @@ module scan_tb;
   logic              pattern [CHAINS][CYCLES];
   int                failures = 0;
   int                checked = 0;
+  int                wrong [CHAINS] = '{default: 0};
 
 `ifdef SCAN_TOP
   sc_top dut (
@@ -50,6 +51,7 @@ module scan_tb;
         checked++;
         if (LENGTH[chain] == 0 || scan_out[chain] !== (pattern[chain][cycle - LENGTH[chain] + 1] ^ INVERT[chain])) begin
           failures++;
+          wrong[chain]++;
           if (failures <= 10)
             $error("chain %0d: scan_out %b after %0d shifts, expected bit %0d of scan_in",
                    chain, scan_out[chain], cycle + 1, cycle - LENGTH[chain] + 1);
@@ -68,8 +70,8 @@ module scan_tb;
       shift(clock);
 
     for (int chain = 0; chain < CHAINS; chain++)
-      $display("chain %0d: %0d flops, %s, clock %0d", chain, LENGTH[chain],
-               INVERT[chain] ? "inverting" : "non-inverting", CLOCK[chain]);
+      $display("chain %0d: %0d flops, %s, clock %0d, %0d samples wrong", chain, LENGTH[chain],
+               INVERT[chain] ? "inverting" : "non-inverting", CLOCK[chain], wrong[chain]);
     $display("scan: %0d samples checked, %0d wrong", checked, failures);
     if (failures == 0 && checked > 0)
       $display("PASS scan: every chain shifts its pattern through");
