@@ -9,9 +9,9 @@ CHECK_THREADS ?= 3
 # Stage whose DEF gives the stitched netlist of the layout checks
 SCAN_STAGE ?= final
 
-.PHONY: checks xcheck xcheck-case eqcheck-cluster eqcheck-cluster-layout eqcheck-top eqcheck-case \
-  scan-cluster scan-case
-checks: xcheck eqcheck-cluster eqcheck-cluster-layout eqcheck-top scan-cluster
+.PHONY: checks xcheck xcheck-case equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-case \
+  scan-cluster scan-case scan-top_a scan-top_b scan-top-case
+checks: xcheck equivalence-cluster equivalence-cluster-layout equivalence-top scan-cluster scan-top_a scan-top_b
 
 # X after reset
 xcheck:
@@ -34,37 +34,60 @@ EQ_DIR=$(CHECKS_DIR)/eqcheck/$(1)$(if $(5),-case) EQ_TOP=$(2) EQ_NETLIST=$(or $(
 	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh
 endef
 
-eqcheck-cluster:
+equivalence-cluster:
 	$(call eq_run,cluster,sc_cluster,clk,)
 
 # The stitched netlist that scan-cluster writes from the layout's DEF
-eqcheck-cluster-layout: scan-cluster
+equivalence-cluster-layout: scan-cluster
 	EQ_DIR=$(CHECKS_DIR)/eqcheck/cluster-layout EQ_TOP=sc_cluster EQ_NETLIST=$(CHECKS_DIR)/scan/cluster/netlist.v \
 	  EQ_STAGES=$(BUILD)/cluster/stages EQ_RTL='$(cluster_rtl)' EQ_CLOCKS=clk \
 	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$(cluster_macros),$(PLATFORM_LIB)/$(macro).lib)' \
 	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh
 
-eqcheck-top:
+equivalence-top:
 	$(call eq_run,top_a,sc_top,clk ring_clk,sc_cluster)
 
-eqcheck-case:
-	mkdir -p $(CHECKS_DIR)/eqcheck-case-input
-	sed -f tests/cases/equivalence/and_to_or.sed $(BUILD)/cluster/synth.v > $(CHECKS_DIR)/eqcheck-case-input/synth.v
-	! cmp -s $(BUILD)/cluster/synth.v $(CHECKS_DIR)/eqcheck-case-input/synth.v
-	$(call eq_run,cluster,sc_cluster,clk,,$(CHECKS_DIR)/eqcheck-case-input/synth.v); \
+equivalence-case:
+	mkdir -p $(CHECKS_DIR)/equivalence-case-input
+	sed -f tests/cases/equivalence/and_to_or.sed $(BUILD)/cluster/synth.v > $(CHECKS_DIR)/equivalence-case-input/synth.v
+	! cmp -s $(BUILD)/cluster/synth.v $(CHECKS_DIR)/equivalence-case-input/synth.v
+	$(call eq_run,cluster,sc_cluster,clk,,$(CHECKS_DIR)/equivalence-case-input/synth.v); \
 	  status=$$?; echo "expected exit 1 (not equivalent), got $$status"; test $$status -eq 1
 
 # Scan shift
-# scan_run: level, top, chains, clocks, sed script that cuts the netlist
+# scan_run: level, top, chains, clocks, sed script that cuts the netlist,
+# netlist in place of the one from the DEF, block instances
 define scan_run
 SCAN_DIR=$(CHECKS_DIR)/scan/$(1)$(if $(5),-case) SCAN_DEF=$(BUILD)/$(1)/$(SCAN_STAGE).def SCAN_TOP=$(2) \
-	  SCAN_CHAINS=$(3) SCAN_CLOCKS='$(4)' SCAN_MACROS='$($(1)_macros)' SCAN_CUT=$(5) SCAN_NETLIST=$(SCAN_NETLIST) tools/scan.sh
+	  SCAN_CHAINS=$(3) SCAN_CLOCKS='$(4)' SCAN_MACROS='$(sort $($(1)_macros) $(if $(7),$(cluster_macros)))' \
+	  SCAN_STITCH='$(shell sed -n 's/^export SCAN_CHAINS = //p' $($(1)_config))' SCAN_CUT=$(5) SCAN_NETLIST=$(6) \
+	  SCAN_BLOCKS='$(7)' $(if $(7),SCAN_BLOCK_NETLISTS=$(CHECKS_DIR)/scan/cluster/netlist.v \
+	  SCAN_BLOCK_LEFS=$(BUILD)/cluster/sc_cluster.lef) tools/scan.sh
 endef
 
+# The top's chains after its own four run through the clusters in this order
+scan_top_blocks := u_cluster0 u_cluster1 u_cluster2 u_cluster3
+
 scan-cluster:
-	$(call scan_run,cluster,sc_cluster,4,clk)
+	$(call scan_run,cluster,sc_cluster,4,clk,,$(SCAN_NETLIST))
 
 scan-case:
-	! $(call scan_run,cluster,sc_cluster,4,clk,tests/cases/scan/cut_chain_3.sed)
+	! $(call scan_run,cluster,sc_cluster,4,clk,tests/cases/scan/cut_chain_3.sed,$(SCAN_NETLIST))
 	grep -q '^FAIL chain 3: broken: the chain from scan_out\[3\] starts at an open' $(CHECKS_DIR)/scan/cluster-case/chains.log
 	grep -q 'chain 3: scan_out x' $(CHECKS_DIR)/scan/cluster-case/shift.log
+
+# The cluster's netlist in the top's run is the one that scan-cluster shifted
+scan-top_a scan-top_b: scan-top_%: scan-cluster
+	$(call scan_run,top_$*,sc_top,20,clk ring_clk,,$(SCAN_TOP_NETLIST),$(scan_top_blocks))
+
+# Chain 15 is cut at the top, where it enters u_cluster2, so it must be the
+# only chain to fail, after the trace has gone through the cluster
+scan-top-case: scan-cluster
+	! $(call scan_run,top_a,sc_top,20,clk ring_clk,tests/cases/scan/cut_top_chain_15.sed,,$(scan_top_blocks))
+	grep -q '^FAIL chain 15: broken: the chain from scan_out\[15\] starts at undriven net scan_cut$$' \
+	  $(CHECKS_DIR)/scan/top_a-case/chains.log
+	grep -q '^chain 15: [1-9][0-9]* flops, .*through u_cluster2, broken' $(CHECKS_DIR)/scan/top_a-case/chains.log
+	test $$(grep -c '^FAIL' $(CHECKS_DIR)/scan/top_a-case/chains.log) -eq 1
+	grep -q 'chain 15: scan_out x' $(CHECKS_DIR)/scan/top_a-case/shift.log
+	test $$(grep -c '^chain [0-9]*: .*, [1-9][0-9]* samples wrong' $(CHECKS_DIR)/scan/top_a-case/shift.log) -eq 1
+	grep -q '^chain 15: .*, [1-9][0-9]* samples wrong' $(CHECKS_DIR)/scan/top_a-case/shift.log

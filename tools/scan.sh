@@ -3,19 +3,48 @@
 # Settings come from the environment (see tools/checks.mk). SCAN_CUT names a
 # sed script that breaks the netlist, for the check's own failing case, and
 # SCAN_NETLIST a netlist to take in place of the one written from the DEF.
+# A level with hardened blocks (the top) names their instances in SCAN_BLOCKS
+# and gives their netlists and LEFs in SCAN_BLOCK_NETLISTS and SCAN_BLOCK_LEFS.
 set -euo pipefail
 
 : "${SCAN_DIR:?}" "${SCAN_DEF:?}" "${SCAN_TOP:?}" "${SCAN_CHAINS:?}" "${SCAN_CLOCKS:?}"
 SCAN_MACROS=${SCAN_MACROS:-}
 SCAN_CUT=${SCAN_CUT:-}
 SCAN_NETLIST=${SCAN_NETLIST:-}
+SCAN_STITCH=${SCAN_STITCH:-}
+SCAN_BLOCKS=${SCAN_BLOCKS:-}
+SCAN_BLOCK_NETLISTS=${SCAN_BLOCK_NETLISTS:-}
+SCAN_BLOCK_LEFS=${SCAN_BLOCK_LEFS:-}
+
+fail() {
+  echo "scan: $*" >&2
+  exit 1
+}
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+[[ $SCAN_CHAINS =~ ^[1-9][0-9]*$ ]] || fail "chain count '$SCAN_CHAINS' is not a positive number"
+[ -f "$SCAN_DEF" ] || fail "no DEF $SCAN_DEF"
 def=$(readlink -f "$SCAN_DEF")
-[ -f "$def" ] || { echo "scan: no DEF $SCAN_DEF" >&2; exit 1; }
 [ -z "$SCAN_CUT" ] || SCAN_CUT=$(readlink -f "$SCAN_CUT")
 [ -z "$SCAN_NETLIST" ] || SCAN_NETLIST=$(readlink -f "$SCAN_NETLIST")
+
+# Hardened blocks
+if [ -n "$SCAN_BLOCKS" ]; then
+  [ -n "$SCAN_BLOCK_NETLISTS" ] || fail "no netlist for the blocks $SCAN_BLOCKS"
+  [ -n "$SCAN_BLOCK_LEFS" ] || fail "no LEF for the blocks $SCAN_BLOCKS"
+fi
+block_netlists=()
+for file in $SCAN_BLOCK_NETLISTS; do
+  [ -s "$file" ] || fail "no block netlist $file"
+  block_netlists+=("$(readlink -f "$file")")
+done
+block_lefs=()
+for file in $SCAN_BLOCK_LEFS; do
+  [ -s "$file" ] || fail "no block LEF $file"
+  block_lefs+=("$(readlink -f "$file")")
+done
+
 rm -rf "$SCAN_DIR"
 mkdir -p "$SCAN_DIR/cells"
 cd "$SCAN_DIR"
@@ -29,6 +58,9 @@ models=()
 for macro in $SCAN_MACROS; do
   lefs+=" $platform/lef/$macro.lef"
   models+=("$repo/models/$macro.v")
+done
+for lef in "${block_lefs[@]}"; do
+  lefs+=" $lef"
 done
 if [ -n "$SCAN_NETLIST" ]; then
   cp "$SCAN_NETLIST" netlist.v
@@ -58,16 +90,24 @@ for model in "$platform"/verilog/stdcell/asap7sc7p5t_*.v; do
   done
 done
 
+# Blocks, as one file beside the level's netlist
+netlists=(netlist.v)
+if [ ${#block_netlists[@]} -gt 0 ]; then
+  cat "${block_netlists[@]}" > blocks.v
+  netlists+=(blocks.v)
+fi
+
 # Chains
 set +e
-python3 "$repo/tests/scan/chains.py" netlist.v --top "$SCAN_TOP" --models cells/*.v "${models[@]}" \
-  --clocks $SCAN_CLOCKS --chains "$SCAN_CHAINS" --include chains.svh | tee chains.log
+python3 "$repo/tests/scan/chains.py" "${netlists[@]}" --top "$SCAN_TOP" --models cells/*.v "${models[@]}" \
+  --clocks $SCAN_CLOCKS --chains "$SCAN_CHAINS" --stitch $SCAN_STITCH --blocks $SCAN_BLOCKS \
+  --include chains.svh 2>&1 | tee chains.log
 trace=${PIPESTATUS[0]}
 
 # Shift
 defines=()
 [ "$SCAN_TOP" = sc_top ] && defines+=(+define+SCAN_TOP)
-poppy sim +incdir+"$PWD" "${defines[@]}" "$repo/tests/scan/scan_tb.sv" netlist.v cells/*.v "${models[@]}" \
+poppy sim +incdir+"$PWD" "${defines[@]}" "$repo/tests/scan/scan_tb.sv" "${netlists[@]}" cells/*.v "${models[@]}" \
   --top scan_tb --seed 1 --threads 1 -nospecify > shift.log 2>&1
 shift=$?
 set -e
