@@ -67,7 +67,7 @@ endef
 
 # Stage scripts
 floorplan_scripts = $(wildcard flow/$(1)/*.tcl flow/$(1).pins) flow/scan_swap.tcl
-place_scripts = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter sc_top,$(1)),tools/top_place.tcl flow/sc_top/tie_nets.tcl)
+place_scripts = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter sc_top,$(1)),tools/top_place.tcl flow/sc_top/tie_nets.tcl flow/sc_top/detail_place.tcl)
 cts_scripts = flow/cts_pre.tcl flow/cts_post.tcl $(wildcard flow/$(1)/cts_post.tcl)
 groute_scripts = $(wildcard flow/$(1)/fastroute.tcl)
 route_scripts =

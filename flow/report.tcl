@@ -155,8 +155,18 @@ foreach corner {slow fast} {
 }
 report_tns
 if {$::clock_tree_built} {
-  report_clock_skew
-  report_clock_latency
+  # Clock tree at each corner, in both modes
+  foreach {mode scan_en test_mode} {func 0 0 shift 1 1} {
+    set_case_analysis $scan_en [get_ports scan_en]
+    set_case_analysis $test_mode [get_ports test_mode]
+    foreach corner {slow fast} {
+      puts "clock tree: mode $mode, corner $corner"
+      report_clock_skew -setup -corner $corner -digits 1
+      report_clock_skew -hold -corner $corner -digits 1
+      report_clock_latency -corner $corner -digits 1
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 
   # Port registers against the mean clock arrival of their own clock's
   # registers, slow corner. Macros' clock pins are left out of the mean.

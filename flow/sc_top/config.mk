@@ -76,7 +76,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SLEW_MARGIN = 10
 
 # Placement repair
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sc_top/tie_nets.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sc_top/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree and repair
