@@ -90,13 +90,150 @@ check-targets-case:
 	grep -q '^FAIL latency: latency of 8 cycles, above 7' $(TARGETS_DIR)/case/latency/latency.log
 	@echo "check-targets-case: every check failed as expected"
 
+# Flat timing of the tops with the four clusters as routed netlists and SPEF
+#
+# make flat-timing-top_a   SS and FF, func and shift, of outline A
+# make flat-timing-top_b   the same of outline B
+# make flat-timing-views-top_a, flat-timing-views-top_b, flat-timing-cluster
+#                          the same sessions on the cluster's views, and on
+#                          the cluster alone, for comparison
+# make flat-timing-case    the check must fail on the cases of
+#                          tests/cases/flat_timing/
+#
+# Each session reads final.odb and final.spef of its levels (the SPEF is
+# written by LEVEL-final-report) and does not build them. Every session of a
+# target runs, and the target then fails if any of them did not pass.
+
+.PHONY: flat-timing-top_a flat-timing-top_b flat-timing-views-top_a \
+  flat-timing-views-top_b flat-timing-cluster flat-timing-case
+
+FLAT_CORNERS := ss ff
+FLAT_MODES := func shift
+FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(addprefix $(corner)_,$(FLAT_MODES)))
+flat_clusters := u_cluster0 u_cluster1 u_cluster2 u_cluster3
+flat_macro_libs := $(foreach macro,$(sort $(top_macros) $(cluster_macros)),$(abspath $(PLATFORM_LIB)/$(macro).lib))
+flat_view = $(abspath $(BUILD)/cluster/sc_cluster_$(if $(filter ss,$(1)),slow,fast).lib)
+
+# Content hashes of a level's layout and wires
+# The Makefile's rule for final.odb would rebuild every stage of a folder
+# that holds only the final files, so the inputs are hashed here instead of
+# being prerequisites.
+define flat_sum
+$$(BUILD)/$(1)/flat/$(2).sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; echo "inputs of $$@ changed"; fi
+endef
+
+$(foreach level,cluster top_a top_b,$(eval $(call flat_sum,$(level),inputs,\
+  $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef)))
+$(eval $(call flat_sum,cluster,views,$(call flat_view,ss) $(call flat_view,ff)))
+
+# Netlists of the routed databases
+$(BUILD)/%/flat/netlist.v: $(BUILD)/%/flat/inputs.sum flow/flat_timing.tcl
+	FLAT_WRITE_ODB=$(abspath $(BUILD)/$*/final.odb) FLAT_WRITE_NETLIST=$(abspath $@) \
+	  $(call pnr_script,$(@D),flow/flat_timing.tcl,netlist)
+
+# flat_run: folder, session name, corner, mode, environment of the session
+# The session's log keeps its exit status, and the report its verdict.
+define flat_run
+	FLOW_HOME='$(FLOW_HOME)' FLAT_CORNER=$(3) FLAT_MODE=$(4) $(5) \
+	  $(call pnr_script,$(1),flow/flat_timing.tcl,$(2)); \
+	  echo "exit $$?" >> $(1)/$(2).log
+	grep -E '^(figure|path|reference|unannotated|unannotated_in|fail|pass|exit) ' $(1)/$(2).log > $(1)/$(2).rpt
+endef
+
+# flat_verdict: reports
+# A failed report is shown and removed, so that the next call runs it again.
+define flat_verdict
+	@status=0; for report in $(1); do \
+	  echo "== $$report"; cat $$report; \
+	  if ! grep -q '^pass ' $$report || ! grep -q '^exit 0$$' $$report; then rm $$report; status=1; fi; \
+	done; exit $$status
+endef
+
+# Sessions of a top: flat, and against the cluster's views
+# flat_top: level, corner_mode
+define flat_top
+$$(BUILD)/$(1)/flat/$(2).rpt: $$(BUILD)/$(1)/flat/netlist.v $$(BUILD)/cluster/flat/netlist.v \
+    $$(BUILD)/$(1)/flat/inputs.sum $$(BUILD)/cluster/flat/inputs.sum flow/flat_timing.tcl $$($(1)_sdc) \
+    $$(BUILD)/$(1)/flat/views_$(2).rpt
+	$$(call flat_run,$$(BUILD)/$(1)/flat,$(2),$$(word 1,$$(subst _, ,$(2))),$$(word 2,$$(subst _, ,$(2))),\
+	  FLAT_PORT_REFERENCE=$$(abspath $$(BUILD)/$(1)/flat/views_$(2).rpt) FLAT_DESIGN=sc_top FLAT_SDC=$$(abspath $$($(1)_sdc)) FLAT_MACRO_LIBS='$$(flat_macro_libs)' \
+	  FLAT_NETLISTS='$$(abspath $$(BUILD)/$(1)/flat/netlist.v $$(BUILD)/cluster/flat/netlist.v)' \
+	  FLAT_SPEF=$$(abspath $$(BUILD)/$(1)/final.spef) \
+	  FLAT_BLOCK_SPEFS='$$(foreach cluster,$$(flat_clusters),$$(cluster) $$(abspath $$(BUILD)/cluster/final.spef))')
+
+$$(BUILD)/$(1)/flat/views_$(2).rpt: $$(BUILD)/$(1)/flat/netlist.v $$(BUILD)/$(1)/flat/inputs.sum \
+    $$(BUILD)/cluster/flat/views.sum flow/flat_timing.tcl $$($(1)_sdc)
+	$$(call flat_run,$$(BUILD)/$(1)/flat,views_$(2),$$(word 1,$$(subst _, ,$(2))),$$(word 2,$$(subst _, ,$(2))),\
+	  FLAT_DESIGN=sc_top FLAT_SDC=$$(abspath $$($(1)_sdc)) \
+	  FLAT_MACRO_LIBS='$$(flat_macro_libs) $$(call flat_view,$$(word 1,$$(subst _, ,$(2))))' \
+	  FLAT_NETLISTS=$$(abspath $$(BUILD)/$(1)/flat/netlist.v) FLAT_SPEF=$$(abspath $$(BUILD)/$(1)/final.spef))
+endef
+$(foreach level,top_a top_b,$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_top,$(level),$(session)))))
+
+# Sessions of the cluster alone
+# flat_cluster: corner_mode
+define flat_cluster
+$$(BUILD)/cluster/flat/$(1).rpt: $$(BUILD)/cluster/flat/netlist.v $$(BUILD)/cluster/flat/inputs.sum \
+    flow/flat_timing.tcl $$(cluster_sdc)
+	$$(call flat_run,$$(BUILD)/cluster/flat,$(1),$$(word 1,$$(subst _, ,$(1))),$$(word 2,$$(subst _, ,$(1))),\
+	  FLAT_DESIGN=sc_cluster FLAT_SDC=$$(abspath $$(cluster_sdc)) FLAT_MACRO_LIBS='$$(flat_macro_libs)' \
+	  FLAT_NETLISTS=$$(abspath $$(BUILD)/cluster/flat/netlist.v) FLAT_SPEF=$$(abspath $$(BUILD)/cluster/final.spef))
+endef
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_cluster,$(session))))
+
+flat-timing-top_a: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_a/flat/$(session).rpt)
+	$(call flat_verdict,$^)
+
+flat-timing-top_b: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_b/flat/$(session).rpt)
+	$(call flat_verdict,$^)
+
+flat-timing-views-top_a: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_a/flat/views_$(session).rpt)
+	$(call flat_verdict,$^)
+
+flat-timing-views-top_b: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_b/flat/views_$(session).rpt)
+	$(call flat_verdict,$^)
+
+flat-timing-cluster: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/cluster/flat/$(session).rpt)
+	$(call flat_verdict,$^)
+
+# Cases: a clock tightened by a setup uncertainty, and a cluster without SPEF
+# Both run on outline A at FF in the functional mode, where the layout has
+# setup slack of its own to lose, and each must fail for its own reason.
+flat_case_dir := $(BUILD)/top_a/flat/cases
+flat_case_env = FLAT_PORT_REFERENCE=$(abspath $(BUILD)/top_a/flat/views_ff_func.rpt) \
+  FLAT_DESIGN=sc_top FLAT_MACRO_LIBS='$(flat_macro_libs)' \
+  FLAT_NETLISTS='$(abspath $(BUILD)/top_a/flat/netlist.v $(BUILD)/cluster/flat/netlist.v)' \
+  FLAT_SPEF=$(abspath $(BUILD)/top_a/final.spef)
+
+flat-timing-case: $(BUILD)/top_a/flat/netlist.v $(BUILD)/cluster/flat/netlist.v \
+    $(BUILD)/top_a/flat/inputs.sum $(BUILD)/cluster/flat/inputs.sum flow/flat_timing.tcl \
+    tests/cases/flat_timing/tight_clock.sdc $(BUILD)/top_a/flat/views_ff_func.rpt
+	@mkdir -p $(flat_case_dir)
+	$(call flat_run,$(flat_case_dir),tight_clock,ff,func,$(flat_case_env) \
+	  FLAT_SDC='$(abspath $(top_a_sdc) tests/cases/flat_timing/tight_clock.sdc)' \
+	  FLAT_BLOCK_SPEFS='$(foreach cluster,$(flat_clusters),$(cluster) $(abspath $(BUILD)/cluster/final.spef))')
+	grep -q '^exit 1$$' $(flat_case_dir)/tight_clock.rpt
+	grep -q '^fail negative slack at ff_func: setup -' $(flat_case_dir)/tight_clock.rpt
+	grep -q '^figure unannotated_ff_func 0$$' $(flat_case_dir)/tight_clock.rpt
+	$(call flat_run,$(flat_case_dir),missing_spef,ff,func,$(flat_case_env) \
+	  FLAT_SDC=$(abspath $(top_a_sdc)) \
+	  FLAT_BLOCK_SPEFS='$(foreach cluster,$(filter-out u_cluster2,$(flat_clusters)),$(cluster) $(abspath $(BUILD)/cluster/final.spef))')
+	grep -q '^exit 1$$' $(flat_case_dir)/missing_spef.rpt
+	grep -Eq '^fail [0-9]+ drivers without parasitics at ff_func$$' $(flat_case_dir)/missing_spef.rpt
+	grep -q '^unannotated_in u_cluster2 ' $(flat_case_dir)/missing_spef.rpt
+	! grep -Eq '^unannotated_in (top|u_cluster[013]) ' $(flat_case_dir)/missing_spef.rpt
+	@echo "flat timing fails on both cases as intended"
+
 # Every level from this checkout to GDS, then the sign-off command and the
 # project's own checks. Run it alone: a whole sign-off run takes much memory.
 signoff: cluster top_a top_b
 	signoff run signoff/sc_cluster.toml --out $(BUILD)/signoff/sc_cluster
 	signoff run signoff/sc_top.toml --out $(BUILD)/signoff/sc_top-a
 	signoff run signoff/sc_top.toml -D outline=b --out $(BUILD)/signoff/sc_top-b
-	$(MAKE) checks check-targets
+	$(MAKE) checks check-targets flat-timing-top_a flat-timing-top_b
 	$(MAKE) check-flow cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) $(level)_check_stage=final &&) true
 

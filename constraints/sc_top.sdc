@@ -84,8 +84,16 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk]
-set ring_edge [at_mean_arrival ring_clk]
+if {[info exists ::port_reference_pins]} {
+    # Flat timing of the whole hierarchy takes the reference registers of
+    # the top's own timing, because the clusters' registers, clocked earlier,
+    # would move the mean that the budgets count from.
+    set core_edge [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+    set ring_edge [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference_pins ring_clk]]]
+} else {
+    set core_edge [at_mean_arrival clk]
+    set ring_edge [at_mean_arrival ring_clk]
+}
 
 if {$mode eq "shift"} {
     # Tester budget on every pin that switches in shift

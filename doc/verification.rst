@@ -87,6 +87,12 @@ Other checks
      - ``make check-floorplan-LEVEL``
      - Utilization, channels, keep-outs, pin sides, macro orientation, chains
        and routing layers of a placed level
+   * - Flat timing
+     - ``make flat-timing-top_a flat-timing-top_b``
+     - Setup and hold of each top with the four clusters as routed netlists
+       and SPEF, at SS and FF in both modes, one corner a session; port
+       budgets keep the top's own reference registers
+       (``runs/flat_timing.rst``)
    * - SLVT share
      - ``make check-targets-slvt``
      - At most 32% of the logic cells of each final layout are SLVT; taps,
