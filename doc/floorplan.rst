@@ -118,6 +118,15 @@ south pins are identical in both outlines; the ring pins on the east edge,
 level with the middle channel, move with the edge in the same order. The
 pin order is committed in ``flow/sc_top.pins``.
 
+Outlines as goals
+-----------------
+
+From the RTL freeze on, the outlines above are upper bounds in sign-off:
+``die_width_um`` and ``die_height_um`` are goals of ``signoff/sc_cluster.toml``
+and, for each outline of the top, of ``signoff/sc_top.outline_a.toml`` and
+``signoff/sc_top.outline_b.toml``. A level that grows past its outline then
+fails ``goals``, and the floorplan must be derived again here.
+
 Power grid
 ----------
 

@@ -265,3 +265,25 @@ clusters' M6 pins through M7 straps. The static IR budget of 2.5% per rail is
 split into 1.0% inside a cluster and 1.5% in the top, because the drops of the
 two levels add. SRAM power for IR is taken as 1.2 mW per 256x64, 2.0 mW per
 64x256 and 0.8 mW per 256x32, which are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a7d8b90``, whose last change builds the reset
+wrapper's test-mode bypass from an instantiated AND-OR cell. A later change
+to ``rtl/`` must give its reason in the commit message: a sign-off or flow
+report, a design-review finding or a failing test. From the freeze on, the
+outline of each level is held as a goal of its sign-off run, as derived in
+the floorplan document:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+   * - ``sc_cluster``
+     - 173.88 x 99.36
+   * - ``sc_top``, outline A
+     - 244.458 x 437.76
+   * - ``sc_top``, outline B
+     - 224.856 x 437.76

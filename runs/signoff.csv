@@ -13,3 +13,18 @@ sc_cluster,setup_slack_ns,0.038517
 sc_cluster,synth_cells,16532
 sc_cluster,timed_endpoints,8130
 sc_cluster,wire_length_um,264263
+sc_top-a,bench_drop_rate_pct,0
+sc_top-a,bench_throughput_pct,100.22
+sc_top-a,cell_area_um2,8151.94
+sc_top-a,core_area_um2,106992
+sc_top-a,die_area_um2,107014
+sc_top-a,excepted_endpoints,622
+sc_top-a,exceptions,15
+sc_top-a,hold_slack_ns,0.011147
+sc_top-a,max_delays_ns,9.952
+sc_top-a,period_ns,0.952
+sc_top-a,power_mw,263.469
+sc_top-a,setup_slack_ns,0.040077
+sc_top-a,synth_cells,45731
+sc_top-a,timed_endpoints,45123
+sc_top-a,wire_length_um,610602

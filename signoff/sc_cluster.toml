@@ -73,3 +73,12 @@ reason = "the cluster's reset comes synchronized from the top, which also makes 
 synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/orfs/results/asap7/sc_cluster/base/6_final.gds"
+
+# Outline, held as a goal from RTL freeze
+[[goal]]
+figure = "die_width_um"
+max = 173.88
+
+[[goal]]
+figure = "die_height_um"
+max = 99.36

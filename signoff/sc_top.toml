@@ -1,4 +1,4 @@
-include = "signoff/sc_top.limits.toml"
+include = ["signoff/sc_top.limits.toml", "signoff/sc_top.outline_$outline.toml"]
 design = "designs/sc_top.json"
 name = "sc_top-$outline"
 
@@ -49,13 +49,6 @@ name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
 # Resets and the ring crossings
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_cluster0.rst_n", "u_cluster1.rst_n", "u_cluster2.rst_n", "u_cluster3.rst_n"]
-modes = ["func"]
-reason = "each cluster takes the core reset from the top's synchronizer as a synchronous reset into its own flops, which its own sign-off checks"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
