@@ -227,13 +227,29 @@ flat-timing-case: $(BUILD)/top_a/flat/netlist.v $(BUILD)/cluster/flat/netlist.v 
 	! grep -Eq '^unannotated_in (top|u_cluster[013]) ' $(flat_case_dir)/missing_spef.rpt
 	@echo "flat timing fails on both cases as intended"
 
+# SRAM activity and partial-sum hold, with monitors bound into the design
+ACTIVITY_DIR ?= $(BUILD)/checks/activity
+
+.PHONY: activity activity-case
+activity:
+	tools/activity.sh rtl $(ACTIVITY_DIR)/run
+
+# The weight SRAMs read in every cycle: the check must name the extra reads
+activity-case:
+	rm -rf $(ACTIVITY_DIR)/case && mkdir -p $(ACTIVITY_DIR)/case/rtl
+	cp rtl/*.sv $(ACTIVITY_DIR)/case/rtl/
+	sed -i -f tests/cases/activity/weights_read_always.sed $(ACTIVITY_DIR)/case/rtl/sc_cluster_weights.sv
+	! cmp -s rtl/sc_cluster_weights.sv $(ACTIVITY_DIR)/case/rtl/sc_cluster_weights.sv
+	! tools/activity.sh $(ACTIVITY_DIR)/case/rtl $(ACTIVITY_DIR)/case/run
+	grep -q 'BENCH FAIL .*u_weights.g_sram\[[0-9]\] made [0-9]* reads .*(SRAM activity)' $(ACTIVITY_DIR)/case/run/workload.log
+
 # Every level from this checkout to GDS, then the sign-off command and the
 # project's own checks. Run it alone: a whole sign-off run takes much memory.
 signoff: cluster top_a top_b
 	signoff run signoff/sc_cluster.toml --out $(BUILD)/signoff/sc_cluster
 	signoff run signoff/sc_top.toml --out $(BUILD)/signoff/sc_top-a
 	signoff run signoff/sc_top.toml -D outline=b --out $(BUILD)/signoff/sc_top-b
-	$(MAKE) checks check-targets flat-timing-top_a flat-timing-top_b
+	$(MAKE) checks check-targets flat-timing-top_a flat-timing-top_b activity
 	$(MAKE) check-flow cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) $(level)_check_stage=final &&) true
 

@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again when later work changed the
-architecture. Each row is a fault shown with a concrete case, the fix that the
+The plan was reviewed against the requirements before design work, and
+again when later work changed the architecture. Each row is a fault shown with a concrete case, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are
 named by their plusargs (``sc_tb``), and runs of the flow by their record in
 ``runs/``.
@@ -85,7 +84,8 @@ First review
      - medium
      - The SRAM holds the speculative histories, so the queue needs only the
        writes that are not yet in it.
-     - Cell count of the top's first synthesis
+     - Cell count of the top's first synthesis (sizes table of the floorplan
+       document)
    * - R8
      - A request pin hashed straight into a local-history SRAM leaves about
        76 ps at SS, and the stock tree clocks SRAMs about 150 ps early.
@@ -94,6 +94,8 @@ First review
        cycle 1, cluster buses land in flops, and SRAM clock pins hang on the
        register tree.
      - Timing of the first placed databases of both levels
+       (``runs/cluster_cts_sram_clocks.rst``, ``runs/top_place_paths.rst``)
+       and flat timing across the hierarchy (``runs/flat_timing.rst``)
    * - R9
      - M7 over a cluster cannot reach its pins, and in outline B a ring pin
        in front of a cluster has no way in.
@@ -109,7 +111,9 @@ First review
      - medium
      - The flow's constraints leave ``scan_en`` free, and the sign-off modes
        fix it by case analysis.
-     - Shift-mode hold in the first full sign-off run of each level
+     - Shift-mode hold in the whole sign-off runs of each level
+       (``hold/shift/FF``, ``runs/signoff_cluster.rst``,
+       ``runs/signoff_top_a.rst``, ``runs/signoff_top_b.rst``)
 
 Second review and architecture changes
 --------------------------------------

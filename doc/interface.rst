@@ -587,11 +587,14 @@ the end of it, group L in ``a+3``, and ``partial`` is driven during ``a+5``.
      - 1, 1, 4, 4
      - Test mode and four scan chains
 
-A predict op in group A reads all its SRAMs (ten at P = 64) at the end of ``a+2``, and
-``partial`` follows the sum above with the group L inputs. An update op reads
-the same rows at the end of its cycle 2 and writes them at the end of its cycle
+A predict op in group A reads the SRAMs of the tables and weights that
+``a_enable`` enables (all ten at P = 64 with every enable set) at the end of
+``a+2``, and ``partial`` follows the sum above with the group L inputs. An
+update op reads the same rows of the banks and weight SRAMs that its trained
+slots select at the end of its cycle 2 and writes them at the end of its cycle
 3, with ``a_taken``, ``a_train``, ``a_ghist`` and ``a_local``. A clear op
 writes zeros to row ``a_row[7:0]`` of the six counter banks and row ``a_widx``
-of the weight SRAMs. ``partial`` after an idle, update or clear op is
-unspecified, and the top never uses it. An update op is always followed by an
+of the weight SRAMs. ``partial`` holds its value through idle, update and
+clear ops and changes only when a predict op lands, although the top reads
+it only in ``a+5`` of a predict. An update op is always followed by an
 idle op, because its write takes the SRAM port cycle of the next op.

@@ -53,8 +53,11 @@ Runs
        a read right after a ring write, and a ring reset that ends after
        the start-up clear
 
-The runs take about 10 s together in Verilator. They also pass in the
-four-state simulator.
+The runs take about 10 s together in Verilator. The four-state simulator
+of ``tools/README.rst`` stops the bench at time 0 ("processes wake each other
+without end"), on the frozen RTL and on the RTL before the last change
+alike, so the bench runs in Verilator only; the X check after reset runs in
+the four-state simulator on its own bench.
 
 Other checks
 ------------
@@ -93,6 +96,13 @@ Other checks
        and SPEF, at SS and FF in both modes, one corner a session; port
        budgets keep the top's own reference registers
        (``runs/flat_timing.rst``)
+   * - SRAM activity and partial-sum hold
+     - ``make activity``
+     - The bench's nine runs with monitors bound to every SRAM model and
+       cluster: between quiet points each of the 50 SRAMs makes exactly the
+       reads and writes that the model's ops ask for, none in idle cycles,
+       and ``partial`` changes only when a predict op lands
+       (``tb/sc_activity.sv``, define ``SC_ACTIVITY``)
    * - SLVT share
      - ``make check-targets-slvt``
      - At most 32% of the logic cells of each final layout are SLVT; taps,
@@ -110,3 +120,47 @@ Other checks
        and shortest wait)
 
 Each of these is seen to fail on a broken input kept in ``tests/cases/``.
+
+Surviving mutants
+-----------------
+
+The last whole sign-off runs leave five control mutants of the cluster
+(15 of 20 caught, the bar is 14) and two of the top (29 of 30 and 19 of 20)
+uncaught. Each was run alone and traced. None changes an output of
+``sc_top`` in a cycle that the interface defines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+   * - Cluster, ``|s3_train`` stuck at 1 in the weights' write enable
+     - An update with an empty train mask would write the weights back
+       unchanged. The top sends an update only for a held update, whose
+       train mask is never empty, so inside the top it is equivalent.
+   * - Cluster, ``s2_predict`` of table 0 stuck at 1; the weights' read
+       enable stuck at 1 (two draws)
+     - Extra SRAM reads in idle and update cycles, whose data nothing uses.
+   * - Cluster, ``s4_predict`` stuck at 1
+     - ``partial`` reloads every cycle from the stage-4 sums, which hold
+       between predicts, so at every ``a+5`` it is unchanged; it differs only
+       after a reset that cuts a predict short, in cycles the top never reads.
+   * - Top, local-history metadata SRAM ``ce`` stuck at 1 in idle cycles
+     - Rewrites the entry of the last request with the data it already holds.
+   * - Top, reset of the image-request synchronizer lost
+     - The ring stop clears its request toggle early in any reset, and the
+       core side leaves reset before the toggle can change again, so the
+       chain holds 0 at release either way.
+
+The activity check (``make activity``) binds monitors to the SRAM models
+and the clusters, counts every read and write against the reference model,
+and matches the RTL exactly in all nine runs. Run as sign-off's bench in one
+trial, it caught five of these seven (all but the write-enable and
+synchronizer mutants), raising the cluster's control draw to 19 of 20 and
+the top's to 20 of 20. It cannot be part of sign-off's bench, because the
+design check does not let a bench reach inside the design
+(``bench/inside``), so sign-off's figures above still count these mutants
+as survivors. A bench of the cluster alone, driving an update with an
+empty train mask, would catch the write-enable mutant; none is written
+yet, and the synchronizer mutant is not observable at any port.
+

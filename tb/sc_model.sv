@@ -8,6 +8,31 @@ package sc_model_pkg;
   localparam int CLEAR_CYCLES = 256;
   localparam int HISTORY_LENGTH[9] = '{0, 4, 8, 12, 16, 24, 32, 48, 64};
 
+  // SRAM macros: the counter banks and weight SRAMs of each cluster, then the
+  // two metadata SRAMs and the eight local-history banks
+  localparam int NW = PERC_INPUTS / 16;
+  localparam int CLUSTER_SRAMS = 6 + NW;
+  localparam int META_SRAM = 4 * CLUSTER_SRAMS;
+  localparam int LOCAL_SRAM = META_SRAM + 2;
+  localparam int SRAM_COUNT = LOCAL_SRAM + 8;
+
+  function automatic int counter_sram(int cluster, int table_number, int bank);
+    return cluster * CLUSTER_SRAMS + 2 * table_number + bank;
+  endfunction
+
+  function automatic int weight_sram(int cluster, int sram);
+    return cluster * CLUSTER_SRAMS + 6 + sram;
+  endfunction
+
+  function automatic string sram_name(int index);
+    int cluster = index / CLUSTER_SRAMS;
+    int position = index % CLUSTER_SRAMS;
+    if (index >= LOCAL_SRAM) return $sformatf("u_local_hist.g_bank[%0d]", index - LOCAL_SRAM);
+    if (index >= META_SRAM) return index == META_SRAM ? "u_sched.u_meta_low" : "u_sched.u_meta_high";
+    if (position < 6) return $sformatf("u_cluster%0d.g_table[%0d].u_counters.g_sram[%0d]", cluster, position / 2, position % 2);
+    return $sformatf("u_cluster%0d.u_weights.g_sram[%0d]", cluster, position - 6);
+  endfunction
+
   // Values of one core cycle, sampled just before its closing edge
   typedef struct packed {
     bit        req_valid;
@@ -202,6 +227,10 @@ package sc_model_pkg;
     longint local_hits;
     longint chain_shifts;
 
+    // SRAM accesses that the ops since power-up make, start-up clears aside
+    longint sram_reads[SRAM_COUNT];
+    longint sram_writes[SRAM_COUNT];
+
     // Steps held at a limit, and updates in which every counter and weight of
     // a trained slot was held there
     longint held_up = 0;
@@ -220,6 +249,8 @@ package sc_model_pkg;
     bit     last_checked;
 
     function new();
+      foreach (sram_reads[i]) sram_reads[i] = 0;
+      foreach (sram_writes[i]) sram_writes[i] = 0;
       clear_state();
       reset_fell = 0;
       cycle = 0;
@@ -309,6 +340,7 @@ package sc_model_pkg;
         else begin
           r.word[s] = local_sram[bank][r.lrow];
           bank_read[bank] = 1;
+          sram_reads[LOCAL_SRAM + bank]++;
         end
       end
     endfunction
@@ -376,8 +408,48 @@ package sc_model_pkg;
       return up ? value + 1 : value - 1;
     endfunction
 
+    // Cluster reads of a predict op: every enabled table, both banks
+    function void count_predict(sc_request r);
+      for (int k = 0; k < 4; k++) begin
+        for (int t = 0; t < 3; t++) begin
+          if (!r.enable[3*k + t]) continue;
+          sram_reads[counter_sram(k, t, 0)]++;
+          sram_reads[counter_sram(k, t, 1)]++;
+        end
+        if (r.enable[12 + k])
+          for (int j = 0; j < NW; j++) sram_reads[weight_sram(k, j)]++;
+      end
+    endfunction
+
+    // An update reads and writes back the banks of its trained slots and
+    // every weight SRAM, enabled or not
+    function void count_update(sc_update u);
+      for (int k = 0; k < 4; k++) begin
+        for (int t = 0; t < 3; t++) begin
+          for (int b = 0; b < 2; b++) begin
+            bit used = 0;
+            for (int s = 0; s < 8; s++) if (u.train[s] && u.meta.sel(3*k + t, s) == b) used = 1;
+            if (used) begin
+              sram_reads[counter_sram(k, t, b)]++;
+              sram_writes[counter_sram(k, t, b)]++;
+            end
+          end
+        end
+        for (int j = 0; j < NW; j++) begin
+          sram_reads[weight_sram(k, j)]++;
+          sram_writes[weight_sram(k, j)]++;
+        end
+      end
+    endfunction
+
+    function bit local_queues_empty();
+      foreach (local_queue[b]) if (local_queue[b].size() > 0) return 0;
+      return 1;
+    endfunction
+
     function void apply_update(sc_update u);
       sc_request m = u.meta;
+      count_update(u);
       for (int s = 0; s < 8; s++) begin
         bit o;
         int held = 0;
@@ -527,6 +599,7 @@ package sc_model_pkg;
       if (pipe[1] != null) stage1(pipe[1], bank_read);
 
       if (pipe[2] != null) begin
+        count_predict(pipe[2]);
         pipe[2].base_taken = in.base_taken;
         pipe[2].base_conf = in.base_conf;
         stage2(pipe[2]);
@@ -566,6 +639,8 @@ package sc_model_pkg;
         if (rs.rslv_flush) speculative = committed;
         if (train != 0) begin
           sc_update u = new();
+          sram_reads[META_SRAM]++;
+          sram_reads[META_SRAM + 1]++;
           u.resolved = cycle;
           u.start = (cycle + 2 > last_start + 2) ? cycle + 2 : last_start + 2;
           u.train = train;
@@ -580,7 +655,11 @@ package sc_model_pkg;
       end
 
       // Stage 3 metadata, after the read of the same cycle
-      if (pipe[3] != null) meta[pipe[3].id] = pipe[3];
+      if (pipe[3] != null) begin
+        meta[pipe[3].id] = pipe[3];
+        sram_writes[META_SRAM]++;
+        sram_writes[META_SRAM + 1]++;
+      end
 
       // Resolve accepted now
       if (rslv_acc) begin
@@ -596,6 +675,7 @@ package sc_model_pkg;
       for (int b = 0; b < 8; b++) begin
         if (!bank_read[b] && local_queue[b].size() > 0) begin
           local_sram[b][local_queue[b][0].row] = local_queue[b][0].word;
+          sram_writes[LOCAL_SRAM + b]++;
           void'(local_queue[b].pop_front());
         end
       end

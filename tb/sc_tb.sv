@@ -1,6 +1,9 @@
 // Self-checking testbench of sc_top against sc_model_pkg; +test=NAME selects the run
 module sc_tb;
   import sc_model_pkg::*;
+`ifdef SC_ACTIVITY
+  import sc_activity_pkg::*;
+`endif
 
   // DUT ports
   logic        clk = 1'b0;
@@ -633,6 +636,80 @@ module sc_tb;
       fail($sformatf("cycle %0d: no request accepted for 5000 cycles", core_cycle));
     core_cycle++;
   end
+
+  // The monitors of tb/sc_activity.sv are bound into the design. Sign-off's
+  // bench may not reach inside the design, so this part runs only in the
+  // project's own activity check (SC_ACTIVITY).
+`ifdef SC_ACTIVITY
+  // SRAM activity. Between two points at which the model has nothing in
+  // flight, with no reset and no image change in between, every macro must
+  // make exactly the reads and writes that the model's ops ask for, so idle
+  // cycles make none. A segment opens when start-up ends, after the clear.
+  localparam int QUIET_CYCLES = 8;
+
+  longint seen_reads[SRAM_COUNT];
+  longint seen_writes[SRAM_COUNT];
+  longint want_reads[SRAM_COUNT];
+  longint want_writes[SRAM_COUNT];
+  bit     segment_open = 0;
+  bit     was_startup = 1;
+  longint segment_start = 0;
+  int     quiet_cycles = 0;
+  longint segments_checked = 0;
+  longint quiet_checked = 0;
+  bit     monitors_checked = 0;
+
+  function automatic void open_segment();
+    foreach (seen_reads[i]) begin
+      seen_reads[i] = sram_reads[i];
+      seen_writes[i] = sram_writes[i];
+      want_reads[i] = model.sram_reads[i];
+      want_writes[i] = model.sram_writes[i];
+    end
+    segment_open = 1;
+    segment_start = core_cycle;
+  endfunction
+
+  task automatic check_segment();
+    for (int i = 0; i < SRAM_COUNT; i++) begin
+      longint reads = sram_reads[i] - seen_reads[i];
+      longint writes = sram_writes[i] - seen_writes[i];
+      longint expect_reads = model.sram_reads[i] - want_reads[i];
+      longint expect_writes = model.sram_writes[i] - want_writes[i];
+      if (reads != expect_reads || writes != expect_writes)
+        fail($sformatf("cycle %0d: %s made %0d reads and %0d writes since cycle %0d, expected %0d and %0d (SRAM activity)",
+                       core_cycle, sram_name(i), reads, writes, segment_start, expect_reads, expect_writes));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    bit quiet;
+    if (!monitors_checked) begin
+      monitors_checked = 1;
+      foreach (sram_unknown[i]) fail($sformatf("SRAM macro %s is not one the bench knows", sram_unknown[i]));
+      foreach (sram_monitors[i]) if (sram_monitors[i] != 1) fail($sformatf("SRAM %s has %0d monitors", sram_name(i), sram_monitors[i]));
+    end
+    if (!rst_n || model.in_reset) begin
+      segment_open = 0;
+      quiet_cycles = 0;
+    end else if (model.in_startup) begin
+      quiet_cycles = 0;
+    end else begin
+      if (was_startup) open_segment();
+      quiet = model.pipeline_empty() && model.local_queues_empty();
+      quiet_cycles = quiet ? quiet_cycles + 1 : 0;
+      if (quiet_cycles >= QUIET_CYCLES && segment_open) begin
+        if (model.last_unsettled < segment_start) begin
+          check_segment();
+          if (quiet_cycles == QUIET_CYCLES) segments_checked++;
+          else quiet_checked++;
+        end
+        open_segment();
+      end
+    end
+    was_startup = !rst_n || model.in_reset || model.in_startup;
+  end
+`endif
 
   // Ring master and checker
   typedef struct packed {
@@ -1434,6 +1511,10 @@ module sc_tb;
     cycles(4);
     $display("sc_tb: %0d core cycles, %0d checked predictions, %0d writing updates, %0d drops", core_cycle, checked_preds, model.writing_updates, model.drops_total);
     if (checked_preds == 0) fail("no prediction was checked");
+`ifdef SC_ACTIVITY
+    $display("sc_tb: SRAM activity matched in %0d segments and %0d idle cycles", segments_checked, quiet_checked);
+    if (segments_checked == 0 || quiet_checked == 0) fail("SRAM activity was never compared");
+`endif
     finished = 1;
     $display("BENCH PASS");
     $finish(0);
