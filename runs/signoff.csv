@@ -28,3 +28,18 @@ sc_top-a,setup_slack_ns,0.040077
 sc_top-a,synth_cells,45731
 sc_top-a,timed_endpoints,45123
 sc_top-a,wire_length_um,610602
+sc_top-b,bench_drop_rate_pct,0
+sc_top-b,bench_throughput_pct,100.22
+sc_top-b,cell_area_um2,8051.64
+sc_top-b,core_area_um2,98412.7
+sc_top-b,die_area_um2,98433
+sc_top-b,excepted_endpoints,622
+sc_top-b,exceptions,15
+sc_top-b,hold_slack_ns,0.013088
+sc_top-b,max_delays_ns,9.952
+sc_top-b,period_ns,0.952
+sc_top-b,power_mw,263.034
+sc_top-b,setup_slack_ns,0.053674
+sc_top-b,synth_cells,45731
+sc_top-b,timed_endpoints,45123
+sc_top-b,wire_length_um,602252

@@ -57,3 +57,24 @@ Figures: setup slack +38.5 ps, hold slack +15.5 ps (fast corner), clock
 latency 302 ps and skew 26 ps at SS, clock-pin slew 29.8 ps, power 50.2 mW on
 the workload (45.1 mW of it in the SRAMs), static drop 0.53% against the
 cluster's 1.0%, no DRC marker beyond the stock ones (13,771 of those).
+
+After the RTL freeze the cluster's outline became a goal of its run
+(173.88 x 99.36 um), and the same layout was run again in full. Every check
+passed with the same figures, the goals included::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sc_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in that run only because it wrote the figures
+(``--record``); they equal the earlier row.
+
+The last run, on the bench with the activity monitors' hooks (inactive in
+sign-off) and with the recorded figures to compare, passed 29 checks, the
+record included::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +38.5 ps, hold +15.5 ps, power 50.2 mW, coverage 100% of lines and
+branches, mutants 30 of 30 and 15 of 20 in control logic.
+

@@ -117,3 +117,62 @@ RTL row) and ``record`` open:
 ::
 
     SIGNOFF OPEN sc_top-a (not signed off): 28 passed; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults
+
+Reset bypass and the nets behind test_mode
+------------------------------------------
+
+The reset wrapper's bypass is now an instantiated AO22 cell (commit
+a7d8b90), which blocks the pin's term while ``test_mode`` is low. The next
+run passed ``crossings`` on every reset entry but failed two items. The
+``[[crossing]]`` entry that had listed ``rst_n`` into the clusters' reset
+pins now matched nothing, because no structural path is left there, and was
+removed. ``electrical`` read three pins over the slew limit at SS, all on
+the inverted ``test_mode`` net, which ran 180 um from an INVx1 beside the
+ring reset at the east edge to the bypasses of the core resets in the
+band::
+
+    fail slew/func/SS: 3 pins over; worst load_slew18937/A 0.4008 ns (at most 0.32), u_ring_reset.u_bypass/B1 0.3904 ns (at most 0.32)
+
+Case analysis holds ``test_mode`` in the flow, so the timer gives the nets
+behind it no slew and repair had passed them by. One repair with the case
+lifted ahead of detailed placement (``flow/sc_top/detail_place.tcl``)
+mended 11 slew and one load violation (commit 328cf03).
+
+The run on that layout gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS
+     - +40.1 ps (``rslv_mask[2]`` to ``r1_mask[2]``)
+   * - Hold slack, FF
+     - +15.5 ps in func (``scan_in[0]`` to ``u_sched.held_local[1][155]/SI``),
+       +11.1 ps in shift (``rst_n`` to ``u_ring_link.u_status_ack_sync.meta``)
+   * - Port skew at SS, clk
+     - 14.3 ps (limit 47.6 ps), mean register arrival 407 ps
+   * - Worst slew at SS
+     - 275 ps (``wire9450/A``, limit 320 ps)
+   * - Power on the workload
+     - 263.5 mW, 241.3 mW of it in the macros
+   * - Static drop, VDD / VSS
+     - 1.17% at ``u_cluster0`` / 0.77% at ``u_cluster1``
+   * - Placed cells, router violations
+     - 57,782, 0
+
+::
+
+    SIGNOFF PASS sc_top-a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+That run recorded its figures in ``runs/signoff.csv``. It read the SDC of
+commit 328cf03. The SDC has since gained the ``::port_reference_pins`` branch
+that only the flat timing sets; the layouts rebuilt with it are the same
+DEF.
+
+The last run, on the same layout with the constraints and bench of commit
+b185549 and the recorded figures to compare, passed every check with the
+same figures (a first attempt, beside the cluster's own run, lost the
+cluster's report; see the record of outline B)::
+
+    SIGNOFF PASS sc_top-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -57,3 +57,40 @@ slew 307 ps against 320 (``input133/A``), static drop 1.17% on VDD and
 0.79% on VSS, power 262.8 mW, and no DRC marker beyond the stock ones::
 
     SIGNOFF OPEN sc_top-b (not signed off): 28 passed; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults
+
+Reset bypass and the final runs
+-------------------------------
+
+With the AO22 reset bypass and the repair of the nets behind ``test_mode``
+(see the record of outline A), the layout of commit 328cf03 (56,512 placed
+cells) gave SIGNOFF PASS with its figures recorded. The same layout was run
+again in full on the constraints and bench of commit b185549, with the
+recorded figures to compare. A first attempt at that ran beside the
+cluster's own run, which empties its report first: the top then found no
+passing run of the cluster (``levels``) and left the clusters' power out
+(``record``: 62.5 mW against 263.5 mW). Run again after the cluster's run
+had ended, it passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS
+     - +53.7 ps (``u_combine.first_carry_q[7][1]`` to ``pred_taken[7]``)
+   * - Hold slack, FF, func and shift
+     - +13.1 ps (``req_addr[27]`` to ``stage_block[1][21]``)
+   * - Port skew at SS, clk
+     - 10.5 ps (limit 47.6 ps)
+   * - Worst slew at SS
+     - 294 ps (``rebuffer5941/A``, limit 320 ps)
+   * - Power on the workload
+     - 263.0 mW, 241.3 mW of it in the macros
+   * - Static drop, VDD / VSS
+     - 1.17% at ``u_cluster0`` / 0.84% at ``clkbuf_1_0__f_clk``
+   * - Coverage, mutants
+     - 99.1% of lines, 97.7% of branches; 29 of 30 and 19 of 20
+
+::
+
+    SIGNOFF PASS sc_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
