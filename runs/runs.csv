@@ -43,4 +43,4 @@ top_route_final,top_a,final,45.9,,17.7,41,0,8012.8,56450,slew margin 10%; extrac
 top_route_final,top_b,final,34.0,,10.6,106,0,7956.9,55388,slew margin 10%; extracted; latency 487 ps
 top_route_final,top_a,final,27.0,,17.0,51,0,8008.7,55976,rows for the ring pins' buffers in the strip; ring_in_data[28] slew 10 ps; latency 411 ps
 top_route_final,top_a,final,37.4,,15.7,23,0,8151.9,57782,AND-OR reset bypass; nets behind test_mode repaired; extracted; latency 429 ps; sign-off PASS +40.1/+11.1 ps
-top_route_final,top_b,final,46.7,,12.8,11,0,8051.6,56512,AND-OR reset bypass; nets behind test_mode repaired; extracted; latency 477 ps
+top_route_final,top_b,final,46.7,,12.8,11,0,8051.6,56512,AND-OR reset bypass; nets behind test_mode repaired; extracted; latency 477 ps; sign-off PASS +53.7/+13.1 ps
