@@ -5,7 +5,7 @@
 // the group L pins in stage 3. Updates write back in stage 3 and clears write
 // zeros in stage 2.
 module sc_cluster #(
-  parameter int PERC_INPUTS = 64,
+  parameter int PERC_INPUTS = 80,
   localparam int NL = (PERC_INPUTS / 8 < 8) ? PERC_INPUTS / 8 : 8,
   localparam int NG = PERC_INPUTS / 4 - NL,
   localparam int NW = PERC_INPUTS / 16

@@ -5,7 +5,7 @@
 // request address and the registered speculative histories.
 
 module sc_history #(
-  parameter int  PERC_INPUTS = 64,
+  parameter int  PERC_INPUTS = 80,
   localparam int NL = (PERC_INPUTS / 8 < 8) ? PERC_INPUTS / 8 : 8,
   localparam int NG = PERC_INPUTS / 4 - NL
 ) (

@@ -8,7 +8,7 @@
 // carry the start-up clear and the table updates of the scheduler, which own
 // the band in cycles where req_ready has been held low.
 module sc_top #(
-  parameter int PERC_INPUTS = 64
+  parameter int PERC_INPUTS = 80
 ) (
   input  logic        clk,
   input  logic        rst_n,

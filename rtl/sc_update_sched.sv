@@ -7,7 +7,7 @@
 // order, at least two cycles after their R1 and two cycles apart, and each one
 // presents its group to the cluster band in the cycle after its start.
 module sc_update_sched #(
-  parameter  int PERC_INPUTS   = 64,
+  parameter  int PERC_INPUTS   = 80,
   localparam int NL            = (PERC_INPUTS / 8 < 8) ? PERC_INPUTS / 8 : 8,
   localparam int NG            = PERC_INPUTS / 4 - NL,
   localparam int GLOBAL_BITS   = 4 * NG,

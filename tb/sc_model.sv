@@ -1,7 +1,7 @@
 // Cycle-accurate reference model of sc_top at its ports
 package sc_model_pkg;
 
-  localparam int PERC_INPUTS = 64;
+  localparam int PERC_INPUTS = 80;
   localparam int NL = (PERC_INPUTS / 8 < 8) ? PERC_INPUTS / 8 : 8;
   localparam int NG = PERC_INPUTS / 4 - NL;
   localparam int NI = PERC_INPUTS / 4;

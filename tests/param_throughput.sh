@@ -1,7 +1,7 @@
 #!/bin/sh
 # Workload throughput of sc_top at other sizes of PERC_INPUTS
 #
-# usage: tests/param_throughput.sh [SIZE ...]    (default: 16 80)
+# usage: tests/param_throughput.sh [SIZE ...]    (default: 16 64 80)
 #
 # Each size gets a copy of rtl/, models/ and tb/ under build/param/ in which
 # the default of PERC_INPUTS is changed in sc_top, sc_cluster and the
@@ -12,7 +12,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-sizes=${*:-16 80}
+sizes=${*:-16 64 80}
 period_ns=0.952
 jobs=${JOBS:-2}
 failed=0
