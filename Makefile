@@ -69,7 +69,7 @@ endef
 floorplan_scripts = $(wildcard flow/$(1)/*.tcl flow/$(1).pins) flow/scan_swap.tcl
 place_scripts = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter sc_top,$(1)),tools/top_place.tcl flow/sc_top/tie_nets.tcl flow/sc_top/detail_place.tcl)
 cts_scripts = flow/cts_pre.tcl flow/cts_post.tcl $(wildcard flow/$(1)/cts_post.tcl)
-groute_scripts = $(wildcard flow/$(1)/fastroute.tcl)
+groute_scripts = $(wildcard flow/$(1)/fastroute.tcl) flow/groute_post.tcl
 route_scripts =
 final_scripts =
 
@@ -92,7 +92,7 @@ previous_place = floorplan.odb
 previous_cts = place.odb
 previous_groute = cts.odb
 previous_route = groute.odb
-previous_final = route.odb
+previous_final = eco.odb
 
 # level_rules: level
 define level_rules
@@ -147,6 +147,30 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,floorplan place cts groute route final,\
   $(eval $(call stage_rules,$(level),$(stage)))))
+
+# ECO stage on the routed database: threshold-voltage recovery, repair on
+# extracted wires and incremental routing of what changed (flow/eco.tcl).
+# It writes over the flow's routed database, which the final stage reads.
+ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_SETUP_FLOOR=10 ECO_HOLD_MARGIN=20 ECO_VT_BANDS='200 150 100 80 60'
+
+# eco_rules: level
+define eco_rules
+$(1)-eco: $$($(1)_dir)/eco.odb
+
+$$($(1)_dir)/eco.sum: $$($(1)_dir)/route.odb flow/eco.tcl $$($(1)_sdc) tools/tools.mk FORCE
+	$$(call sum_file,$$(ECO_SETTINGS))
+
+$$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sum
+	STAGE_ODB=$$(abspath $$($(1)_dir)/route.odb) ECO_ODB=$$(abspath $$@) FLOW_SDC=$$(abspath $$($(1)_sdc)) \
+	  ECO_SLOW_LIBS='$$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib) $$(addsuffix _slow.lib,$$($(1)_box_views))' \
+	  ECO_FAST_LIBS='$$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib) $$(addsuffix _fast.lib,$$($(1)_box_views))' \
+	  $$(ECO_SETTINGS) $$(call pnr_script,$$($(1)_dir),flow/eco.tcl,eco)
+	grep 'FLW-095' $$($(1)_dir)/eco.log
+	cp $$@ $$($(1)_results)/5_route.odb
+	STAGE_ODB=$$(abspath $$@) STAGE_DEF=$$(abspath $$($(1)_dir)/eco.def) \
+	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,eco_def)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # Global route of a placed top, for overflow by layer and the ring nets
 .PHONY: top_a-groute-check top_b-groute-check

@@ -67,6 +67,17 @@ proc output_net {block inst} {
   return $net
 }
 
+# A spot in the core next to a pin, for the buffer that serves it
+proc pin_location {bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - 2 * $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - 2 * $margin)}]
+  return [list $x $y]
+}
+
 # Group the scan flops by clock
 set flops {}
 foreach inst [$block getInsts] {
@@ -107,8 +118,38 @@ foreach spec $::env(SCAN_CHAINS) {
     set end [expr {($chain + 1) * $total / $count - 1}]
     set members [lrange $ordered $start $end]
 
-    # scan_in to the first flop, then QN to SI
+    # Folded chains run out along the south half of their band and back
+    # along the north half, so that both ends lie at the west edge, next to
+    # the scan pins, and no long wire runs between a chain end and its pin.
+    if {[info exists ::env(SCAN_FOLD)] && $::env(SCAN_FOLD)} {
+      set ys [lsort -integer [lmap inst $members { lindex [$inst getLocation] 1 }]]
+      set middle [lindex $ys [expr {[llength $ys] / 2}]]
+      set outward {}
+      set inward {}
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        if {$y < $middle} {
+          lappend outward [list $x $inst]
+        } else {
+          lappend inward [list $x $inst]
+        }
+      }
+      set members [concat [lmap item [lsort -integer -index 0 $outward] { lindex $item 1 }] \
+                          [lmap item [lsort -integer -decreasing -index 0 $inward] { lindex $item 1 }]]
+    }
+
+    # scan_in through a buffer at its pin to the first flop, then QN to SI
+    set in_port [$block findBTerm "scan_in\[$index\]"]
     set previous [port_net $block "scan_in\[$index\]"]
+    if {[info exists ::env(SCAN_FOLD)] && $::env(SCAN_FOLD)} {
+      set in_net [odb::dbNet_create $block "scan_in_$index"]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $in_net
+      $buffer setLocation {*}[pin_location $in_port]
+      $buffer setPlacementStatus PLACED
+      set previous $in_net
+    }
     foreach inst $members {
       [$inst findITerm SI] connect $previous
       set previous [output_net $block $inst]
@@ -131,8 +172,11 @@ foreach spec $::env(SCAN_CHAINS) {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    set last [lindex $members end]
-    $buffer setLocation {*}[$last getLocation]
+    if {[info exists ::env(SCAN_FOLD)] && $::env(SCAN_FOLD)} {
+      $buffer setLocation {*}[pin_location $out_port]
+    } else {
+      $buffer setLocation {*}[[lindex $members end] getLocation]
+    }
     $buffer setPlacementStatus PLACED
 
     utl::info FLW 913 "scan chain $index on $clock: [llength $members] flops"

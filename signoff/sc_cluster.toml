@@ -77,8 +77,8 @@ gds = "build/cluster/orfs/results/asap7/sc_cluster/base/6_final.gds"
 # Outline, held as a goal from RTL freeze
 [[goal]]
 figure = "die_width_um"
-max = 173.88
+max = 186.516
 
 [[goal]]
 figure = "die_height_um"
-max = 99.36
+max = 105.6

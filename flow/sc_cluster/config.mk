@@ -24,10 +24,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# Two rows of SRAMs: the 64x256 pairs along the north edge and the 256x64
-# pairs along the south edge, 10 um of logic on the west side for the pins.
-export DIE_AREA = 0 0 173.88 99.36
-export CORE_AREA = 0 0 173.88 99.36
+# Two rows of SRAMs against the east edge: two pairs of 64x256 in the north,
+# the fifth 64x256 and the 256x64 pairs in the south, and a strip of logic
+# of about 25 um on the west side for the pins and the adder trees.
+export DIE_AREA = 0 0 186.516 105.6
+export CORE_AREA = 0 0 186.516 105.6
 export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -42,6 +43,7 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export FASTROUTE_TCL = $(FLOW_DIR)/sc_cluster/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/groute_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.66
@@ -49,6 +51,7 @@ export DONT_BUFFER_PORTS = 0
 
 # Scan
 export SCAN_CHAINS = clk:0:4
+export SCAN_FOLD = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 

@@ -36,22 +36,35 @@ proc place_pair {names x y width channel} {
   return [expr {$east_x + $width}]
 }
 
-set west_margin 10.0
 set pair_gap 4.0
 set edge_margin 1.0
 set die [$block getDieArea]
-set die_height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
+set units [$block getDbUnitsPerMicron]
+set die_width [expr {[$die dx] / double($units)}]
+set die_height [expr {[$die dy] / double($units)}]
 
-# Weights along the north edge, 12 um channels for their 521 pins a side
+# Both rows end at the east edge, which leaves the west strip for the pin
+# logic and the adder trees, between the SRAM outputs and the partial pins.
+# The north row holds two pairs of weight SRAMs, with 12 um channels for
+# their 521 pins a side.
 set weights [macros_of fakeram7_64x256]
+if {[llength $weights] != 5} {
+  utl::error FLW 931 "[llength $weights] weight SRAMs, 5 expected"
+}
 set y [expr {floor(($die_height - $edge_margin - 46.8) / 0.048) * 0.048}]
-set x $west_margin
-foreach {west east} $weights {
+set x [expr {$die_width - $edge_margin - 2 * (2 * 33.25 + 12.0) - $pair_gap}]
+foreach {west east} [lrange $weights 0 3] {
   set x [expr {[place_pair [list $west $east] $x $y 33.25 12.0] + $pair_gap}]
 }
 
-# Counter banks along the south edge, one pair for each table
-set x $west_margin
+# The south row holds the three pairs of counter banks, one pair for each
+# table with a 6 um channel, and west of them the fifth weight SRAM, whose
+# pins face the west strip.
+set x [expr {$die_width - $edge_margin - 3 * (2 * 16.72 + 6.0) - 2 * $pair_gap}]
+set single [lindex $weights 4]
+set single_x [expr {floor(($x - $pair_gap - 33.25) / 0.054) * 0.054}]
+place_macro -macro_name $single -location [list $single_x $edge_margin] -orientation R0
+set_halo $single
 foreach table {0 1 2} {
   set banks {}
   foreach name [macros_of fakeram_256x64] {
