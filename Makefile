@@ -176,7 +176,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 .PHONY: top_a-groute-check top_b-groute-check
 top_a-groute-check top_b-groute-check: top_%-groute-check: $(BUILD)/top_%/place.odb flow/groute_check.tcl
 	STAGE_ODB=$(abspath $<) FASTROUTE_TCL=$(CURDIR)/flow/sc_top/fastroute.tcl \
-	  BAND_WIDTH=$$(sed -n 's/^export BAND_WIDTH = //p' flow/sc_top/config.mk) \
+	  $(foreach name,BAND_WIDTH CLUSTER_HEIGHT CLUSTER_CHANNEL,$(name)=$$(sed -n 's/^export $(name) = //p' flow/sc_top/config.mk)) \
 	  $(call pnr_script,$(BUILD)/top_$*,flow/groute_check.tcl,groute_check)
 
 # Views of the hardened cluster, one session a corner

@@ -11,8 +11,8 @@ global_route -allow_congestion -congestion_iterations 30 -verbose \
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set band [expr {$::env(BAND_WIDTH) * $units}]
-set channel_low [expr {round((2.112 + 2 * 99.36 + 12.0) * $units)}]
-set channel_high [expr {$channel_low + round(12.0 * $units)}]
+set channel_low [expr {round((2.112 + 2 * $::env(CLUSTER_HEIGHT) + $::env(CLUSTER_CHANNEL)) * $units)}]
+set channel_high [expr {$channel_low + round($::env(CLUSTER_CHANNEL) * $units)}]
 set tolerance [expr {round(1.0 * $units)}]
 set outside 0
 set count 0

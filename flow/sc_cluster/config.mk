@@ -62,7 +62,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# SLVT clock buffers, as at the top. The top's tree is balanced against the
+# cluster's insertion delay, and with RVT buffers (41 to 62 ps a stage) the
+# top padded its own registers by some 130 ps to match.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

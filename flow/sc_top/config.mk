@@ -29,14 +29,18 @@ export ADDITIONAL_GDS = $(CLUSTER_DIR)/orfs/results/asap7/sc_cluster/base/6_fina
 
 # Outline
 # The height holds the cluster column: 2.112 um below the south cluster, four
-# clusters of 99.36 um with 12 um channels between them, and 2.208 um above.
+# clusters of 105.6 um with 11.904 um channels between them, and 2.112 um
+# above.
 # B is the band and the column with a 2.16 um east margin. A is B's width
 # / 0.92, and the extra east strip holds only the grid, decap and the ring
 # wires.
-export OUTLINE_HEIGHT = 437.76
-export BAND_WIDTH = 48.816
+export CLUSTER_WIDTH = 186.516
+export CLUSTER_HEIGHT = 105.6
+export CLUSTER_CHANNEL = 11.904
+export OUTLINE_HEIGHT = 462.336
+export BAND_WIDTH = 47.088
 export CLUSTER_EAST_MARGIN = 2.16
-OUTLINE_WIDTH_B := $(shell echo "$(BAND_WIDTH) + 173.88 + $(CLUSTER_EAST_MARGIN)" | bc)
+OUTLINE_WIDTH_B := $(shell echo "$(BAND_WIDTH) + $(CLUSTER_WIDTH) + $(CLUSTER_EAST_MARGIN)" | bc)
 ifeq ($(OUTLINE),b)
 OUTLINE_WIDTH := $(OUTLINE_WIDTH_B)
 else
@@ -59,6 +63,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/sc_top/strip.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/sc_top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/groute_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68

@@ -43,11 +43,12 @@ proc hard_blockage {x_low y_low x_high y_high} {
 
 # Clusters
 # x on the site and M5 grids, y on the M4 and M6 grids (0.192 um), so that
-# the clusters' pins stay on the top's tracks. 99.36 + 12 um is a whole
-# number of that grid, so every channel is exactly 12 um.
-set cluster_width 173.88
-set cluster_height 99.36
-set channel 12.0
+# the clusters' pins stay on the top's tracks. The cluster's height and the
+# channel are whole numbers of that grid, so every channel is exactly the
+# same, 11.904 um.
+set cluster_width $::env(CLUSTER_WIDTH)
+set cluster_height $::env(CLUSTER_HEIGHT)
+set channel $::env(CLUSTER_CHANNEL)
 set cluster_x [snap $band 0.432]
 set cluster_y0 [expr {ceil(2.0 / 0.192) * 0.192}]
 set clusters {}

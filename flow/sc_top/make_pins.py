@@ -4,10 +4,10 @@
 import sys
 
 # Outline B height (um) and the band's width, from the floorplan derivation
-HEIGHT = 437.76
-BAND = 48.816
+HEIGHT = 462.336
+BAND = 47.088
 # Middle channel between u_cluster2 and u_cluster1, from the macro placement
-MIDDLE_CHANNEL = 2.112 + 2 * (99.36 + 12.0) - 6.0
+MIDDLE_CHANNEL = 2.112 + 2 * (105.6 + 11.904) - 11.904 / 2
 
 WEST = [
     ("req_valid", 1), ("req_ready", 1), ("req_addr", 42, 6), ("req_id", 6),

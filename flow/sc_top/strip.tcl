@@ -9,7 +9,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
-set strip_x [expr {round(($::env(BAND_WIDTH) + 173.88 + $::env(CLUSTER_EAST_MARGIN)) * $units)}]
+set strip_x [expr {round(($::env(BAND_WIDTH) + $::env(CLUSTER_WIDTH) + $::env(CLUSTER_EAST_MARGIN)) * $units)}]
 set die [$block getDieArea]
 
 if {[$die xMax] - $strip_x > 0} {
@@ -29,8 +29,8 @@ if {[$die xMax] - $strip_x > 0} {
   }
 
   set count 0
-  set channel_low [expr {round((2.112 + 2 * 99.36 + 12.0) * $units)}]
-  set channel_high [expr {$channel_low + round(12.0 * $units)}]
+  set channel_low [expr {round((2.112 + 2 * $::env(CLUSTER_HEIGHT) + $::env(CLUSTER_CHANNEL)) * $units)}]
+  set channel_high [expr {$channel_low + round($::env(CLUSTER_CHANNEL) * $units)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] <= $strip_x} {
