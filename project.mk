@@ -249,10 +249,84 @@ signoff: cluster top_a top_b
 	signoff run signoff/sc_cluster.toml --out $(BUILD)/signoff/sc_cluster
 	signoff run signoff/sc_top.toml --out $(BUILD)/signoff/sc_top-a
 	signoff run signoff/sc_top.toml -D outline=b --out $(BUILD)/signoff/sc_top-b
-	$(MAKE) checks check-targets flat-timing-top_a flat-timing-top_b activity
+	$(MAKE) checks check-targets check-pins flat-timing-top_a flat-timing-top_b activity
 	$(MAKE) check-flow cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) $(level)_check_stage=final &&) true
 
 # A variable's value, for scripts
 print-%:
 	@echo $($*)
+# Pin places of sc_top in outlines A and B
+# check-pins-case passes only when the check passes on the two final layouts
+# and fails on each case of tests/cases/pins/ (a copy of B's layout changed
+# by the case's sed script) with the difference that case is meant to show.
+
+PINS_DIR ?= $(BUILD)/checks/pins
+pins_a := $(BUILD)/top_a/final.def
+pins_b := $(BUILD)/top_b/final.def
+
+.PHONY: check-pins check-pins-case
+check-pins:
+	python3 scripts/check_pins.py $(pins_a) $(pins_b)
+
+check-pins-case:
+	rm -rf $(PINS_DIR)/case && mkdir -p $(PINS_DIR)/case
+	python3 scripts/check_pins.py $(pins_a) $(pins_b) > $(PINS_DIR)/case/pair.log
+	grep -q '^pins: PASS' $(PINS_DIR)/case/pair.log
+	sed -f tests/cases/pins/west_pin_one_track.sed $(pins_b) > $(PINS_DIR)/case/west_pin_one_track.def
+	! cmp -s $(pins_b) $(PINS_DIR)/case/west_pin_one_track.def
+	! python3 scripts/check_pins.py $(pins_a) $(PINS_DIR)/case/west_pin_one_track.def > $(PINS_DIR)/case/west_pin_one_track.log
+	grep '^FAIL\|^figure' $(PINS_DIR)/case/west_pin_one_track.log
+	grep -qxF 'FAIL pins clk: at (0.016, 221.392) in A, (0.016, 221.456) in B' $(PINS_DIR)/case/west_pin_one_track.log
+	sed -f tests/cases/pins/east_pins_swapped.sed $(pins_b) > $(PINS_DIR)/case/east_pins_swapped.def
+	! cmp -s $(pins_b) $(PINS_DIR)/case/east_pins_swapped.def
+	! python3 scripts/check_pins.py $(pins_a) $(PINS_DIR)/case/east_pins_swapped.def > $(PINS_DIR)/case/east_pins_swapped.log
+	grep '^FAIL\|^figure' $(PINS_DIR)/case/east_pins_swapped.log
+	grep -qxF 'FAIL pins east edge order: place 18 is ring_in_data[4] in A, ring_in_data[6] in B' $(PINS_DIR)/case/east_pins_swapped.log
+	sed -f tests/cases/pins/south_pin_layer.sed $(pins_b) > $(PINS_DIR)/case/south_pin_layer.def
+	! cmp -s $(pins_b) $(PINS_DIR)/case/south_pin_layer.def
+	! python3 scripts/check_pins.py $(pins_a) $(PINS_DIR)/case/south_pin_layer.def > $(PINS_DIR)/case/south_pin_layer.log
+	grep '^FAIL\|^figure' $(PINS_DIR)/case/south_pin_layer.log
+	grep -qxF 'FAIL pins scan_en: layer M5 in A, M4 in B' $(PINS_DIR)/case/south_pin_layer.log
+	@echo "check-pins-case: the pair passed and every case failed as expected"
+
+# Clock arrival and skew of the tops, flat, by register group
+#
+# make clock-report-top_a   SS and FF, func and shift, of outline A
+# make clock-report-top_b   the same of outline B
+#
+# A session reads the same routed netlists and SPEF as flat timing. Its
+# report keeps the figures and the clock paths; the verdict shows the figures.
+
+.PHONY: clock-report-top_a clock-report-top_b
+
+# clock_report: level, corner_mode
+define clock_report
+$$(BUILD)/$(1)/flat/clock_$(2).rpt: $$(BUILD)/$(1)/flat/netlist.v $$(BUILD)/cluster/flat/netlist.v \
+    $$(BUILD)/$(1)/flat/inputs.sum $$(BUILD)/cluster/flat/inputs.sum flow/clock_report.tcl $$($(1)_sdc)
+	FLOW_HOME='$$(FLOW_HOME)' FLAT_CORNER=$$(word 1,$$(subst _, ,$(2))) FLAT_MODE=$$(word 2,$$(subst _, ,$(2))) \
+	  FLAT_DESIGN=sc_top FLAT_SDC=$$(abspath $$($(1)_sdc)) FLAT_MACRO_LIBS='$$(flat_macro_libs)' \
+	  FLAT_NETLISTS='$$(abspath $$(BUILD)/$(1)/flat/netlist.v $$(BUILD)/cluster/flat/netlist.v)' \
+	  FLAT_SPEF=$$(abspath $$(BUILD)/$(1)/final.spef) \
+	  FLAT_BLOCK_SPEFS='$$(foreach cluster,$$(flat_clusters),$$(cluster) $$(abspath $$(BUILD)/cluster/final.spef))' \
+	  $$(call pnr_script,$$(BUILD)/$(1)/flat,flow/clock_report.tcl,clock_$(2)); \
+	  echo "exit $$$$?" >> $$(BUILD)/$(1)/flat/clock_$(2).log
+	grep -E '^(figure|point|fail|pass|exit) ' $$(BUILD)/$(1)/flat/clock_$(2).log > $$@
+endef
+
+$(foreach level,top_a top_b,$(foreach session,$(FLAT_SESSIONS),$(eval $(call clock_report,$(level),$(session)))))
+
+# clock_verdict: reports
+# A failed report is shown and removed, so that the next call runs it again.
+define clock_verdict
+	@status=0; for report in $(1); do \
+	  echo "== $$report"; grep -v '^point ' $$report; \
+	  if ! grep -q '^pass ' $$report || ! grep -q '^exit 0$$' $$report; then rm $$report; status=1; fi; \
+	done; exit $$status
+endef
+
+clock-report-top_a: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_a/flat/clock_$(session).rpt)
+	$(call clock_verdict,$^)
+
+clock-report-top_b: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_b/flat/clock_$(session).rpt)
+	$(call clock_verdict,$^)
