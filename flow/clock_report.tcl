@@ -144,6 +144,8 @@ proc ps {value} {
 }
 
 # Sinks of each clock
+# Arrivals are the late ones of the rising edge, so they carry the late
+# derates of the constraints, as the setup checks see them.
 foreach clock_name {clk ring_clk} {
   set clock [get_clocks -quiet $clock_name]
   if {[llength $clock] == 0} {
@@ -223,15 +225,19 @@ foreach clock_name {clk ring_clk} {
       figure ${prefix}_own_max_${tag}_ps [ps [tcl::mathfunc::max {*}$own]]
     }
 
-    # Paths of the earliest and the latest sink
+    # Paths of the earliest and the latest sink, with the fanout of each driver
     set ordered [lsort -real -index 0 $sinks]
     foreach {end sink} [list earliest [lindex $ordered 0] latest [lindex $ordered end]] {
       set index 0
       set previous 0.0
       foreach point [clock_path [lindex $sink 3]] {
         lassign $point point_pin cell arrival
-        puts [format "point %s_%s_%s %2d %7.1f %6.1f %s %s" $prefix $end $tag $index $arrival \
-          [expr {$arrival - $previous}] [get_full_name $point_pin] $cell]
+        set fanout -
+        if {[get_property $point_pin direction] ne "input"} {
+          set fanout [llength [sta::net_load_pins [get_nets -of_objects $point_pin]]]
+        }
+        puts [format "point %s_%s_%s %2d %7.1f %6.1f %4s %s %s" $prefix $end $tag $index $arrival \
+          [expr {$arrival - $previous}] $fanout [get_full_name $point_pin] $cell]
         set previous $arrival
         incr index
       }
