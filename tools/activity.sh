@@ -1,8 +1,7 @@
 #!/bin/bash
 # SRAM activity and partial-sum hold of sc_top, in Verilator
 # usage: activity.sh RTL_DIR RUN_DIR; every bench run must pass
-# Poppy stops this bench at time 0 ("processes wake each other without end"),
-# with or without the monitors, so Verilator runs it, as sign-off's bench does.
+# Verilator runs it, as sign-off's bench does.
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
