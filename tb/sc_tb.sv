@@ -1,5 +1,11 @@
 // Self-checking testbench of sc_top against sc_model_pkg; +test=NAME selects the run
 module sc_tb;
+  // The bench sets its own time precision because its delays are in
+  // picoseconds. Under a default precision of 1 ns they round to zero, and
+  // the core clock then toggles without end at time 0.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import sc_model_pkg::*;
 `ifdef SC_ACTIVITY
   import sc_activity_pkg::*;
@@ -936,17 +942,21 @@ module sc_tb;
     open_window($realtime, image_bound());
   endtask
 
+  // The core keeps its enables and thresholds through a ring reset until the
+  // resent image arrives, so predictions in the reset are checked, unless the
+  // reset may cut a transfer short.
   task automatic ring_reset_assert();
+    bit in_flight = window_active || window_end + 4 * RING_NS * 1ns > $realtime;
     ring_rst_n = 1'b0;
     foreach (ring_expect[i]) if (ring_expect[i].mode != RING_PASS) ring_expect[i].mode = RING_EITHER;
     ring_model.reset();
-    model.load_image(ring_model.enable_reg[15:0], ring_model.seed(0), ring_model.seed(1), ring_model.seed(2), ring_model.seed(3));
-    open_window($realtime, 1000 * 1ns);
+    if (in_flight) open_window($realtime, 1000 * 1ns);
   endtask
 
   task automatic ring_reset_release();
     ring_rst_n = 1'b1;
     ring_release_time = $realtime;
+    model.load_image(ring_model.enable_reg[15:0], ring_model.seed(0), ring_model.seed(1), ring_model.seed(2), ring_model.seed(3));
     window_end = $realtime;
     open_window($realtime, image_bound());
   endtask
