@@ -4,8 +4,9 @@
 # make cluster-place       one level up to one stage
 # make cluster-views       the cluster's LEF and its slow, typical and fast Liberty
 # make top_b-groute-check  global route of a placed top, with the ring nets
-# make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both
-#                          outlines and the cluster, under build/handoff/
+# make handoff             GDS, LEF, Liberty (slow, typical, fast), netlist,
+#                          SPEF and SDC of both outlines and the cluster, and
+#                          the pin order, under build/handoff/
 #
 # Each stage keeps its database, DEF and picture under build/LEVEL/. A
 # stage runs again only when the content of its inputs changes: its .sum
@@ -212,6 +213,12 @@ $$($(1)_dir)/sc_top_fast.lib: $$($(1)_dir)/final.odb flow/write_views.tcl $$($(1
 	  VIEW_MACRO_LIBS='$$(foreach macro,$$($(1)_macros),$$(abspath $$(PLATFORM_LIB)/$$(macro).lib)) $$(abspath $$(BUILD)/cluster/sc_cluster_fast.lib)' \
 	  VIEW_LIB=$$(abspath $$@) VIEW_LEF= \
 	  $$(call pnr_script,$$($(1)_dir),flow/write_views.tcl,views_fast)
+
+$$($(1)_dir)/sc_top_typical.lib: $$($(1)_dir)/final.odb flow/write_views.tcl $$($(1)_sdc) $$(cluster_views) $$(cluster_typical_view)
+	STAGE_ODB=$$(abspath $$<) FLOW_SDC=$$(abspath $$($(1)_sdc)) VIEW_CORNER=typical \
+	  VIEW_MACRO_LIBS='$$(foreach macro,$$($(1)_macros),$$(abspath $$(PLATFORM_LIB)/$$(macro).lib)) $$(abspath $$(BUILD)/cluster/sc_cluster_typical.lib)' \
+	  VIEW_LIB=$$(abspath $$@) VIEW_LEF= \
+	  $$(call pnr_script,$$($(1)_dir),flow/write_views.tcl,views_typical)
 endef
 $(foreach level,top_a top_b,$(eval $(call top_views,$(level))))
 
@@ -225,12 +232,12 @@ define handoff_level
 	cp $($(1)_results)/6_final.v $(HANDOFF)/$(2)/$($(1)_design).v
 	cp $($(1)_results)/6_final.spef $(HANDOFF)/$(2)/$($(1)_design).spef
 	cp $($(1)_results)/6_final.sdc $(HANDOFF)/$(2)/$($(1)_design).sdc
-	cp $(3)/$($(1)_design).lef $(3)/$($(1)_design)_slow.lib $(3)/$($(1)_design)_fast.lib $(HANDOFF)/$(2)/
+	cp $(3)/$($(1)_design).lef $(3)/$($(1)_design)_slow.lib $(3)/$($(1)_design)_typical.lib $(3)/$($(1)_design)_fast.lib $(HANDOFF)/$(2)/
 
 endef
 
 .PHONY: handoff
-handoff: $(cluster_views) $(foreach level,top_a top_b,$(BUILD)/$(level)/sc_top_slow.lib $(BUILD)/$(level)/sc_top.lef $(BUILD)/$(level)/sc_top_fast.lib)
+handoff: $(cluster_views) $(cluster_typical_view) $(foreach level,top_a top_b,$(foreach view,sc_top.lef sc_top_slow.lib sc_top_typical.lib sc_top_fast.lib,$(BUILD)/$(level)/$(view)))
 	rm -rf $(HANDOFF)
 	$(call handoff_level,cluster,sc_cluster,$(BUILD)/cluster)
 	$(call handoff_level,top_a,sc_top_a,$(BUILD)/top_a)
