@@ -183,3 +183,100 @@ Second review and architecture changes
      - The update works from the ``pred_*`` flops in cycle 7. The squash
        windows are set by that cycle.
      - Timing of cycle 6 and 7 paths at the top's placement
+
+Review of the resize to 80 inputs
+---------------------------------
+
+``PERC_INPUTS`` went from 64 to 80, which adds a fifth weight SRAM to each
+cluster and widens the global-history buses, so the requirements, the
+specification and the new floorplan derivation were reviewed again by a
+reviewer with no part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The requirements count 50 SRAMs at the planned 64 inputs; the design
+       now has 54, and at about 146,000 placed instances it is still half
+       the estimate of 275,000.
+     - high
+     - None in the design. The requirements accept 16 to 80 inputs, give
+       one 64x256 per four inputs and ask for the size parameter to bring
+       the design towards the estimate; 80 is the nearest value in range.
+       The 50 SRAMs and four 64x256 per cluster follow from 64 and are
+       restated for 80 in the specification. No function was added beyond
+       what the parameter builds.
+     - ``tests/param_throughput.sh`` at 16, 64 and 80; sign-off of every
+       level at 80
+   * - T2
+     - The cluster's width does not follow its own rule: 62% of the expected
+       2,717 um2 needs 185.27 um, and the core is 19,696.1 um2, not 19,690.5.
+     - medium
+     - The derivation gives the core figure that the check reads (the rows,
+       19,690.5 um2) and states that the width was set for 62% at the final
+       layout after the middle channel grew by 1.92 um; the measured final
+       figure is 59.8% to 61.0%, inside the 62% +/- 3 of the floorplan check.
+     - ``make check-floorplan-cluster``
+   * - T3
+     - The free area subtracts whole 2 um halos although SRAMs stand 1 um
+       from the edge, so some 186 um2 of halo lies outside the core and the
+       utilization by the plain definition is lower.
+     - medium
+     - The floorplan document states the definition that the check uses
+       (whole halos subtracted) and that the plain figure is lower by about
+       2.5 points.
+     - ``make check-floorplan-cluster``
+   * - T4
+     - The floorplan shows no pin count against the cluster's west edge.
+     - medium
+     - The floorplan document gives it: 332 signal pins on M4 and M6 along
+       105.6 um, about one track in ten of each layer.
+     - Detailed routing of the cluster with 0 violations (``runs/``)
+   * - T5
+     - The partial-sum width is not stated; at 80 inputs a cluster's sum
+       needs 13 signed bits and the combined sum 15.
+     - medium
+     - The specification states both ranges and widths (13 bits in each
+       ``partial`` field, 16 in the combine).
+     - ``test=loop`` (counters and weights driven to their limits)
+   * - T6
+     - No threshold-voltage policy or per-level SLVT cap is given.
+     - medium
+     - The specification states the policy (SLVT clock buffers, ECO
+       recovery of SLVT cells with 150 ps of slack) and the 32% cap per
+       level.
+     - ``make check-targets-slvt``
+   * - T7
+     - The 850 ps crossing budget leaves too little for clock-to-output,
+       setup, uncertainty and OCV at SS.
+     - medium
+     - The pipeline table now gives the split that the constraints use:
+       50 ps launch, 430 ps of wire in the top, 442 ps in the cluster and
+       30 ps of uncertainty.
+     - Port budgets of ``constraints/sc_cluster.sdc``; flat timing of both
+       outlines (``runs/flat_timing.rst``)
+   * - T8
+     - The floorplan's table gives planned cells of 60,000 and 35,000 while
+       its text gives 19,000 and 47,500.
+     - low
+     - The table gives the first estimate and the corrected plan in
+       separate columns.
+     - None (document)
+   * - T9
+     - The band width of 47.088 um has no measured utilization behind it.
+     - low
+     - The floorplan document gives the measured figures of outline B at
+       placement and at the final layout.
+     - ``make check-floorplan-top_b``
+   * - T10
+     - The west strip is about 24 um only in the north row; the south row
+       leaves 20.9 um.
+     - low
+     - The floorplan document gives both.
+     - None (document)

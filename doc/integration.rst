@@ -7,21 +7,58 @@ and every event at them are in the interface document.
 Views
 -----
 
-``make handoff`` collects the views under ``build/handoff/``: for each outline
-of ``sc_top`` and for ``sc_cluster`` once, the GDS, the LEF abstract, Liberty
-for the slow and the fast corner, the netlist, the SPEF and the SDC, plus the
-pin order file. Each Liberty view is written in a session with only its own
-corner loaded, from the SDC without a driving cell on the clock port, so the
-fast view carries the fast clock-to-output delays.
+``make handoff`` collects the views under ``build/handoff/``, with a
+``SHA256SUMS`` file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files, for ``sc_top_a``, ``sc_top_b`` and ``sc_cluster``
+     - Corner and mode
+   * - Layout
+     - ``NAME.gds``
+     - none
+   * - Abstract
+     - ``NAME.lef`` (pins, obstructions, supply pins)
+     - none
+   * - Timing model
+     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - SS 0.63 V 100 C, TT, FF; functional mode (``scan_en`` and
+       ``test_mode`` low)
+   * - Netlist
+     - ``NAME.v``, the routed netlist with the scan chains
+     - none
+   * - Parasitics
+     - ``NAME.spef``, extracted from the final layout
+     - one extraction corner
+   * - Constraints
+     - ``NAME.sdc``, the flow's constraints of the final layout
+     - functional clocks, ``scan_en`` free
+   * - Pin order
+     - ``sc_top.pins``: each port's edge, layer and offset from the
+       south-west corner along its edge
+     - none
+
+Each Liberty view is written in a session with only its own corner loaded,
+from the SDC without a driving cell on the clock port, so the fast view
+carries the fast clock-to-output delays. The fakeram SRAMs have a typical
+view only, so the timing models of every corner rest on it for their SRAM
+paths and are estimates there. The top's views contain the clusters as their
+own views, so a path inside a cluster appears only through the cluster's
+Liberty model.
 
 Outlines
 --------
 
-Outline A is the base; outline B is the same block with the east strip (8% of
-A's width) removed for the op cache. Both come from the same RTL and the same
-netlist of the top. West, north and south pins are at the same places in both;
-the ring pins on the east edge move with the edge and keep their order. The
-clusters are the same hardened view in both.
+Outline A (256.284 x 462.336 um) is the base; outline B (235.764 x 462.336 um)
+is the same block with the east strip (8% of A's width) removed for the op
+cache. Both come from the same RTL and the same netlist of the top, and hold
+the same hardened cluster view. West, north and south pins are at the same
+places in both, and the ring pins on the east edge move with the edge and keep
+their order and their y, as ``flow/sc_top.pins`` gives them. ``make
+check-pins`` compares the two final layouts and the file. The two layouts
+differ inside: placement, buffering and the clock tree are built for each.
 
 Clocks and resets
 -----------------

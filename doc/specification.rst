@@ -9,7 +9,8 @@ direction of every slot. We invert a base prediction when the sum of our
 counter tables, the perceptron weights and the base confidence crosses the
 threshold of its PC bucket. The block is built for ASAP7 at 1.05 GHz (952 ps)
 at SS, 0.63 V, 100 C, and holds four hardened table clusters and the top's own
-logic with ten SRAMs, 50 SRAMs in all at the planned size.
+logic with ten SRAMs. At the built size of 80 perceptron inputs each cluster
+holds eleven SRAMs, 54 in all.
 
 What is seen at the ports, and every rule that the testbench needs, is in the
 interface document. This document explains how the design does it and why.
@@ -34,8 +35,8 @@ Names
    * - Modes
      - ``func``, ``shift``
    * - Size parameter
-     - ``PERC_INPUTS``, perceptron inputs per slot, 64 planned, 16 to 80 in
-       steps of 16. The cluster is hardened with its own default, so both
+     - ``PERC_INPUTS``, perceptron inputs per slot, 80 as built (64 first
+       planned), 16 to 80 in steps of 16. The cluster is hardened with its own default, so both
        ``sc_top`` and ``sc_cluster`` must be built with the same value.
 
 Pipeline
@@ -63,7 +64,8 @@ column.
      - band to clusters
      - Group A buses cross to the clusters' pin flops. Local-history queues
        are searched and the banks that missed are read.
-     - wire and repeaters, 850 ps
+     - band flop 50 ps, 430 ps of wire and repeaters to the cluster pins,
+       442 ps in the cluster to its pin flops, 30 ps of uncertainty
    * - 2
      - cluster, band
      - Cluster SRAMs read. Local history merged with the queue insert and the
@@ -82,7 +84,8 @@ column.
    * - 5
      - clusters to band
      - Partial sums cross back into the combine. Bucket thresholds read.
-     - wire and repeaters, 850 ps
+     - 442 ps from the partial-sum flops out of the cluster, 480 ps of
+       wire, repeaters and setup into the band, 30 ps of uncertainty
    * - 6
      - west band
      - Six-operand sum of four partials, base confidence and the threshold,
@@ -256,6 +259,28 @@ Test pins sit on the south edge within the band.
 
 The floorplan document derives both outlines from the first synthesis.
 
+Sum widths
+----------
+
+A cluster's partial sum per slot adds three 8-bit counters and
+``PERC_INPUTS/4`` signed 8-bit weight terms (20 at 80 inputs), so it lies in
+-128 x 23 = -2,944 to 127 x 23 = 2,921 and fits the 13-bit ``partial``
+fields, which hold -4,096 to 4,095 up to the 80-input limit. The combine adds
+four partials, the base confidence and the threshold in 16 bits, one more
+than the 15 that the extremes (-12,806 to 12,794) need. The ``loop`` test drives counters and weights to their
+limits.
+
+Threshold voltages
+------------------
+
+Every level may use RVT, LVT and SLVT cells, with SLVT at most 32% of the
+logic cells of each level. Synthesis maps mostly to RVT and LVT, and the
+repairs reach for SLVT where a path is short. Clock tree buffers are SLVT at
+both levels, so the trees match across corners. After routing, the ECO stage
+returns SLVT cells with at least 150 ps of setup slack to LVT, which leaves
+the clusters near 28% and the top near 6%. ``make check-targets-slvt`` fails a
+level over 32%.
+
 Power and IR
 ------------
 
@@ -269,8 +294,9 @@ two levels add. SRAM power for IR is taken as 1.2 mW per 256x64, 2.0 mW per
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a7d8b90``, whose last change builds the reset
-wrapper's test-mode bypass from an instantiated AND-OR cell. A later change
+The RTL is frozen at commit ``02f5e27``, which sets ``PERC_INPUTS`` to 80.
+It reopened the freeze at ``a7d8b90`` (the size at 64) to bring the design
+nearer the estimate of about 275,000 placed instances. A later change
 to ``rtl/`` must give its reason in the commit message: a sign-off or flow
 report, a design-review finding or a failing test. From the freeze on, the
 outline of each level is held as a goal of its sign-off run, as derived in
@@ -282,8 +308,8 @@ the floorplan document:
    * - Level
      - Outline (um)
    * - ``sc_cluster``
-     - 173.88 x 99.36
+     - 186.516 x 105.6
    * - ``sc_top``, outline A
-     - 244.458 x 437.76
+     - 256.284 x 462.336
    * - ``sc_top``, outline B
-     - 224.856 x 437.76
+     - 235.764 x 462.336

@@ -70,8 +70,8 @@ Other checks
      - What it shows
    * - Throughput across the size range
      - ``tests/param_throughput.sh``
-     - The workload at ``PERC_INPUTS`` 16 and 80 gives 100 percent or more;
-       a size of 24 is rejected at elaboration
+     - The workload at ``PERC_INPUTS`` 16, 64 and 80 gives 100 percent or
+       more; a size of 24 is rejected at elaboration
    * - Unknowns after reset
      - ``make xcheck``
      - No control output is X after a core reset, a ring reset or both, from
@@ -82,7 +82,7 @@ Other checks
        chain's length, polarity and clock traced from the netlist. At the top
        the cluster's final netlist stands in each of the four copies, and
        chains 4 to 19 must run through the cluster chain that the interface
-       document assigns them (20 chains, 15,291 scan flops)
+       document assigns them (20 chains, 15,467 scan flops)
    * - Equivalence
      - ``make equivalence-cluster equivalence-top``
      - The synthesized netlists equal the RTL, scan held off
@@ -99,7 +99,7 @@ Other checks
    * - SRAM activity and partial-sum hold
      - ``make activity``
      - The bench's nine runs with monitors bound to every SRAM model and
-       cluster: between quiet points each of the 50 SRAMs makes exactly the
+       cluster: between quiet points each of the 54 SRAMs makes exactly the
        reads and writes that the model's ops ask for, none in idle cycles,
        and ``partial`` changes only when a predict op lands
        (``tb/sc_activity.sv``, define ``SC_ACTIVITY``)
@@ -118,49 +118,105 @@ Other checks
        accepted request waits more than seven cycles for its final
        prediction (``tests/latency/latency_tb.sv``, which prints the longest
        and shortest wait)
+   * - Pins of the two outlines
+     - ``make check-pins``
+     - West, north and south pins of outline B stand exactly where they are
+       in A (layer, position, order), and east pins keep their order, layer,
+       y and offset from the east edge; both layouts agree with
+       ``flow/sc_top.pins`` (``scripts/check_pins.py``)
+   * - Clock arrival across the hierarchy
+     - ``make clock-report-top_a clock-report-top_b``
+     - Not a pass or fail target: the mean, least and greatest clock arrival
+       and the skew of the top's registers, each cluster copy's registers
+       and the SRAMs, flat, at SS and FF in both modes. It fails only when a
+       group has no sinks or a sink no arrival
 
-Each of these is seen to fail on a broken input kept in ``tests/cases/``.
+Each of these but the clock report is seen to fail on a broken input kept in
+``tests/cases/``.
 
 Surviving mutants
 -----------------
 
-The last whole sign-off runs leave five control mutants of the cluster
-(15 of 20 caught, the bar is 14) and two of the top (29 of 30 and 19 of 20)
-uncaught. Each was run alone and traced. None changes an output of
-``sc_top`` in a cycle that the interface defines:
+Sign-off's mutants at ``PERC_INPUTS`` 80 first left five control mutants of
+the cluster uncaught (15 of 20, the bar is 14) and three of the top (29 of 30
+over all modules, 18 of 20 in control logic). Each was traced in the RTL and
+in the netlist that sign-off mutates, to decide whether it can change a port
+of its own level in some sequence that the interface allows. Three of the
+cluster's can, but only in sequences that the top never sends (an update
+with an empty train mask, a reset in the middle of a predict, ``partial``
+between predicts), and the top's synchronizer mutant shows only in
+predictions made during a ring reset, which the bench used to leave
+unchecked.
+
+The bench now checks the predictions made during a ring reset, against the
+enables and thresholds that the core held before it, and leaves them
+unchecked only when the reset may cut an image transfer short. That catches
+the top's synchronizer mutant.
+
+The three cluster mutants that reach ``partial`` are not caught. A bench
+case that drove a fifth cluster at its own ports, outside the design, with a
+cluster model judging ``partial`` in every cycle, caught all three in RTL
+simulation, but sign-off's gate-level simulation of the routed cluster from
+random and all-ones starts failed it at cycle 272 of ``core_resets`` with a
+wrong ``partial`` after the case's clear. The routed netlist proves equal to
+the RTL, so the case most likely depends on a state that the clear does not
+set; that was not found in time, and the case was not kept.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - What it changes
-   * - Cluster, ``|s3_train`` stuck at 1 in the weights' write enable
-     - An update with an empty train mask would write the weights back
-       unchanged. The top sends an update only for a held update, whose
-       train mask is never empty, so inside the top it is equivalent.
-   * - Cluster, ``s2_predict`` of table 0 stuck at 1; the weights' read
-       enable stuck at 1 (two draws)
-     - Extra SRAM reads in idle and update cycles, whose data nothing uses.
-   * - Cluster, ``s4_predict`` stuck at 1
-     - ``partial`` reloads every cycle from the stage-4 sums, which hold
-       between predicts, so at every ``a+5`` it is unchanged; it differs only
-       after a reset that cuts a predict short, in cycles the top never reads.
-   * - Top, local-history metadata SRAM ``ce`` stuck at 1 in idle cycles
-     - Rewrites the entry of the last request with the data it already holds.
-   * - Top, reset of the image-request synchronizer lost
-     - The ring stop clears its request toggle early in any reset, and the
-       core side leaves reset before the toggle can change again, so the
-       chain holds 0 at release either way.
+     - Reaches a port
+     - Caught by, or why it cannot be
+   * - Cluster 91, ``|s3_train`` stuck at 1 in the weights' write enable
+     - Yes (``partial``)
+     - An update with an empty train mask reads nothing and then writes the
+       weight row with the SRAM output of an idle edge, which shows at the
+       next predict of that row. The top never sends such an update. Not
+       caught.
+   * - Cluster 96, ``s2_predict`` stuck at 1
+     - Yes (``partial``)
+     - In the mutated netlist this net also drives the stage-3 valid, so the
+       stage-4 registers and ``partial`` load in every cycle. The value at
+       ``a+5`` of a predict is still right, so the top never sees it, but
+       ``partial`` changes in idle cycles. Not caught.
+   * - Cluster 102, ``s4_predict`` stuck at 1
+     - Yes (``partial``)
+     - ``partial`` reloads in every cycle from the stage-4 registers. These
+       load only with a predict in stage 3, so the value differs only after a
+       reset at the end of a predict's third cycle, when the mutant shows the
+       cut predict's sum. Not caught.
+   * - Cluster 100 and 108, the weights' read enable stuck at 1
+     - No
+     - The weight SRAMs are read in every cycle that has no update write.
+       The extra data reaches only the stage-3 sum of a cycle without a
+       predict, which nothing loads, or the weight sum of a predict with the
+       weight enable off, which stage 4 masks to zero. An update writes only
+       rows it has read. ``partial`` is equal in every sequence.
+   * - Top 18, reset of the image synchronizer stuck off
+     - Yes (``pred_*``)
+     - In the netlist this is the whole handshake reset of the ring link. A
+       ring reset after an odd number of image transfers then makes the core
+       take the old image again while the reset is still asserted, which sets
+       every threshold back to its seed. Predictions during the reset differ
+       where a threshold had adapted. Caught in ``random_resets``.
+   * - Top 93, reset of the local-history stage valids stuck off
+     - No
+     - These bits only clock the data words of stages 3 to 7. A core reset
+       holds the stage-1 valid low, so they shift out within five cycles,
+       and no request is accepted during the 256-cycle clear that follows.
+       Every word a request uses was loaded by its own valid.
+   * - Top 98, metadata SRAM ``ce`` stuck at 1
+     - No
+     - Idle cycles write the entry of the last request to pass stage 3 with
+       the fields it already wrote there, because those flops load only with
+       a stage-3 valid. After a reset the write goes to an entry that its next
+       owner writes at its own ``a+3``, before any resolve reads it.
 
-The activity check (``make activity``) binds monitors to the SRAM models
-and the clusters, counts every read and write against the reference model,
-and matches the RTL exactly in all nine runs. Run as sign-off's bench in one
-trial, it caught five of these seven (all but the write-enable and
-synchronizer mutants), raising the cluster's control draw to 19 of 20 and
-the top's to 20 of 20. It cannot be part of sign-off's bench, because the
-design check does not let a bench reach inside the design
-(``bench/inside``), so sign-off's figures above still count these mutants
-as survivors. A bench of the cluster alone, driving an update with an
-empty train mask, would catch the write-enable mutant; none is written
-yet, and the synchronizer mutant is not observable at any port.
-
+With the ring-reset checks the top's draw catches 30 of 30 over all modules
+and 19 of 20 in control logic; the run is named in ``runs/resize_80.rst``.
+In it sign-off set 93 aside by its rule for changes that no output uses, and
+drew another mutant in its place, which the bench caught. The cluster's draw
+stays at 30 of 30 and 15 of 20, above its bar of 14. The survivors that
+cannot reach a port (cluster 100 and 108, top 93 and 98) are equivalent at
+their ports.

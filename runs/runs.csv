@@ -44,3 +44,9 @@ top_route_final,top_b,final,34.0,,10.6,106,0,7956.9,55388,slew margin 10%; extra
 top_route_final,top_a,final,27.0,,17.0,51,0,8008.7,55976,rows for the ring pins' buffers in the strip; ring_in_data[28] slew 10 ps; latency 411 ps
 top_route_final,top_a,final,37.4,,15.7,23,0,8151.9,57782,AND-OR reset bypass; nets behind test_mode repaired; extracted; latency 429 ps; sign-off PASS +40.1/+11.1 ps
 top_route_final,top_b,final,46.7,,12.8,11,0,8051.6,56512,AND-OR reset bypass; nets behind test_mode repaired; extracted; latency 477 ps; sign-off PASS +53.7/+13.1 ps
+resize_80,cluster,final,13.7,,10.5,9,0,2799.3,23820,188.73 x 103.68 outline; overflow 85 after groute repairs
+resize_80,cluster,final,16.0,,9.2,85,0,2759.3,23470,105.6 high; first pass 2 edges
+resize_80,cluster,final,14.8,,13.7,3,0,2759.3,23470,full global route after the repairs
+resize_80,cluster,final,25.2,,13.9,8,0,2695.3,23051,SLVT clock buffers; ECO: 1154 cells SLVT to LVT; SLVT 27.4%
+resize_80,top_a,final,64.9,,19.3,23,0,8234.3,58132,band 47.088; ECO: 2023 cells SLVT to LVT; latency 329.5 ps
+resize_80,top_b,final,67.9,,18.9,10,0,8108.0,56906,band 47.088; ECO: 2260 cells SLVT to LVT; latency 350.6 ps
