@@ -114,20 +114,23 @@ utl::info FLW 954 "$swapped cells from SLVT to LVT"
 
 # Timing and electrical repair
 set before [design_state]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # Nets behind test_mode
 # The flow's constraints hold test_mode low, so the timer gives the nets
 # behind it no slew and repair passes them by. In outline B the inverted
 # test_mode net to the reset bypasses reached 362 ps against 320 after
-# routing. They are repaired with the case lifted.
+# routing. They are repaired with the case lifted, ahead of the other
+# repairs: after them the same call left that net as it was.
 set test_port [get_ports -quiet test_mode]
 if {[llength $test_port] && ![catch {unset_case_analysis $test_port}]} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 $test_port
 }
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
 set changed [expr {[design_state] ne $before}]
 utl::info FLW 955 "repair changed the netlist: $changed"
 
