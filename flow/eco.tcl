@@ -127,7 +127,9 @@ if {[llength $test_port] && ![catch {unset_case_analysis $test_port}]} {
   set_case_analysis 0 $test_port
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+# A fifth of each slew limit is kept in hand: sign-off's extraction read a
+# scan net of outline B at 320.5 ps where this one had kept 10%.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
