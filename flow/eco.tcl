@@ -133,6 +133,11 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
+# Hold repair drops delay cells beside the driver, and one in outline B drove
+# 80 um of scan wire to its flop at 350 ps, so the electrical repair runs
+# once more behind it.
+repair_design -slew_margin 20 -cap_margin 10
+
 set changed [expr {[design_state] ne $before}]
 utl::info FLW 955 "repair changed the netlist: $changed"
 

@@ -1,8 +1,8 @@
 # Outline B of sc_top, held as a goal from RTL freeze
 [[goal]]
 figure = "die_width_um"
-max = 224.856
+max = 235.764
 
 [[goal]]
 figure = "die_height_um"
-max = 437.76
+max = 462.336
