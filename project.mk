@@ -71,9 +71,9 @@ check-targets-latency:
 
 check-targets-case:
 	rm -rf $(TARGETS_DIR)/case && mkdir -p $(TARGETS_DIR)/case/rtl
-	sed -f tests/cases/targets/slvt_buffers.sed $(TARGETS_CASE_DEF) > $(TARGETS_DIR)/case/slvt_buffers.def
-	! cmp -s $(TARGETS_CASE_DEF) $(TARGETS_DIR)/case/slvt_buffers.def
-	! python3 scripts/check_targets.py slvt cluster=$(TARGETS_DIR)/case/slvt_buffers.def > $(TARGETS_DIR)/case/slvt.log
+	sed -f tests/cases/targets/lvt_to_slvt.sed $(TARGETS_CASE_DEF) > $(TARGETS_DIR)/case/lvt_to_slvt.def
+	! cmp -s $(TARGETS_CASE_DEF) $(TARGETS_DIR)/case/lvt_to_slvt.def
+	! python3 scripts/check_targets.py slvt cluster=$(TARGETS_DIR)/case/lvt_to_slvt.def > $(TARGETS_DIR)/case/slvt.log
 	grep '^figure\|^FAIL' $(TARGETS_DIR)/case/slvt.log
 	grep -q '^FAIL slvt cluster: SLVT [0-9.]*% of logic cells, above 32%' $(TARGETS_DIR)/case/slvt.log
 	! python3 scripts/check_targets.py ir --cluster tests/cases/targets/ir_cluster.json \
