@@ -77,18 +77,41 @@ ECO stage
 ``flow/eco.tcl`` runs on each routed database with the layout extracted. It
 returns SLVT logic cells with slack to LVT in bands of 200 and 150 ps, stops
 at the first band that would take setup below 10 ps (100 ps in every level),
-repairs timing with margins of 15 ps (setup) and 20 ps (hold), and routes
-the changed nets again. Log lines of the final runs::
+repairs the nets behind ``test_mode`` with the case lifted, repairs slew
+with a fifth of each limit in hand, setup with 15 ps and hold with 20 ps,
+repairs slew once more behind the hold buffers, and routes the changed nets
+again (0 violations at every level). Log lines of the final runs::
 
     cluster  [INFO FLW-0954] 1154 cells from SLVT to LVT
     cluster  [INFO FLW-0956] after: setup 25.2 ps, hold 13.9 ps
     top_a    [INFO FLW-0954] 2023 cells from SLVT to LVT
-    top_a    [INFO FLW-0956] after: setup 64.9 ps, hold 19.3 ps
+    top_a    [INFO RSZ-0032] Inserted 73 hold buffers.
+    top_a    [INFO RSZ-0034] Found 8 slew violations.
+    top_a    [INFO FLW-0956] after: setup 65.0 ps, hold 19.3 ps
     top_b    [INFO FLW-0954] 2260 cells from SLVT to LVT
-    top_b    [INFO FLW-0956] after: setup 67.9 ps, hold 18.9 ps
+    top_b    [INFO RSZ-0034] Found 2 slew violations.
+    top_b    [INFO RSZ-0032] Inserted 66 hold buffers.
+    top_b    [INFO RSZ-0034] Found 7 slew violations.
+    top_b    [INFO FLW-0956] after: setup 70.0 ps, hold 18.7 ps
 
 Before the stage the cluster was at 32.6% SLVT; after it at 27.4%. In the
 cluster the hold repair ended at 13.9 ps, short of its 20 ps margin.
+
+Outline B's first whole sign-off run on these layouts failed
+``electrical`` on 13 pins::
+
+    fail slew/func/SS: 13 pins over; worst u_ring_reset.u_bypass/B1 0.3618 ns (at most 0.32)
+
+The inverted ``test_mode`` net, an INVxp33 driving five reset bypasses, had
+378 ps of slew, which the flow never saw because its constraints hold
+``test_mode`` low. The stage now lifts the case for one electrical repair
+ahead of the others (run after them, the same call had left the net as it
+was), which sized the inverter to INVx1. The next check read one pin over,
+a scan input at 320.5 ps, fed by a hold buffer of the stage that drove 80 um
+of wire; the last electrical repair behind the hold repair fixed it (85 ps)
+and seven more such nets in B and eight in A. A second whole run of A had
+been stopped by the machine running out of memory, with a CI run beside the
+two top runs.
 
 Clock latency
 -------------
@@ -135,3 +158,15 @@ The skew over all of ``clk`` comes mostly from the SRAM clock pins, which
 spread 77 ps inside each cluster at SS; the registers of each group stay
 within 20 to 28 ps. In B the ring clock's root stands 179 um from its pin on
 the east edge, which costs about 50 ps against A; the ring paths have 4 ns.
+
+Scan chain ends
+---------------
+
+The cluster's chains are now cut from the serpentine order as before and
+then folded: each runs out along the south half of its band and back along
+the north half, so both ends sit at the west edge, and a buffer stands at
+each scan pin (``SCAN_FOLD`` in ``flow/scan_stitch.tcl``). The arrival at
+``scan_out`` at SS, clock latency included, was 583 ps on ``scan_out[0]``
+at 64 inputs; on the final layout at 80 it is 352 to 433 ps over the four
+chains (laypnr, flow SDC, extracted), and every ``scan_in`` path keeps at
+least 216 ps of setup slack in the functional budget.

@@ -50,3 +50,6 @@ resize_80,cluster,final,14.8,,13.7,3,0,2759.3,23470,full global route after the 
 resize_80,cluster,final,25.2,,13.9,8,0,2695.3,23051,SLVT clock buffers; ECO: 1154 cells SLVT to LVT; SLVT 27.4%
 resize_80,top_a,final,64.9,,19.3,23,0,8234.3,58132,band 47.088; ECO: 2023 cells SLVT to LVT; latency 329.5 ps
 resize_80,top_b,final,67.9,,18.9,10,0,8108.0,56906,band 47.088; ECO: 2260 cells SLVT to LVT; latency 350.6 ps
+signoff_80,cluster,final,26.3,,13.3,8,0,2695.3,23051,sign-off PASS; SLVT 27.35%; IR 0.58%
+signoff_80,top_a,final,70.3,,17.3,23,0,8234.6,58136,sign-off PASS; ECO test_mode and slew repairs; IR 1.34%
+signoff_80,top_b,final,61.5,,15.7,10,0,8108.1,56909,sign-off PASS after two failed electrical runs; IR 1.36%

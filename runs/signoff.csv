@@ -14,32 +14,32 @@ sc_cluster,synth_cells,18997
 sc_cluster,timed_endpoints,8722
 sc_cluster,wire_length_um,268618
 sc_top-a,bench_drop_rate_pct,0
-sc_top-a,bench_throughput_pct,100.22
-sc_top-a,cell_area_um2,8151.94
-sc_top-a,core_area_um2,106992
-sc_top-a,die_area_um2,107014
+sc_top-a,bench_throughput_pct,100.47
+sc_top-a,cell_area_um2,8234.59
+sc_top-a,core_area_um2,118465
+sc_top-a,die_area_um2,118489
 sc_top-a,excepted_endpoints,622
 sc_top-a,exceptions,15
-sc_top-a,hold_slack_ns,0.011147
+sc_top-a,hold_slack_ns,0.017267
 sc_top-a,max_delays_ns,9.952
 sc_top-a,period_ns,0.952
-sc_top-a,power_mw,263.469
-sc_top-a,setup_slack_ns,0.040077
-sc_top-a,synth_cells,45731
-sc_top-a,timed_endpoints,45123
-sc_top-a,wire_length_um,610602
+sc_top-a,power_mw,282.797
+sc_top-a,setup_slack_ns,0.070306
+sc_top-a,synth_cells,46001
+sc_top-a,timed_endpoints,45635
+sc_top-a,wire_length_um,657445
 sc_top-b,bench_drop_rate_pct,0
-sc_top-b,bench_throughput_pct,100.22
-sc_top-b,cell_area_um2,8051.64
-sc_top-b,core_area_um2,98412.7
-sc_top-b,die_area_um2,98433
+sc_top-b,bench_throughput_pct,100.47
+sc_top-b,cell_area_um2,8108.05
+sc_top-b,core_area_um2,108980
+sc_top-b,die_area_um2,109002
 sc_top-b,excepted_endpoints,622
 sc_top-b,exceptions,15
-sc_top-b,hold_slack_ns,0.013088
+sc_top-b,hold_slack_ns,0.015741
 sc_top-b,max_delays_ns,9.952
 sc_top-b,period_ns,0.952
-sc_top-b,power_mw,263.034
-sc_top-b,setup_slack_ns,0.053674
-sc_top-b,synth_cells,45731
-sc_top-b,timed_endpoints,45123
-sc_top-b,wire_length_um,602252
+sc_top-b,power_mw,282.755
+sc_top-b,setup_slack_ns,0.06152
+sc_top-b,synth_cells,46001
+sc_top-b,timed_endpoints,45635
+sc_top-b,wire_length_um,633471

@@ -1,96 +1,68 @@
-sc_top outline B: first whole sign-off run
-==========================================
+sc_top outline B at 80 inputs: whole sign-off run
+=================================================
 
-The routed outline B (224.856 x 437.76 um, 56,048 placed cells, four cluster
-views and ten SRAMs) went through one whole sign-off run, with the flow and
-constraints that followed the runs of outline A: tie nets renamed, port
-buffers kept, M7 supply straps at 5.4 um and scan pins at 50 ps in the
-functional mode. It took 19 minutes.
+The routed outline B (235.764 x 462.336 um, four cluster views and ten
+SRAMs, ECO stage applied) went through a whole sign-off run with ``--record``
+at commit ``c8a270a``, after the cluster's own run had passed on the same
+cluster layout. The run renewed outline B's rows of
+``runs/signoff.csv``, so ``record`` was not compared in it.
 
-Every check that judges the layout passed. Two items are left, and neither
-is the layout's:
-
-- ``electrical``: its pending row (three ring inputs without a port buffer
-  in A) no longer matches anything and has to be removed. The check itself
-  passed, port buffers included.
-- ``crossings``: ``rst_n`` still reaches ``band_op`` and the other core
-  flops through the ``test_mode`` mux of the reset wrapper, as in A. It is
-  open on its pending row, for an RTL change.
-
-``record`` stays open until a run passes.
+Two earlier runs of B on the layouts of commit ``060d5a2`` failed
+``electrical`` and ``goals``. The goals still held the outlines at 64 inputs
+and were brought to the new derivation. The slew failures came from the ECO
+stage, and ``runs/resize_80.rst`` has the cause and fix:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Setup slack, func, SS
-     - +62.1 ps (``u_local_hist.s3_word[223]`` to ``u_meta_low`` ``wd_in[247]``)
-   * - Hold slack, func and shift, FF
-     - +7.1 ps (``req_addr[42]`` to ``stage_block[1][36]``)
-   * - Clock latency, skew, port skew
-     - 458 ps, 19 ps, 9.5 ps
-   * - Power on the workload
-     - 263.0 mW, 241.3 mW of it in the macros
-   * - Static drop, VDD / VSS
-     - 1.17% / 0.79% at ``u_cluster0`` / ``u_cluster1``
-   * - DRC markers beyond the stock ones
-     - 0
+   * - Run
+     - Electrical
+   * - First run
+     - 13 pins over, worst ``u_ring_reset.u_bypass/B1`` 361.8 ps (limit 320)
+   * - ECO repairs ``test_mode`` nets first (``--only electrical``)
+     - 1 pin over, ``u_sched.buffer_data[0][424]`` SI 320.5 ps
+   * - ECO repairs slew behind the hold repair (this run)
+     - pass
 
-Report lines::
+Report lines (``signoff run signoff/sc_top.toml -D outline=b --record``)::
 
-    PASS  slack        48 of 48 items passed, 209 s
-    FAIL  electrical   13 of 14 items passed, 204 s
-            fail pending/*: nothing fails under the pending row sc_top:electrical: remove the row
-    OPEN  crossings    6 of 7 items passed, 278 s
-    PASS  ir           2 of 2 items passed, 624 s
-    PASS  drc          3 of 3 items passed, 1125 s
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  structure    6 of 6 items passed, 55 s
+    PASS  grid         7 of 7 items passed, 69 s
+    PASS  crossings    6 of 6 items passed, 182 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  bench        13 of 13 items passed, 309 s
+    PASS  parasitics   3 of 3 items passed, 463 s
+    PASS  electrical   13 of 13 items passed, 464 s
+    PASS  slack        45 of 45 items passed, 470 s
+    PASS  corners      11 of 11 items passed, 473 s
+    PASS  coverage     3 of 3 items passed, 602 s
+    PASS  macros       15 of 15 items passed, 663 s
+    PASS  gatesim      18 of 18 items passed, 685 s
+    PASS  routing      6 of 6 items passed, 769 s
+    PASS  lvs          7 of 7 items passed, 848 s
+    PASS  rtl          7 of 7 items passed, 874 s
+    PASS  power        4 of 4 items passed, 1007 s
+    PASS  ir           2 of 2 items passed, 1394 s
+    PASS  exceptions   3 of 3 items passed, 1598 s
+    PASS  clocks       16 of 16 items passed, 1599 s
+    PASS  constrained  19 of 19 items passed, 1600 s
+    PASS  sdc          21 of 21 items passed, 1600 s
+    PASS  mutants      2 of 2 items passed, 1856 s
+    PASS  drc          3 of 3 items passed, 2522 s
     PASS  levels       1 of 1 items passed, 0 s
-    SIGNOFF FAIL sc_top-b (not signed off): 27 passed; failed: electrical; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sc_top-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-A second run, on the layout with 10% of each slew limit kept in hand
-(55,388 placed cells), ended OPEN with 28 checks passed and only
-``crossings`` (its RTL row) and ``record`` open. Setup is +57.4 ps at SS
-(``u_local_hist.s3_word[229]`` to ``u_cluster0/l_local[61]``) and hold
-+8.8 ps, clock latency 461 ps, skew 23 ps and port skew 10.4 ps, the worst
-slew 307 ps against 320 (``input133/A``), static drop 1.17% on VDD and
-0.79% on VSS, power 262.8 mW, and no DRC marker beyond the stock ones::
-
-    SIGNOFF OPEN sc_top-b (not signed off): 28 passed; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults
-
-Reset bypass and the final runs
--------------------------------
-
-With the AO22 reset bypass and the repair of the nets behind ``test_mode``
-(see the record of outline A), the layout of commit 328cf03 (56,512 placed
-cells) gave SIGNOFF PASS with its figures recorded. The same layout was run
-again in full on the constraints and bench of commit b185549, with the
-recorded figures to compare. A first attempt at that ran beside the
-cluster's own run, which empties its report first: the top then found no
-passing run of the cluster (``levels``) and left the clusters' power out
-(``record``: 62.5 mW against 263.5 mW). Run again after the cluster's run
-had ended, it passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Setup slack, func, SS
-     - +53.7 ps (``u_combine.first_carry_q[7][1]`` to ``pred_taken[7]``)
-   * - Hold slack, FF, func and shift
-     - +13.1 ps (``req_addr[27]`` to ``stage_block[1][21]``)
-   * - Port skew at SS, clk
-     - 10.5 ps (limit 47.6 ps)
-   * - Worst slew at SS
-     - 294 ps (``rebuffer5941/A``, limit 320 ps)
-   * - Power on the workload
-     - 263.0 mW, 241.3 mW of it in the macros
-   * - Static drop, VDD / VSS
-     - 1.17% at ``u_cluster0`` / 0.84% at ``clkbuf_1_0__f_clk``
-   * - Coverage, mutants
-     - 99.1% of lines, 97.7% of branches; 29 of 30 and 19 of 20
-
-::
-
-    SIGNOFF PASS sc_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+Figures: setup slack +61.5 ps, hold slack +15.7 ps, clock
+latency 332 ps and skew 24 ps at SS (the top's own registers),
+power 282.8 mW on the workload, static drop 1.36% against the top's
+1.5%, cell area 8108 um2.
