@@ -14,7 +14,9 @@ leaves unchecked are the predictions that the interface lets see either ring
 image while one may be arriving.
 
 The same bench covers the clusters where they stand, so ``sc_cluster`` is
-signed off with the top's bench and ``dut.u_cluster0`` as its instance.
+signed off with the top's bench and ``dut.u_cluster0`` as its instance. A
+fifth cluster outside the design (``port_cluster``) takes the sequences of
+the cluster's port rules that the top never sends (see `Surviving mutants`_).
 
 Runs
 ----
@@ -33,7 +35,9 @@ Runs
    * - ``test=ring_resets``, ``test=core_resets``
      - Each reset alone, in each of 77 core cycles from a ring write onwards,
        after odd and even transfer counts, with enables and seeds checked
-       through the predictions and ring reads
+       through the predictions and ring reads. ``core_resets`` also drives
+       ``port_cluster`` at its own ports and checks its ``partial`` in every
+       cycle
    * - ``test=random_resets``
      - Resets of either or both domains at random phases under traffic, and
        requests, resolves and ring accesses in the first cycles after each
@@ -53,11 +57,11 @@ Runs
        a read right after a ring write, and a ring reset that ends after
        the start-up clear
 
-The runs take about 10 s together in Verilator. The four-state simulator
-of ``tools/README.rst`` stops the bench at time 0 ("processes wake each other
-without end"), on the frozen RTL and on the RTL before the last change
-alike, so the bench runs in Verilator only; the X check after reset runs in
-the four-state simulator on its own bench.
+The runs take about 10 s together in Verilator, which sign-off uses. They
+pass in the four-state simulator of ``tools/README.rst`` too, where the
+cycle counts of the top's traffic differ because the two simulators draw the
+bench's random numbers in another order. The X check after reset runs in the
+four-state simulator on its own bench.
 
 Other checks
 ------------
@@ -153,14 +157,25 @@ enables and thresholds that the core held before it, and leaves them
 unchecked only when the reset may cut an image transfer short. That catches
 the top's synchronizer mutant.
 
-The three cluster mutants that reach ``partial`` are not caught. A bench
-case that drove a fifth cluster at its own ports, outside the design, with a
-cluster model judging ``partial`` in every cycle, caught all three in RTL
-simulation, but sign-off's gate-level simulation of the routed cluster from
-random and all-ones starts failed it at cycle 272 of ``core_resets`` with a
-wrong ``partial`` after the case's clear. The routed netlist proves equal to
-the RTL, so the case most likely depends on a state that the clear does not
-set; that was not found in time, and the case was not kept.
+The three cluster mutants that reach ``partial`` are caught by
+``port_cluster``, which the ``core_resets`` run drives at its own ports. A
+cluster model (``sc_cluster_model`` in ``tb/sc_model.sv``) judges its
+``partial`` in every cycle once a predict has landed, because the port rules
+define ``partial`` only from then on. The case resets the cluster and clears
+all 256 rows, then runs 400 random ops over three rows of each table, with
+three in ten updates given an empty train mask. Next it trains one row and
+sends it an update with an empty train mask, and cuts a predict with a reset
+at each of its first three edges. It ends with a second clear and 200 more
+random ops.
+
+The case drives the cluster's pins at the falling clock edge. Pins set with
+nonblocking assignments just after the rising edge race the cluster's input
+registers. Verilator then gives the new value to the RTL registers and to
+the model at that edge, but the old one to the flops of the routed netlist,
+so in sign-off's gate-level simulation the cluster runs a cycle behind the
+model and fails at the first predict after the clear. The case also draws
+each random word in a statement of its own, so the two simulators give it
+the same sequence.
 
 .. list-table::
    :header-rows: 1
@@ -172,20 +187,20 @@ set; that was not found in time, and the case was not kept.
      - Yes (``partial``)
      - An update with an empty train mask reads nothing and then writes the
        weight row with the SRAM output of an idle edge, which shows at the
-       next predict of that row. The top never sends such an update. Not
-       caught.
+       next predict of that row. The top never sends such an update.
+       Caught by ``port_cluster``.
    * - Cluster 96, ``s2_predict`` stuck at 1
      - Yes (``partial``)
      - In the mutated netlist this net also drives the stage-3 valid, so the
        stage-4 registers and ``partial`` load in every cycle. The value at
        ``a+5`` of a predict is still right, so the top never sees it, but
-       ``partial`` changes in idle cycles. Not caught.
+       ``partial`` changes in idle cycles. Caught by ``port_cluster``.
    * - Cluster 102, ``s4_predict`` stuck at 1
      - Yes (``partial``)
      - ``partial`` reloads in every cycle from the stage-4 registers. These
        load only with a predict in stage 3, so the value differs only after a
        reset at the end of a predict's third cycle, when the mutant shows the
-       cut predict's sum. Not caught.
+       cut predict's sum. Caught by the reset cuts of ``port_cluster``.
    * - Cluster 100 and 108, the weights' read enable stuck at 1
      - No
      - The weight SRAMs are read in every cycle that has no update write.
@@ -213,10 +228,35 @@ set; that was not found in time, and the case was not kept.
        a stage-3 valid. After a reset the write goes to an entry that its next
        owner writes at its own ``a+3``, before any resolve reads it.
 
-With the ring-reset checks the top's draw catches 30 of 30 over all modules
-and 19 of 20 in control logic; the run is named in ``runs/resize_80.rst``.
-In it sign-off set 93 aside by its rule for changes that no output uses, and
-drew another mutant in its place, which the bench caught. The cluster's draw
-stays at 30 of 30 and 15 of 20, above its bar of 14. The survivors that
-cannot reach a port (cluster 100 and 108, top 93 and 98) are equivalent at
-their ports.
+Sign-off's draws now stand as follows, against bars of 26 of 30 over all
+modules and 14 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before the two bench changes
+     - Now
+   * - ``sc_cluster``, all modules
+     - 30 of 30
+     - 30 of 30
+   * - ``sc_cluster``, control logic
+     - 15 of 20
+     - 18 of 20
+   * - ``sc_top``, all modules
+     - 29 of 30
+     - 30 of 30
+   * - ``sc_top``, control logic
+     - 18 of 20
+     - 19 of 20
+
+In the top's draw sign-off set 93 aside by its rule for changes that no
+output uses, and drew another mutant in its place, which the bench caught.
+The analysis behind that rule takes about 28 s of the 37 s of CPU time that
+sign-off allows it. When it runs out of time, 93 stays a survivor and the
+top reads 18 of 20, still above the bar.
+
+The survivors left (cluster 100 and 108, top 98, and 93 when it is not set
+aside) are equivalent at their ports. The case at the cluster's ports also
+passes sign-off's gate-level simulation of the synthesized and routed
+cluster, from three random starts and from all ones.

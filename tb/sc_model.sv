@@ -779,4 +779,135 @@ package sc_model_pkg;
     endfunction
   endclass
 
+  // Group A of one sc_cluster op, as it stands at the pins
+  typedef struct packed {
+    bit [1:0]      op;
+    bit [23:0]     row;
+    bit [23:0]     sel;
+    bit [5:0]      widx;
+    bit [NG-1:0]   ghist;
+    bit [3:0]      enable;
+    bit [7:0]      taken;
+    bit [7:0]      train;
+    bit [8*NL-1:0] local_bits;
+  } cluster_group_t;
+
+  localparam bit [1:0] CLUSTER_PREDICT = 2'd1;
+  localparam bit [1:0] CLUSTER_UPDATE = 2'd2;
+  localparam bit [1:0] CLUSTER_CLEAR = 2'd3;
+
+  // One sc_cluster at its own ports. An op presented in cycle x is age 0 at
+  // the end of x. A clear writes at the end of age 1, an update at the end of
+  // age 2, and a predict reads at the end of age 1, takes group L at the end
+  // of age 2 and loads partial at the end of age 3. rst_n low at a closing
+  // edge takes out every op whose write or load comes at a later edge.
+  class sc_cluster_model;
+    byte counters[3][2][256][8];
+    byte weights[64][NI][8];
+
+    cluster_group_t flight[4];
+    bit             flight_valid[4];
+    int             read_sum[4][8];
+    int             read_weight[4][NI][8];
+
+    bit [103:0] partial;
+    bit         partial_known = 0;
+    longint     predicts_landed = 0;
+    longint     updates_applied = 0;
+    longint     empty_updates = 0;
+    longint     clears_applied = 0;
+    longint     predicts_cut = 0;
+
+    function new();
+      foreach (flight_valid[k]) flight_valid[k] = 0;
+    endfunction
+
+    // One closing edge: g and l_local as they stood in the cycle, rst_low as
+    // sampled before the edge. Returns the protocol errors of the bench.
+    function string step(cluster_group_t g, bit [8*NL-1:0] l_local, bit rst_low);
+      string err = "";
+
+      // ages move on
+      for (int k = 3; k > 0; k--) begin
+        flight[k] = flight[k-1];
+        flight_valid[k] = flight_valid[k-1];
+        read_sum[k] = read_sum[k-1];
+        read_weight[k] = read_weight[k-1];
+      end
+      flight[0] = g;
+      flight_valid[0] = g.op != 2'd0;
+      if (flight_valid[1] && flight[1].op == CLUSTER_UPDATE && flight_valid[0])
+        err = "cluster: an op follows an update op";
+
+      // predict read at the end of age 1, before any write of the same edge
+      if (flight_valid[1] && flight[1].op == CLUSTER_PREDICT) begin
+        cluster_group_t p = flight[1];
+        for (int s = 0; s < 8; s++) begin
+          read_sum[1][s] = 0;
+          for (int t = 0; t < 3; t++)
+            if (p.enable[t]) read_sum[1][s] += counters[t][p.sel[8*t + s]][p.row[8*t +: 8]][s];
+          for (int i = 0; i < NI; i++) read_weight[1][i][s] = weights[p.widx][i][s];
+        end
+      end
+
+      // partial of a predict at the end of age 3, with group L of age 2
+      if (flight_valid[3] && flight[3].op == CLUSTER_PREDICT) begin
+        cluster_group_t p = flight[3];
+        for (int s = 0; s < 8; s++) begin
+          int sum = read_sum[3][s];
+          if (p.enable[3])
+            for (int i = 0; i < NI; i++) begin
+              bit x = (i < NG) ? p.ghist[i] : p.local_bits[NL*s + i - NG];
+              sum += x ? read_weight[3][i][s] : -read_weight[3][i][s];
+            end
+          partial[13*s +: 13] = 13'(sum);
+        end
+        partial_known = 1;
+        predicts_landed++;
+      end
+      if (flight_valid[2] && flight[2].op == CLUSTER_PREDICT)
+        flight[2].local_bits = l_local;
+
+      // update at the end of age 2
+      if (flight_valid[2] && flight[2].op == CLUSTER_UPDATE) begin
+        cluster_group_t u = flight[2];
+        if (u.train == 0) empty_updates++;
+        for (int s = 0; s < 8; s++) begin
+          if (!u.train[s]) continue;
+          for (int t = 0; t < 3; t++) begin
+            int bank = u.sel[8*t + s];
+            int row = u.row[8*t +: 8];
+            counters[t][bank][row][s] = byte'(sat8(counters[t][bank][row][s] + (u.taken[s] ? 1 : -1)));
+          end
+          for (int i = 0; i < NI; i++) begin
+            bit x = (i < NG) ? u.ghist[i] : u.local_bits[NL*s + i - NG];
+            weights[u.widx][i][s] = byte'(sat8(weights[u.widx][i][s] + (u.taken[s] == x ? 1 : -1)));
+          end
+        end
+        updates_applied++;
+      end
+
+      // clear at the end of age 1
+      if (flight_valid[1] && flight[1].op == CLUSTER_CLEAR) begin
+        for (int t = 0; t < 3; t++)
+          for (int b = 0; b < 2; b++)
+            for (int s = 0; s < 8; s++) counters[t][b][flight[1].row[7:0]][s] = 0;
+        for (int i = 0; i < NI; i++)
+          for (int s = 0; s < 8; s++) weights[flight[1].widx][i][s] = 0;
+        clears_applied++;
+      end
+
+      // reset takes out what has not acted yet
+      if (rst_low) begin
+        for (int k = 0; k < 3; k++) begin
+          if (!flight_valid[k]) continue;
+          if (flight[k].op == CLUSTER_PREDICT) predicts_cut++;
+          if (flight[k].op == CLUSTER_PREDICT || (flight[k].op == CLUSTER_UPDATE && k < 2) || k == 0)
+            flight_valid[k] = 0;
+        end
+      end
+      return err;
+    endfunction
+  endclass
+
 endpackage

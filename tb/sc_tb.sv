@@ -1452,6 +1452,184 @@ module sc_tb;
       fail($sformatf("STATUS %08h expected %08h (Register ring)", status_value, model.status()));
   endtask
 
+`ifndef SC_ACTIVITY
+  // Cluster at its own ports
+  // The top never gives its clusters an update with an empty train mask, nor
+  // a reset that cuts a predict short, so a fifth cluster outside the design
+  // takes those cases of the cluster's port rules in the core_resets run. It
+  // stays out of the activity check, whose monitors know only the design's
+  // SRAMs.
+  cluster_group_t  cluster_group = '0;
+  logic            cluster_rst_n = 1'b1;
+  logic [8*NL-1:0] cluster_local = '0;
+  wire  [103:0]    cluster_partial;
+  bit   [103:0]    cluster_partial_seen;
+  bit              cluster_on = 0;
+  bit              cluster_done = 0;
+
+  sc_cluster_model cluster_model = new();
+
+  // Own random source, so that the core_resets run keeps its traffic
+  bit [63:0] cluster_rng = 64'h2545F4914F6CDD1D;
+
+  function automatic bit [31:0] cluster_rand();
+    cluster_rng ^= cluster_rng << 13;
+    cluster_rng ^= cluster_rng >> 7;
+    cluster_rng ^= cluster_rng << 17;
+    return cluster_rng[47:16];
+  endfunction
+
+  function automatic int cluster_range(int low, int high);
+    return low + int'(cluster_rand() % 32'(high - low + 1));
+  endfunction
+
+  // Every word drawn on its own, so that simulators agree on the sequence
+  function automatic bit [8*NL-1:0] cluster_local_bits();
+    bit [8*NL+31:0] bits;
+    for (int i = 0; i < 8 * NL; i += 32) bits[i +: 32] = cluster_rand();
+    return bits[8*NL-1:0];
+  endfunction
+
+  sc_tb_cluster port_cluster (
+    .clk       (clk),
+    .rst_n     (cluster_rst_n),
+    .a_op      (cluster_group.op),
+    .a_row     (cluster_group.row),
+    .a_sel     (cluster_group.sel),
+    .a_widx    (cluster_group.widx),
+    .a_ghist   (cluster_group.ghist),
+    .a_enable  (cluster_group.enable),
+    .a_taken   (cluster_group.taken),
+    .a_train   (cluster_group.train),
+    .a_local   (cluster_group.local_bits),
+    .l_local   (cluster_local),
+    .partial   (cluster_partial)
+  );
+
+  always @(negedge clk) cluster_partial_seen = cluster_partial;
+
+  always @(posedge clk) begin
+    string err;
+    if (cluster_on) begin
+      if (cluster_model.partial_known && cluster_partial_seen != cluster_model.partial)
+        fail($sformatf("cycle %0d: cluster partial %h expected %h (Ports of sc_cluster)", core_cycle, cluster_partial_seen, cluster_model.partial));
+      err = cluster_model.step(cluster_group, cluster_local, !cluster_rst_n);
+      if (err != "") fail($sformatf("cycle %0d: %s", core_cycle, err));
+    end
+  end
+
+  // One cycle of the cluster's pins, group L random
+  // The pins change at the falling edge. Set at the rising edge they would
+  // race the cluster's registers, and Verilator gives the RTL the new value
+  // there but the routed netlist the old one.
+  task automatic cluster_cycle(cluster_group_t group, bit reset);
+    @(negedge clk);
+    cluster_group = group;
+    cluster_rst_n = !reset;
+    cluster_local = cluster_local_bits();
+    @(posedge clk);
+  endtask
+
+  function automatic cluster_group_t cluster_random(bit [1:0] op, int rows);
+    cluster_group_t group;
+    group.op = op;
+    for (int t = 0; t < 3; t++) group.row[8*t +: 8] = 8'(16 * t + cluster_range(0, rows - 1));
+    group.sel = 24'(cluster_rand());
+    group.widx = 6'(40 + cluster_range(0, rows - 1));
+    group.ghist = NG'(cluster_rand());
+    group.enable = cluster_range(0, 999) < 200 ? 4'(cluster_rand()) : 4'hF;
+    group.taken = 8'(cluster_rand());
+    group.train = cluster_range(0, 999) < 300 ? 8'h00 : 8'(cluster_rand());
+    group.local_bits = cluster_local_bits();
+    return group;
+  endfunction
+
+  task automatic cluster_clear_all();
+    cluster_group_t group = '0;
+    group.op = CLUSTER_CLEAR;
+    for (int row = 0; row < 256; row++) begin
+      group.row = {3{8'(row)}};
+      group.widx = 6'(row);
+      cluster_cycle(group, 0);
+    end
+  endtask
+
+  task automatic cluster_traffic(int n, int rows);
+    for (int i = 0; i < n; i++) begin
+      int roll = cluster_range(0, 99);
+      bit [1:0] op = roll < 45 ? CLUSTER_PREDICT : roll < 80 ? CLUSTER_UPDATE : roll < 83 ? CLUSTER_CLEAR : 2'd0;
+      cluster_cycle(cluster_random(op, rows), 0);
+      if (op == CLUSTER_UPDATE) cluster_cycle(cluster_random(2'd0, rows), 0);
+    end
+  endtask
+
+  // A predict whose group A stands in cycle x, cut by a reset that is low
+  // from the end of cycle x + cut for four edges: partial keeps the value of
+  // the last predict that landed.
+  task automatic cluster_cut(cluster_group_t group, int cut);
+    cluster_group_t idle = '0;
+    cluster_cycle(group, cut == 0);
+    for (int k = 1; k < cut + 4; k++) cluster_cycle(idle, k >= cut);
+    repeat (6) cluster_cycle(idle, 0);
+  endtask
+
+  task automatic run_cluster_ports();
+    cluster_group_t idle = '0;
+    cluster_group_t quiet;
+    cluster_group_t target;
+    cluster_group_t empty;
+    longint empty_before;
+
+    cluster_on = 1;
+    repeat (4) cluster_cycle(idle, 1);
+    cluster_clear_all();
+    cluster_traffic(400, 3);
+
+    // empty train mask: trained rows, then an update that writes nothing
+    target = cluster_random(CLUSTER_PREDICT, 1);
+    target.enable = 4'hF;
+    for (int i = 0; i < 6; i++) begin
+      cluster_group_t update = target;
+      update.op = CLUSTER_UPDATE;
+      update.train = 8'hFF;
+      update.taken = 8'(cluster_rand());
+      cluster_cycle(update, 0);
+      cluster_cycle(idle, 0);
+    end
+    empty = cluster_random(CLUSTER_UPDATE, 1);
+    empty.widx = target.widx;
+    empty.row = target.row;
+    empty.train = 8'h00;
+    empty_before = cluster_model.empty_updates;
+    cluster_cycle(target, 0);
+    cluster_cycle(empty, 0);
+    cluster_cycle(idle, 0);
+    cluster_cycle(target, 0);
+    repeat (5) cluster_cycle(idle, 0);
+    if (cluster_model.empty_updates == empty_before || cluster_model.partial == '0)
+      fail("cluster ports: the empty-mask case was not reached");
+
+    // predicts cut by a reset at each of their first three edges
+    quiet = target;
+    quiet.enable = 4'h0;
+    for (int cut = 0; cut < 3; cut++) begin
+      cluster_cycle(quiet, 0);
+      repeat (4) cluster_cycle(idle, 0);
+      cluster_cut(target, cut);
+    end
+
+    // fresh tables after the reset
+    cluster_clear_all();
+    cluster_traffic(200, 3);
+    repeat (6) cluster_cycle(idle, 0);
+    $display("cluster ports: %0d predicts landed, %0d cut by a reset, %0d updates (%0d with an empty train mask), %0d clears",
+             cluster_model.predicts_landed, cluster_model.predicts_cut, cluster_model.updates_applied,
+             cluster_model.empty_updates, cluster_model.clears_applied);
+    cluster_on = 0;
+    cluster_done = 1;
+  endtask
+`endif
+
   // Clocks
   initial begin
     int period_ps;
@@ -1503,7 +1681,17 @@ module sc_tb;
     case (test_name)
       "workload":      run_workload();
       "ring_resets":   run_reset_sweep(1);
-      "core_resets":   run_reset_sweep(0);
+      "core_resets": begin
+`ifndef SC_ACTIVITY
+        fork
+          run_cluster_ports();
+        join_none
+`endif
+        run_reset_sweep(0);
+`ifndef SC_ACTIVITY
+        wait (cluster_done);
+`endif
+      end
       "random_resets": run_random_resets();
       "flushes":       run_flushes();
       "loop":          run_loop();
@@ -1531,3 +1719,49 @@ module sc_tb;
   end
 
 endmodule
+
+`ifndef SC_ACTIVITY
+// Holder of the bench's own cluster. Sign-off takes the first sc_cluster it
+// finds for its reset check, so this one must sit deeper than dut.u_cluster0.
+module sc_tb_cluster
+  import sc_model_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [1:0]      a_op,
+  input  logic [23:0]     a_row,
+  input  logic [23:0]     a_sel,
+  input  logic [5:0]      a_widx,
+  input  logic [NG-1:0]   a_ghist,
+  input  logic [3:0]      a_enable,
+  input  logic [7:0]      a_taken,
+  input  logic [7:0]      a_train,
+  input  logic [8*NL-1:0] a_local,
+  input  logic [8*NL-1:0] l_local,
+  output logic [103:0]    partial
+);
+
+  logic [3:0] scan_out;
+
+  sc_cluster cluster (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .a_op      (a_op),
+    .a_row     (a_row),
+    .a_sel     (a_sel),
+    .a_widx    (a_widx),
+    .a_ghist   (a_ghist),
+    .a_enable  (a_enable),
+    .a_taken   (a_taken),
+    .a_train   (a_train),
+    .a_local   (a_local),
+    .l_local   (l_local),
+    .partial   (partial),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   (4'h0),
+    .scan_out  (scan_out)
+  );
+
+endmodule
+`endif
