@@ -38,9 +38,10 @@ endef
 
 # pnr_stage: level folder, design config, extra make variables, ORFS targets
 # The stock flow runs on the place-and-route tool, with our netlist in
-# place of its own synthesis.
+# place of its own synthesis. Its steps read each other's results, so they
+# run one after another even under make -j.
 define pnr_stage
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/$(2) WORK_HOME=$(abspath $(1))/orfs \
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS='$(DONT_USE)' $(3) $(4) > $(1)/$(lastword $(4)).log 2>&1
