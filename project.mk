@@ -127,6 +127,15 @@ endef
 
 $(foreach level,cluster top_a top_b,$(eval $(call flat_sum,$(level),inputs,\
   $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef)))
+
+# A SPEF older than its database is from before the last ECO
+$(foreach level,cluster top_a top_b,$(BUILD)/$(level)/flat/inputs.sum): spef_current
+.PHONY: spef_current
+spef_current:
+	@for level in cluster top_a top_b; do \
+	  if [ -e $(BUILD)/$$level/final.odb ] && [ ! $(BUILD)/$$level/final.spef -nt $(BUILD)/$$level/final.odb ]; then \
+	    echo "$(BUILD)/$$level/final.spef is missing or older than final.odb: make $$level-final-report"; exit 1; fi; \
+	done
 $(eval $(call flat_sum,cluster,views,$(call flat_view,ss) $(call flat_view,ff)))
 
 # Netlists of the routed databases

@@ -94,6 +94,12 @@ Other checks
      - ``make check-floorplan-LEVEL``
      - Utilization, channels, keep-outs, pin sides, macro orientation, chains
        and routing layers of a placed level
+   * - Flow results
+     - ``make check-flow``
+     - Setup and hold of each level's last stage are not negative, the router
+       left no violation (at the final stage the ECO stage's route counts
+       where it ran), and the layout has no illegal placement, open supply
+       or unrouted net (``scripts/check_flow.py``)
    * - Flat timing
      - ``make flat-timing-top_a flat-timing-top_b``
      - Setup and hold of each top with the four clusters as routed netlists
@@ -135,8 +141,10 @@ Other checks
        and the SRAMs, flat, at SS and FF in both modes. It fails only when a
        group has no sinks or a sink no arrival
 
-Each of these but the clock report is seen to fail on a broken input kept in
-``tests/cases/``.
+Each of these but the clock report and the flow results is seen to fail on
+a broken input kept in ``tests/cases/``. The flow results check was seen to
+fail on a layout of outline A built at 6 threads, whose ECO route left two
+violations; that layout is not kept, so no case repeats it.
 
 Surviving mutants
 -----------------

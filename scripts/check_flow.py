@@ -3,7 +3,8 @@
 
 usage: check_flow.py LEVEL:STAGE ...   (for example cluster:final top_a:place)
 
-Fails on negative setup or hold slack, or on router violations, that
+Fails on negative setup or hold slack, or on router violations (of the
+flow's route, or at the final stage of the ECO stage's route where it ran), that
 signoff/pending does not list under flow_LEVEL_setup, flow_LEVEL_hold or
 flow_LEVEL_drc, and always on an illegal placement, an unconnected supply pin,
 a supply net in pieces or an unrouted net. A missing report or figure fails.
@@ -52,6 +53,24 @@ def lefs(level):
     return paths
 
 
+def eco_violations(level):
+    """Violations the ECO stage's route left, False if it did not route, None if unknown"""
+    try:
+        with open("build/%s/eco.log" % level) as handle:
+            log = handle.read()
+    except OSError:
+        return None
+    if "repair changed the netlist: 0" in log:
+        return False
+    if "repair changed the netlist: 1" not in log:
+        return None
+    try:
+        with open("build/%s/eco_drc.rpt" % level) as handle:
+            return handle.read().count("violation type:")
+    except OSError:
+        return None
+
+
 def check(level, stage, pending):
     problems = []
     report = "build/%s/%s.rpt" % (level, stage)
@@ -73,6 +92,12 @@ def check(level, stage, pending):
                 violations = json.load(handle)["detailedroute__route__drc_errors"]
         except (OSError, KeyError, ValueError) as error:
             return problems + ["%s: router violations unreadable: %s" % (level, error)]
+        if stage == "final":
+            eco = eco_violations(level)
+            if eco is None:
+                return problems + ["%s: the ECO stage's router report is unreadable" % level]
+            if eco is not False:
+                violations = eco
         print("%s %s router_violations %d" % (level, stage, violations))
         if violations and "flow_%s_drc" % level not in pending:
             problems.append("%s: %d router violations, not in signoff/pending" % (level, violations))
