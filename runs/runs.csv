@@ -53,3 +53,14 @@ resize_80,top_b,final,67.9,,18.9,10,0,8108.0,56906,band 47.088; ECO: 2260 cells 
 signoff_80,cluster,final,26.3,,13.3,8,0,2695.3,23051,sign-off PASS; SLVT 27.35%; IR 0.58%
 signoff_80,top_a,final,70.3,,17.3,23,0,8234.6,58136,sign-off PASS; ECO test_mode and slew repairs; IR 1.34%
 signoff_80,top_b,final,61.5,,15.7,10,0,8108.1,56909,sign-off PASS after two failed electrical runs; IR 1.36%
+groute_overflow,cluster,groute,27.3,,,1,,,,no full global route after the repairs (not kept)
+groute_overflow,cluster,final,28.9,,20.1,1,0,2711.3,23374,no full global route after the repairs; 8 threads; sign-off PASS +30.1/+19.6 (not kept)
+groute_overflow,cluster,groute,15.3,,,4,,,,soft placement blockage over the channel above the fifth weight SRAM (not kept)
+groute_overflow,cluster,groute,10.1,,,3,,,,placer routability target 0.9 (not kept)
+groute_overflow,cluster,groute,23.8,,,9,,,,SRAM rows at the die's edges (not kept)
+groute_overflow,top_a,groute,,,,8,,,,M7 reserve 0.10 (not kept)
+groute_overflow,top_b,groute,,,,3,,,,M7 reserve 0.10 (not kept)
+groute_overflow,top_a,groute,,,,3,,,,M7 reserve 0.10 and M5 0.15; ECO route left 2 violations at 4 threads (not kept)
+groute_overflow,top_a,groute,,,,37,,,,placer routability target 0.9 (not kept)
+groute_overflow,top_a,final,15.9,,18.5,24,2,,58716,on the 1-edge cluster; 8 threads (not kept)
+groute_overflow,top_b,final,48.2,,20.3,23,0,,61960,on the 1-edge cluster; 8 threads; ECO added 4308 hold buffers (not kept)

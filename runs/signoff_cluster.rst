@@ -3,54 +3,61 @@ sc_cluster at 80 inputs: whole sign-off pass
 
 The cluster's final layout at ``PERC_INPUTS`` 80 (186.516 x 105.6 um, 23,051
 placed cells, eleven SRAMs, SLVT clock tree, ECO stage applied) was taken
-through a whole sign-off run with ``--record`` at commit ``739406d``, with the
-bench that declares its own time precision and checks predictions during a
-ring reset. The run renewed the cluster's rows of ``runs/signoff.csv`` (the
-figures were unchanged from the run before it on the same layout), so
-``record`` was not compared in it. Every other check passed.
+through a whole sign-off run at commit ``10ac1d4``, built by ``make`` at 8
+threads. The layout is the one of the run before it (commit ``739406d``,
+with ``--record``), rebuilt from the committed flow with the same DEF. This
+run compared ``record`` against ``runs/signoff.csv`` and passed every
+check.
 
-A run on the same layout, from a work tree that held an unfinished bench
-change (a fifth cluster driven at its own ports), failed ``gatesim`` in the
-``core_resets`` test: that case's check of ``partial`` failed on the routed
-netlist from random starts. The case was not kept (``doc/verification.rst``).
+The bench now also drives a fifth cluster at its own ports in
+``core_resets`` (``doc/verification.rst``). The case passed ``bench`` and
+``gatesim`` (synthesized and routed netlist, three random starts and all
+ones), and the mutants draw caught 30 of 30 over all modules and 18 of 20 in
+control logic (15 of 20 before). The survivors, 100 and 108, are the
+weights' read enable and cannot change a port.
 
-Report lines (``signoff run signoff/sc_cluster.toml --record``)::
+An earlier run on this layout, from a work tree whose version of that case
+drove the cluster's pins just after the rising edge, failed ``gatesim`` in
+``core_resets``: the routed netlist took the pins a cycle after the RTL and
+the model did.
 
-    PASS  lock         2 of 2 items passed, 0 s
+Report lines (``signoff run signoff/sc_cluster.toml``)::
+
     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 13 s
-    PASS  grid         7 of 7 items passed, 17 s
-    PASS  size         2 of 2 items passed, 33 s
-    PASS  macros       11 of 11 items passed, 35 s
-    PASS  design       14 of 14 items passed, 35 s
-    PASS  structure    7 of 7 items passed, 37 s
-    PASS  crossings    2 of 2 items passed, 64 s
-    PASS  equiv        6 of 6 items passed, 78 s
-    PASS  parasitics   3 of 3 items passed, 82 s
-    PASS  electrical   13 of 13 items passed, 83 s
-    PASS  slack        36 of 36 items passed, 83 s
-    PASS  corners      11 of 11 items passed, 83 s
-    PASS  routing      6 of 6 items passed, 109 s
-    PASS  lvs          7 of 7 items passed, 112 s
-    PASS  rtl          6 of 6 items passed, 147 s
-    PASS  clocks       10 of 10 items passed, 224 s
-    PASS  exceptions   3 of 3 items passed, 224 s
-    PASS  constrained  19 of 19 items passed, 224 s
-    PASS  sdc          20 of 20 items passed, 224 s
-    PASS  bench        12 of 12 items passed, 277 s
-    PASS  coverage     3 of 3 items passed, 310 s
-    PASS  gatesim      18 of 18 items passed, 315 s
-    PASS  drc          3 of 3 items passed, 325 s
-    PASS  mutants      2 of 2 items passed, 332 s
-    PASS  power        3 of 3 items passed, 350 s
-    PASS  ir           2 of 2 items passed, 377 s
+    PASS  placement    4 of 4 items passed, 14 s
+    PASS  grid         7 of 7 items passed, 15 s
+    PASS  macros       11 of 11 items passed, 29 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  design       14 of 14 items passed, 37 s
+    PASS  parasitics   3 of 3 items passed, 66 s
+    PASS  equiv        6 of 6 items passed, 67 s
+    PASS  crossings    2 of 2 items passed, 67 s
+    PASS  electrical   13 of 13 items passed, 68 s
+    PASS  slack        36 of 36 items passed, 69 s
+    PASS  corners      11 of 11 items passed, 70 s
+    PASS  routing      6 of 6 items passed, 92 s
+    PASS  lvs          7 of 7 items passed, 100 s
+    PASS  clocks       10 of 10 items passed, 128 s
+    PASS  constrained  19 of 19 items passed, 129 s
+    PASS  exceptions   3 of 3 items passed, 129 s
+    PASS  sdc          20 of 20 items passed, 129 s
+    PASS  rtl          6 of 6 items passed, 145 s
+    PASS  bench        12 of 12 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 216 s
+    PASS  drc          3 of 3 items passed, 238 s
+    PASS  mutants      2 of 2 items passed, 248 s
+    PASS  power        3 of 3 items passed, 248 s
+    PASS  ir           2 of 2 items passed, 268 s
+    PASS  gatesim      18 of 18 items passed, 308 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       14 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS sc_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures: setup slack +26.3 ps, hold slack +13.3 ps (fast corner), clock
 latency 195 ps and skew 27 ps at SS, power 55.1 mW on the workload (50.0 mW of
