@@ -2,8 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is 60,000 instances; the ceiling is twice that.
-cells = 120000
+# The specification's planned size at 80 perceptron inputs is 19,000
+# instances, corrected from the first estimate of 60,000 by the first
+# synthesis. This setting is twice the plan; sign-off lets the synthesized
+# netlist reach 1.5 times the setting.
+cells = 38000
 
 [limits]
 # 2.5% per rail in all, of which the partition takes 1.0%
@@ -28,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline of the partition, frozen with the RTL at 80 inputs: 186.516 x 105.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 19700.0

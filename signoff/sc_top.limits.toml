@@ -2,8 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic is 35,000 instances; the ceiling is twice that.
-cells = 70000
+# The specification's planned size of the top's own logic at 80 perceptron
+# inputs is 47,500 instances, corrected from the first estimate of 35,000 by
+# the first synthesis. This setting is twice the plan; sign-off lets the
+# synthesized netlist reach 1.5 times the setting.
+cells = 95000
 
 [limits]
 # 2.5% per rail in all, of which the top takes 1.5%
@@ -85,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# Outline A, frozen with the RTL at 80 inputs: 256.284 x 462.336 um. It bounds
+# outline B as well, which is narrower by the east strip.
+[[goal]]
+figure = "die_area_um2"
+max = 118500.0
