@@ -82,8 +82,10 @@ module sc_local_hist (
   // AND-OR over s3_base_taken rather than a rotation of it.
   logic [7:0] bank_slot [8];
   logic [7:0] earlier_slots [8];
-  logic [7:0] chain_enable [3:6];
-  logic [7:0] chain_bit [3:7];
+  logic [7:0] s3_chain_enable;
+  logic [7:0] s3_chain_bit;
+  logic [7:0] chain_enable [4:6];
+  logic [7:0] chain_bit [4:7];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
@@ -96,18 +98,23 @@ module sc_local_hist (
     end
   end
 
+  // The stage-3 terms are kept out of the registered arrays. A variable that
+  // an always_comb writes may have no other writer (IEEE 1800-2017, 9.2.2.2),
+  // and some tools take a whole array as that variable.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      chain_enable[3][b] = |bank_slot[b] && !(|(earlier_slots[b] & s3_base_taken));
-      chain_bit[3][b] = |(bank_slot[b] & s3_base_taken);
+      s3_chain_enable[b] = |bank_slot[b] && !(|(earlier_slots[b] & s3_base_taken));
+      s3_chain_bit[b] = |(bank_slot[b] & s3_base_taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 4; k <= 6; k++) begin
+    chain_enable[4] <= s3_chain_enable;
+    chain_bit[4] <= s3_chain_bit;
+    for (int k = 5; k <= 6; k++) begin
       chain_enable[k] <= chain_enable[k-1];
     end
-    for (int k = 4; k <= 7; k++) begin
+    for (int k = 5; k <= 7; k++) begin
       chain_bit[k] <= chain_bit[k-1];
     end
   end
@@ -148,7 +155,8 @@ module sc_local_hist (
 
   always_ff @(posedge clk) begin
     row_match <= lrow[2] == s1_lrow;
-    for (int k = 4; k <= 7; k++) begin
+    chain_candidate[4] <= {8{lrow[3] == s1_lrow}} & s3_chain_enable;
+    for (int k = 5; k <= 7; k++) begin
       chain_candidate[k] <= {8{lrow[k-1] == s1_lrow}} & chain_enable[k-1];
     end
     bank_used <= rotl8(s1_slot_valid, s1_rotation);
@@ -177,7 +185,7 @@ module sc_local_hist (
 
   // The stage-3 term is the latest, and it comes last in the chain, so it is
   // applied by a 2:1 mux after the rest.
-  assign stage3_shift = {8{stage_live[3] && row_match}} & bank_used & chain_enable[3];
+  assign stage3_shift = {8{stage_live[3] && row_match}} & bank_used & s3_chain_enable;
 
   // Banks
   logic [7:0]  bank_search;
@@ -196,7 +204,7 @@ module sc_local_hist (
       .shift_select (shift_select[b]),
       .shift_bits   (shift_bits[b]),
       .stage3_shift (stage3_shift[b]),
-      .stage3_bit   (chain_bit[3][b]),
+      .stage3_bit   (s3_chain_bit[b]),
       .merged_word  (merged_word[32*b +: 32]),
       .insert_valid (bank_insert[b]),
       .insert_row   (lrow[7]),
