@@ -118,6 +118,13 @@ module sc_tb;
     return int'(rand32() % 1000) < permille;
   endfunction
 
+  // Two draws for a wide idle value, each in a statement of its own, because
+  // simulators evaluate the operands of one expression in different orders
+  function automatic bit [63:0] rand_wide(int shift);
+    bit [63:0] high = 64'(rand32());
+    return high << shift ^ 64'(rand32());
+  endfunction
+
   function automatic bit [63:0] mix64(bit [63:0] x);
     x ^= x >> 31;
     x *= 64'hBF58476D1CE4E5B9;
@@ -250,7 +257,11 @@ module sc_tb;
   // Agent state
   fetch_entry fq[$];
   fetch_entry stage[8];
+  // The waiting request is marked by offer_valid, never by a null test on
+  // offer. Verilator 5.046 drops such a test when it is one term of a && or
+  // || chain, so the generator would draw a new request over a waiting one.
   fetch_entry offer;
+  bit         offer_valid = 0;
   bit [41:0]  fetch_pc;
   bit [5:0]   next_id = '0;
   int         flush_quiet = 0;
@@ -433,6 +444,7 @@ module sc_tb;
     fq.delete();
     foreach (stage[k]) stage[k] = null;
     offer = null;
+    offer_valid = 0;
     next_id = '0;
     flush_quiet = 0;
     rslv_pending = 0;
@@ -502,7 +514,7 @@ module sc_tb;
       if (measure && req_valid) offered_cycles++;
       if (req_acc) begin
         automatic fetch_entry e = offer;
-        if (e == null) fail($sformatf("cycle %0d: bench accepted a request it did not offer", core_cycle));
+        if (!offer_valid) fail($sformatf("cycle %0d: bench accepted a request it did not offer", core_cycle));
         e.accepted = core_cycle;
         e.ready_at = core_cycle + 8 + resolve_latency();
         stage[0] = e;
@@ -514,6 +526,7 @@ module sc_tb;
         last_accepted_block = e.block;
         last_accept = core_cycle;
         offer = null;
+        offer_valid = 0;
         if (measure) accepted_requests++;
       end
 
@@ -536,6 +549,7 @@ module sc_tb;
           next_id = p.id + 6'd1;
           if (!script_on) fetch_pc = next_block(p.block, describe(p.block), first_taken(p.valid, pred_taken));
           offer = null;
+          offer_valid = 0;
         end
       end
 
@@ -561,6 +575,7 @@ module sc_tb;
           next_id = x.id + 6'd1;
           if (!script_on) fetch_pc = rslv_true_next;
           offer = null;
+          offer_valid = 0;
           flush_quiet = 2;
         end
         last_resolve_flushed = rslv_flush;
@@ -582,11 +597,13 @@ module sc_tb;
       if (flush_quiet > 0) begin
         flush_quiet--;
         req_valid <= 1'b0;
-        req_addr <= 42'(64'(rand32()) << 16 ^ 64'(rand32()));
+        req_addr <= 42'(rand_wide(16));
       end else begin
-        if (offer == null && fetch_on && fq.size() < 64 && chance(offer_permille) && !(script_on && script.size() == 0))
+        if (!offer_valid && fetch_on && fq.size() < 64 && chance(offer_permille) && !(script_on && script.size() == 0)) begin
           offer = make_offer(next_fetch_block());
-        if (offer != null) begin
+          offer_valid = 1;
+        end
+        if (offer_valid) begin
           req_valid <= 1'b1;
           req_addr <= offer.block;
           req_id <= offer.id;
@@ -600,7 +617,7 @@ module sc_tb;
           req_slot_pos <= rand32();
         end else begin
           req_valid <= 1'b0;
-          req_addr <= 42'(64'(rand32()) << 16 ^ 64'(rand32()));
+          req_addr <= 42'(rand_wide(16));
           req_id <= 6'(rand32());
           req_slot_valid <= 8'(rand32());
           req_slot_pos <= rand32();
@@ -633,7 +650,7 @@ module sc_tb;
           rslv_flush <= 1'(rand32());
           rslv_mask <= 8'(rand32());
           rslv_taken <= 8'(rand32());
-          rslv_addr <= 41'(64'(rand32()) << 9 ^ 64'(rand32()));
+          rslv_addr <= 41'(rand_wide(9));
         end
       end
       if (poke_cycles > 0) poke_cycles--;
@@ -990,7 +1007,7 @@ module sc_tb;
   task automatic drain();
     int guard = 0;
     fetch_on = 0;
-    while ((fq.size() > 0 || offer != null || !model.pipeline_empty() || rslv_pending) && guard < 20000) begin
+    while ((fq.size() > 0 || offer_valid || !model.pipeline_empty() || rslv_pending) && guard < 20000) begin
       @(posedge clk);
       guard++;
     end
@@ -1127,7 +1144,10 @@ module sc_tb;
           ring_reset_pulse(length, 1);
         end
         default: begin
-          both_resets(length, 40.0 + range(0, 200), range(0, 60));
+          // One draw a statement, as in rand_wide
+          real ring_length = 40.0 + range(0, 200);
+          real ring_delay = range(0, 60);
+          both_resets(length, ring_length, ring_delay);
         end
       endcase
       if (which != 1) wait_core_up();
