@@ -7,14 +7,16 @@ and every event at them are in the interface document.
 Views
 -----
 
-``make handoff`` collects the views under ``build/handoff/``, with a
-``SHA256SUMS`` file:
+``make handoff`` collects the views under ``build/handoff/``, in one folder
+for each level (``sc_cluster``, ``sc_top_a`` and ``sc_top_b``), with the pin
+order beside them and a ``SHA256SUMS`` file over every file. ``NAME`` is
+``sc_cluster`` or ``sc_top``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Files, for ``sc_top_a``, ``sc_top_b`` and ``sc_cluster``
+     - File
      - Corner and mode
    * - Layout
      - ``NAME.gds``
@@ -35,10 +37,36 @@ Views
    * - Constraints
      - ``NAME.sdc``, the flow's constraints of the final layout
      - functional clocks, ``scan_en`` free
+   * - Scan chains
+     - ``NAME_scan.txt``: ports, clock, length and polarity of each chain,
+       and its registers in shift order
+     - shift
+   * - Spare cells
+     - ``NAME_spares.csv``: instance, cell and placement (x, y in um) of
+       every spare cell
+     - none
+   * - Clock tree
+     - ``NAME_clocks.txt``: insertion delay and skew of each clock
+     - SS and FF, functional and shift
+   * - Power and IR drop
+     - ``NAME_signoff.txt``: power on the sign-off workload and the static
+       drop of each rail
+     - as the sign-off run (power at TT, functional, ``test=workload``)
    * - Pin order
      - ``sc_top.pins``: each port's edge, layer and offset from the
        south-west corner along its edge
      - none
+
+Each generated file says in its first lines what it was made from. The
+clock figures of the tops come from the flat clock reports (``make
+clock-report-top_a``), with the clusters as routed netlists, and give the
+arrival of each clock by register group. Those of the cluster come from its
+final stage report. The power and IR figures come from the whole sign-off
+run of each level (``build/signoff/sc_cluster``, ``sc_top-a`` and
+``sc_top-b``; ``signoff_run_cluster=FOLDER`` and the like name another). A
+sign-off report does not record its commit, so ``make handoff`` takes the
+figures only when the run read the hand-off's GDS, by the hash in the
+report, and names the report, its hash and the commit of the hand-off.
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the SDC without a driving cell on the clock port, so the fast view
@@ -47,6 +75,83 @@ view only, so the timing models of every corner rest on it for their SRAM
 paths and are estimates there. The top's views contain the clusters as their
 own views, so a path inside a cluster appears only through the cluster's
 Liberty model.
+
+Timing models
+-------------
+
+The clock-to-output delays and clock tree paths of the models carry no
+on-chip variation, so the core must apply to them the derates of the block's
+SDC (cell delays 1.05 late and 0.95 early). The setup and hold arcs contain
+the block's derated paths already, and derates on cell delays leave them
+alone.
+
+``make check-models`` compares every arc of each model with static timing
+of the routed layout and its SPEF, at each corner. Two sessions read the
+same SDC, with the views' driver (``BUFx2_ASAP7_75t_R``) on every input but
+the clocks and 5 fF on every output: one times the layout, the other the
+model alone in a wrapper. Every port then gets a delay of zero at the clock
+of its arcs. The arcs are compared as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Compared by
+   * - Setup and hold of an input
+     - worst slack from each edge of the port to the arc's clock
+   * - Clock to output, late and early
+     - arrival and transition at the port, each edge
+   * - Shortest period of a clock pin
+     - shortest period of the register-to-register paths
+   * - Pulse width of a clock pin
+     - largest width a sink needs, moved to the pin by what the tree takes
+       off the pulse
+   * - Clock tree path, shortest and longest
+     - earliest and latest arrival at the sinks without derates, a
+       cluster's own tree added at its pin
+
+An arc passes within 2% of the core period (19.04 ps). A missing file, an
+arc or table the check cannot read and a port of the model that the layout
+lacks all fail. Two kinds of difference are known:
+
+- The setup arcs of ``rst_n`` and ``ring_rst_n`` in ``sc_top`` are
+  optimistic by up to the latency of the capturing clock (up to 302 ps at
+  SS). The SDC bounds these pins by ``set_max_delay 952
+  -ignore_clock_latency``, which the layout's timing applies, while a setup
+  arc counts the clock latency as margin. The check lists them with this
+  cause and fails if one is negative or larger than that latency. The core
+  must time these pins to the same bound rather than to the model's arcs.
+- The pulse width arcs of the clock pins are pessimistic by the clock
+  tree's reconvergence credit, which the model leaves out. At SS this is
+  18.2 ps in the cluster, under the limit.
+
+The worst differences on the layouts signed off at commit ``10ac1d4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``sc_cluster``
+     - 18.18 ps, ``clk`` high pulse width
+     - 14.04 ps, ``clk`` low pulse width
+     - 12.38 ps, ``clk`` low pulse width
+   * - ``sc_top`` A
+     - 12.22 ps, ``ring_clk`` low pulse width
+     - 9.51 ps, ``ring_clk`` low pulse width
+     - 8.28 ps, ``ring_clk`` low pulse width
+   * - ``sc_top`` B
+     - 18.47 ps, setup of ``ring_in_data[14]`` (rise)
+     - 15.45 ps, setup of ``ring_in_data[14]`` (fall)
+     - 12.47 ps, setup of ``ring_in_data[10]`` (fall)
+
+Each level and corner leaves ``models.rpt`` in ``build/checks/models/``
+with every arc's difference, the model's and the layout's value, and the
+line of the arc in the Liberty file. ``make check-models-case`` moves the
+setup of ``a_enable[3]`` in the cluster's slow model by 5% of the period and
+passes only when the check fails on that arc alone.
 
 Outlines
 --------
@@ -88,8 +193,22 @@ Test
 Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode``
 high. Chains 0 to 2 shift on ``clk``, chain 3 on ``ring_clk``, and chains
 ``4k+4`` to ``4k+7`` run through cluster k. ASAP7's scan flops have only an
-inverted output, so some chains invert: the chain traces in
-``build/checks/scan/`` give each chain's length and polarity.
+inverted output, so each register passes its bit on inverted and some
+chains invert. The scan description of each level (``NAME_scan.txt``) gives
+a header line for each chain and then its registers from ``scan_in`` on:
+
+.. code-block:: text
+
+   chain 4 scan_in scan_in[4] scan_out scan_out[4] clock clk length 310 scan_out true
+   1 true u_cluster0/s2_local[21]$_DFF_P_ SDFHx1_ASAP7_75t_R
+   2 inverted u_cluster0/s2_local[23]$_DFF_P_ SDFHx1_ASAP7_75t_R
+
+A register marked ``true`` holds the bit that was applied at ``scan_in``
+when it was shifted in, and one marked ``inverted`` holds its complement, so
+a pattern loads a 1 into the second register above by a 0 at ``scan_in``.
+After ``length`` shifts the bit applied at ``scan_in`` appears at
+``scan_out`` as the header's last word says. Spare registers (instances
+named ``spare_*``) are in no chain.
 
 Power
 -----
