@@ -68,7 +68,7 @@ endef
 
 # Stage scripts
 floorplan_scripts = $(wildcard flow/$(1)/*.tcl flow/$(1).pins) flow/scan_swap.tcl
-place_scripts = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter sc_top,$(1)),tools/top_place.tcl flow/sc_top/tie_nets.tcl flow/sc_top/detail_place.tcl)
+place_scripts = flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/$(1)/spare_keepout.txt flow/place_repair.tcl $(if $(filter sc_top,$(1)),tools/top_place.tcl flow/sc_top/tie_nets.tcl flow/sc_top/detail_place.tcl)
 cts_scripts = flow/cts_pre.tcl flow/cts_post.tcl $(wildcard flow/$(1)/cts_post.tcl)
 groute_scripts = $(wildcard flow/$(1)/fastroute.tcl) flow/groute_post.tcl
 route_scripts =
@@ -101,7 +101,7 @@ $(1)_dir := $(BUILD)/$(1)
 $(1)_results := $$($(1)_dir)/orfs/results/asap7/$$($(1)_design)/base
 $(1)_flow := $$(patsubst flow/%/config.mk,%,$$($(1)_config))
 
-$(1): $(1)-final
+$(1): $(1)-final $(1)-spares
 $(1)-synth: $$($(1)_dir)/synth.v
 
 $$($(1)_dir)/synth.sum: $$($(1)_rtl) $$($(1)_sdc) $$($(1)_box_libs) tools/synth.tcl tools/tools.mk FORCE
@@ -152,7 +152,7 @@ $(foreach level,$(LEVELS),$(foreach stage,floorplan place cts groute route final
 # ECO stage on the routed database: threshold-voltage recovery, repair on
 # extracted wires and incremental routing of what changed (flow/eco.tcl).
 # It writes over the flow's routed database, which the final stage reads.
-ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_SETUP_FLOOR=10 ECO_HOLD_MARGIN=20 ECO_VT_BANDS='200 150 100 80 60'
+ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_SETUP_FLOOR=10 ECO_HOLD_MARGIN=20 ECO_HOLD_CELLS=300 ECO_VT_BANDS='200 150 100 80 60'
 
 # eco_rules: level
 define eco_rules
@@ -172,6 +172,35 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sum
 	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,eco_def)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Spare cells of each level: place list, share and reach
+SPARE_GROUP_CELLS := 17
+
+# spare_rules: level
+define spare_rules
+$(1)-spares: $$($(1)_dir)/spares.csv
+
+$$($(1)_dir)/spares.csv: $$($(1)_dir)/final.odb flow/spare_report.tcl
+	STAGE_ODB=$$(abspath $$<) SPARE_CSV=$$(abspath $$@).new SPARE_GROUP_CELLS=$$(SPARE_GROUP_CELLS) \
+	  $$(call pnr_script,$$($(1)_dir),flow/spare_report.tcl,spare_report)
+	grep '^figure' $$($(1)_dir)/spare_report.log > $$($(1)_dir)/spares.rpt
+	mv $$@.new $$@
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
+
+# The spare report must fail on a cluster whose spares were disturbed
+.PHONY: spares-case
+spares-case: $(BUILD)/cluster/spares.csv tests/cases/spares/input_off_tie.tcl
+	mkdir -p $(BUILD)/cases/spares
+	CASE_IN=$(abspath $(BUILD)/cluster/final.odb) CASE_OUT=$(abspath $(BUILD)/cases/spares/case.odb) \
+	  $(call pnr_script,$(BUILD)/cases/spares,tests/cases/spares/input_off_tie.tcl,make_case)
+	! STAGE_ODB=$(abspath $(BUILD)/cases/spares/case.odb) SPARE_CSV=$(abspath $(BUILD)/cases/spares/spares.csv) \
+	  SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) $(call pnr_script,$(BUILD)/cases/spares,flow/spare_report.tcl,spare_report)
+	grep -q 'FLW-0981.*spare_g000_nand2_0/A is open' $(BUILD)/cases/spares/spare_report.log
+	grep -q 'FLW-0980.*spare_g001_xor2 is not fixed' $(BUILD)/cases/spares/spare_report.log
+	grep -q 'FLW-0987.*2 spare cell faults' $(BUILD)/cases/spares/spare_report.log
+	@echo "spares-case: both faults were found"
 
 # Global route of a placed top, for overflow by layer and the ring nets
 .PHONY: top_a-groute-check top_b-groute-check
@@ -222,28 +251,7 @@ $$($(1)_dir)/sc_top_typical.lib: $$($(1)_dir)/final.odb flow/write_views.tcl $$(
 endef
 $(foreach level,top_a top_b,$(eval $(call top_views,$(level))))
 
-# Hand-off: both outlines and the cluster once, with the pin order
-HANDOFF := $(BUILD)/handoff
-
-# handoff_level: level, folder name, views folder
-define handoff_level
-	mkdir -p $(HANDOFF)/$(2)
-	cp $($(1)_results)/6_final.gds $(HANDOFF)/$(2)/$($(1)_design).gds
-	cp $($(1)_results)/6_final.v $(HANDOFF)/$(2)/$($(1)_design).v
-	cp $($(1)_results)/6_final.spef $(HANDOFF)/$(2)/$($(1)_design).spef
-	cp $($(1)_results)/6_final.sdc $(HANDOFF)/$(2)/$($(1)_design).sdc
-	cp $(3)/$($(1)_design).lef $(3)/$($(1)_design)_slow.lib $(3)/$($(1)_design)_typical.lib $(3)/$($(1)_design)_fast.lib $(HANDOFF)/$(2)/
-
-endef
-
-.PHONY: handoff
-handoff: $(cluster_views) $(cluster_typical_view) $(foreach level,top_a top_b,$(foreach view,sc_top.lef sc_top_slow.lib sc_top_typical.lib sc_top_fast.lib,$(BUILD)/$(level)/$(view)))
-	rm -rf $(HANDOFF)
-	$(call handoff_level,cluster,sc_cluster,$(BUILD)/cluster)
-	$(call handoff_level,top_a,sc_top_a,$(BUILD)/top_a)
-	$(call handoff_level,top_b,sc_top_b,$(BUILD)/top_b)
-	cp flow/sc_top.pins $(HANDOFF)/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+include handoff.mk
 
 # The top is synthesized once for both outlines
 $(BUILD)/top_b/synth.v: $(BUILD)/top_a/synth.v

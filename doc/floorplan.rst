@@ -147,6 +147,132 @@ and, for each outline of the top, of ``signoff/sc_top.outline_a.toml`` and
 ``signoff/sc_top.outline_b.toml``. A level that grows past its outline then
 fails ``goals``, and the floorplan must be derived again here.
 
+Spare cells
+-----------
+
+Late functional changes are expected up to tapeout, and the last one a chip
+can afford is metal-only: it can use only cells that are already in the base
+layers. Every level therefore carries groups of spare cells, named
+``spare_gNNN``, spread over its standard-cell area.
+
+The mix follows the logic that late changes are likely to touch: the update
+scheduler's control and the combine's compare and threshold adaptation in
+the top, the ring's registers, and the cluster's update path. That logic is
+mostly two-input gates, inverters and AND-OR terms around registers, with
+XOR for compares. ASAP7 has no MUX2, so a multiplexer is an AO22 with one of
+the group's inverters on the select. Each group holds 17 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - 2 each
+     - enables, qualifiers, decode terms
+   * - ``INVx2`` (LVT)
+     - 2
+     - polarity, mux select
+   * - ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - two-term conditions
+   * - ``AO22x1`` (LVT)
+     - 2
+     - 2:1 multiplexers
+   * - ``XOR2x1`` (LVT)
+     - 1
+     - compares, parity
+   * - ``BUFx4`` (LVT)
+     - 2
+     - driving a long ECO net
+   * - ``SDFHx1`` (RVT)
+     - 2
+     - state bits, pipeline fixes
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - tie for the group's inputs, and a spare tie
+
+The gates are LVT because a late change usually lands on a path that was
+already closed. The flops are the same scan flop as the design's registers.
+
+How far a spare can be from the logic it serves follows from the period.
+``scripts/spare_reach.py`` prices a path from a register's clock pin through
+a wire of length L to a spare NAND2 and through another wire of length L to
+the capturing register, with the slow Liberty's delays and the platform's
+mean signal RC. With the whole cycle such a path reaches 225 um each way.
+A detour that costs at most 10% of the period (95 ps), which is what a
+closed path can usually give up, allows 36 um each way. The grid pitch must
+stay below that, and the count sets it: a 20 um grid gives about 1.5% of
+each level's cells, within the 1 to 2% that a block of this kind reserves.
+A group goes on every grid point with a free pair of rows within half a
+pitch, then more groups go next to any register that is still farther than
+36 um from a group (``SPARE_REACH``). Each group stands on two adjacent rows,
+about 5 um wide, so it also fits the access channels between SRAMs. Groups
+keep out of the gcells whose global routing was over capacity, grown by
+3 um (``flow/*/spare_keepout.txt``, written by
+``scripts/congestion_keepout.py`` from the congestion reports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of cells
+     - Farthest register from a group
+   * - ``sc_cluster``
+     - 21
+     - 357
+     - 1.52% of 23,532
+     - 43.1 um (``s3_sel[16]``)
+   * - ``sc_top`` A
+     - 56
+     - 952
+     - 1.60% of 59,502
+     - 22.4 um
+   * - ``sc_top`` B
+     - 53
+     - 901
+     - 1.49% of 60,454
+     - 22.3 um
+
+The figures are those of ``make LEVEL-spares`` on the layouts signed off
+for release 1.0 (see the README). The cluster's farthest register sits in
+the one-micrometre rows along the south edge, under the counter banks,
+where no pair of rows has room for a group within 36 um; its detour would
+cost 115 ps by the same model, 12% of the period. In the tops every
+register is within 22.4 um of a group (58 ps).
+
+The groups are placed after global placement, after the scan chains are
+stitched, so no chain holds a spare flop. They are fixed at once. The gates
+and ties are dont_touch, which keeps every repair and the threshold-voltage
+recovery off them. Each group's inputs are held by its ``TIELOx1`` on the
+net ``spare_gNNN_zero``, and every output is open.
+
+The spare flops are the exception: their clock pins are on the core clock
+before the tree is built, so the tree builder takes them as sinks and
+balances them with the registers. A change that uses a spare flop then
+needs only its D and Q wiring, and the flop is clocked like its neighbours.
+The tree builder refuses a dont_touch sink, so the flops are fixed but not
+dont_touch; with D, SI and SE tied and Q open they carry no timing path,
+so no repair has a reason to touch them. A flop taken by a metal-only change stays out of the scan chains, since
+restitching would cut a chain in several places, so its state is not
+observed by scan and the change must list it as untested. The cost to the tree is one sink
+per flop: the cluster's tree has 1,284 sinks for its 1,242 registers, and
+the spare flops toggle only their clock pins. The alternative, a clock pin tied and
+moved onto a leaf net in the change, leaves sign-off's ``constrained``
+check with registers that have no clock, and leaves the leaf unbalanced.
+
+Sign-off needs no setting for the spares. ``structure`` takes tied inputs
+and open outputs as they are, ``equiv`` and ``rtl`` see registers that
+drive nothing, and ``lvs`` compares every pin that has a net. The placed
+list of each level (instance, cell, x, y) is ``build/LEVEL/spares.csv``,
+written by ``make LEVEL-spares`` from the final database together with the
+share and the farthest register; the check there fails if a group lost a
+cell, a spare is not fixed, an input is off its tie or clock, or an output
+drives a net. The hand-off carries the list.
+
 Power grid
 ----------
 

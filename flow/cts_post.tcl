@@ -51,7 +51,7 @@ proc mean_register_arrival {block} {
   set total 0.0
   set count 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock_pin [get_pins -quiet "[$inst getName]/CLK"]

@@ -53,7 +53,13 @@ export DONT_BUFFER_PORTS = 0
 export SCAN_CHAINS = clk:0:4
 export SCAN_FOLD = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# Spare cells
+export SPARE_PITCH = 20
+export SPARE_REACH = 36
+export SPARE_CLOCK = clk
+export SPARE_KEEPOUT = $(FLOW_DIR)/sc_cluster/spare_keepout.txt
 
 # Placement repair
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

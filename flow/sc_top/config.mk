@@ -74,7 +74,13 @@ export PRE_GLOBAL_PLACE_TCL = $(REPO)/tools/top_place.tcl
 export SCAN_CHAINS = clk:0:3 ring_clk:3:1
 export SCAN_SKIP = *.meta*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# Spare cells
+export SPARE_PITCH = 20
+export SPARE_REACH = 36
+export SPARE_CLOCK = clk
+export SPARE_KEEPOUT = $(FLOW_DIR)/sc_top/spare_keepout.txt
 
 # Slew repair keeps 10% of each limit in hand. Without it, sign-off's
 # extraction read a cluster output in A at 324 ps against its 320 ps.

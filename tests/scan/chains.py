@@ -215,7 +215,8 @@ def main():
             at_port = name is None and len(place) == 1 and net in top.inputs
             return net if at_port else f'(from {label(place, name or net)})'
 
-    flops = set(design.flops(root, scan_flop))
+    # Spare flops stand outside the chains until a change uses them
+    flops = set(flop for flop in design.flops(root, scan_flop) if not flop[1].startswith('spare_'))
     problems = []
     chained = set()
     rows = []

@@ -1,0 +1,4 @@
+# After global placement
+# The chains are stitched first, so that the spare flops stay out of them.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""How far a path through a spare gate can reach in one cycle at SS.
+
+The path runs from a register's clock pin through a wire of length L to a
+spare gate, and through another wire of length L to the capturing register.
+Gate delays are read from the slow Liberty at 20 ps input slew, as intercept
+and slope over load; wires use the platform's mean signal RC with an Elmore
+term for the distributed part.
+"""
+import argparse
+import gzip
+import re
+import sys
+
+
+def liberty_text(path):
+    opener = gzip.open if path.endswith('.gz') else open
+    with opener(path, 'rt') as handle:
+        return handle.read()
+
+
+def cell_block(text, cell):
+    start = text.find(f'cell ({cell})')
+    if start < 0:
+        sys.exit(f'no cell {cell}')
+    depth = 0
+    for index in range(text.index('{', start), len(text)):
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if depth == 0:
+                return text[start:index]
+    sys.exit(f'unterminated cell {cell}')
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r'-?[\d.]+(?:e-?\d+)?', text)]
+
+
+def table(block, pin, related, kind):
+    """index_1, index_2 and rows of the first table of this kind on pin."""
+    pin_start = block.find(f'pin ({pin})')
+    if pin_start < 0:
+        sys.exit(f'no pin {pin}')
+    pattern = re.compile(r'related_pin : "' + related + r'";(.*?)' + kind +
+                         r' \(\w+\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \((.*?)\);', re.S)
+    match = pattern.search(block, pin_start)
+    if not match:
+        sys.exit(f'no {kind} from {related} to {pin}')
+    rows = [numbers(row) for row in re.findall(r'"([^"]*)"', match.group(4))]
+    return numbers(match.group(2)), numbers(match.group(3)), rows
+
+
+def delay_line(block, pin, related, kind, slew):
+    """Intercept (ps) and slope (ps/fF) over the two smallest loads."""
+    slews, loads, rows = table(block, pin, related, kind)
+    row = rows[slews.index(slew)]
+    slope = (row[2] - row[1]) / (loads[2] - loads[1])
+    return row[1] - slope * loads[1], slope
+
+
+def input_cap(block, pin):
+    match = re.search(r'pin \(' + pin + r'\) \{.*?\bcapacitance : ([\d.]+);', block, re.S)
+    if not match:
+        sys.exit(f'no capacitance on pin {pin}')
+    return float(match.group(1))
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument('--platform', required=True)
+parser.add_argument('--period', type=float, default=952.0)
+parser.add_argument('--uncertainty', type=float, default=30.0)
+parser.add_argument('--share', type=float, default=10.0, help='percent of the period for the detour')
+parser.add_argument('--at', type=float, nargs='*', default=[], help='distances in um to price')
+args = parser.parse_args()
+
+library = f'{args.platform}/lib/NLDM'
+sequential = liberty_text(f'{library}/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib')
+simple = liberty_text(f'{library}/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz')
+flop = cell_block(sequential, 'SDFHx1_ASAP7_75t_R')
+gate = cell_block(simple, 'NAND2x1_ASAP7_75t_L')
+
+rc = open(f'{args.platform}/setRC.tcl').read()
+match = re.search(r'set_wire_rc -signal -resistance ([\d.E+-]+) -capacitance ([\d.E+-]+)', rc)
+if not match:
+    sys.exit('no signal wire RC in setRC.tcl')
+resistance, capacitance = float(match.group(1)), float(match.group(2))
+
+slew = 20.0
+clock_to_q = max(delay_line(flop, 'QN', 'CLK', kind, slew) for kind in ('cell_rise', 'cell_fall'))
+through_gate = max(delay_line(gate, 'Y', 'A', kind, slew) for kind in ('cell_rise', 'cell_fall'))
+setup = max(max(rows[slews.index(slew)]) for slews, _, rows in
+            (table(flop, 'D', 'CLK', kind) for kind in ('rise_constraint', 'fall_constraint')))
+gate_input = input_cap(gate, 'A')
+flop_input = input_cap(flop, 'D')
+
+
+def leg(length, driver, load):
+    intercept, slope = driver
+    wire_cap = capacitance * length
+    return slope * (wire_cap + load) + 0.38 * resistance * capacitance * length ** 2 \
+        + 0.69 * resistance * length * load
+
+
+def path(length):
+    return (clock_to_q[0] + leg(length, clock_to_q, gate_input)
+            + through_gate[0] + leg(length, through_gate, flop_input) + setup)
+
+
+def solve(budget):
+    low, high = 0.0, 5000.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if path(middle) - path(0.0) < budget:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+budget = args.period - args.uncertainty - path(0.0)
+print(f'wire: {resistance * 1000:.1f} ohm/um, {capacitance:.4f} fF/um')
+print(f'clock to QN {clock_to_q[0]:.1f} ps + {clock_to_q[1]:.2f} ps/fF, '
+      f'NAND2 {through_gate[0]:.1f} ps + {through_gate[1]:.2f} ps/fF, setup {setup:.1f} ps')
+print(f'path with no wire {path(0.0):.1f} ps, wire budget {budget:.1f} ps')
+print(f'reach in one cycle: {solve(budget):.0f} um each way')
+detour = args.period * args.share / 100
+print(f'distance for a detour of {args.share:.0f}% of the period ({detour:.0f} ps): {solve(detour):.0f} um each way')
+for distance in args.at:
+    print(f'detour at {distance:.1f} um each way: {path(distance) - path(0.0):.0f} ps')
