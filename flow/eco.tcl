@@ -37,10 +37,11 @@ proc extract {} {
 proc design_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
-    lappend state [$inst getName] [[$inst getMaster] getName]
+    lappend state [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $state]
 }
+
 
 extract
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -113,6 +114,17 @@ foreach band $::env(ECO_VT_BANDS) {
 utl::info FLW 954 "$swapped cells from SLVT to LVT"
 
 # Timing and electrical repair
+# Fill comes out first: with every row full, hold repair finds no room for
+# ends that meet hold but not its margin. Cells that repair moves count as
+# a change, since their wires are gone too.
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fill_masters [$master getName]
+  }
+}
+remove_fillers
 set before [design_state]
 
 # Nets behind test_mode
@@ -131,7 +143,24 @@ if {[llength $test_port] && ![catch {unset_case_analysis $test_port}]} {
 # scan net of outline B at 320.5 ps where this one had kept 10%.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# Hold repair, bounded
+# Only ends under the margin are padded. By default the repair also pads ends
+# that meet it narrowly for as long as the rows have room, and some 3,700
+# scan-shift ends stand at 20 to 25 ps: on one cluster layout outline B took
+# 4,308 cells for 126 ends. Setup keeps its own margin, because a hold cell
+# on a shared input buffer also slows the setup path behind it. A late change
+# must not grow the block unseen, so the stage stops when hold repair adds
+# more than ECO_HOLD_CELLS cells; the repair is capped just above the bound.
+set cells_before [llength [$block getInsts]]
+set hold_cap [expr {100.0 * ($::env(ECO_HOLD_CELLS) + 1) / $cells_before}]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent $hold_cap
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+utl::info FLW 957 "hold repair added $hold_cells cells, bound $::env(ECO_HOLD_CELLS)"
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+if {$hold_cells > $::env(ECO_HOLD_CELLS)} {
+  utl::error FLW 958 "hold repair added $hold_cells cells, over the bound of $::env(ECO_HOLD_CELLS)"
+}
 
 # Hold repair drops delay cells beside the driver, and one in outline B drove
 # 80 um of scan wire to its flop at 350 ps, so the electrical repair runs
@@ -143,21 +172,15 @@ utl::info FLW 955 "repair changed the netlist: $changed"
 
 # Incremental routing of what the repair touched
 if {$changed} {
-  set fill_masters {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-      lappend fill_masters [$master getName]
-    }
-  }
-  remove_fillers
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt
-  filler_placement [lsort -unique $fill_masters]
-  global_connect
-  check_placement
+}
+filler_placement [lsort -unique $fill_masters]
+global_connect
+check_placement
+if {$changed} {
   extract
 }
 
