@@ -252,15 +252,20 @@ activity-case:
 	! tools/activity.sh $(ACTIVITY_DIR)/case/rtl $(ACTIVITY_DIR)/case/run
 	grep -q 'BENCH FAIL .*u_weights.g_sram\[[0-9]\] made [0-9]* reads .*(SRAM activity)' $(ACTIVITY_DIR)/case/run/workload.log
 
-# Every level from this checkout to GDS, then the sign-off command and the
-# project's own checks. Run it alone: a whole sign-off run takes much memory.
+# Every level from this checkout to GDS, then the sign-off command under the
+# release bars and the project's own checks. Run it alone: a whole sign-off
+# run takes much memory. The tops run side by side, after the cluster, whose
+# run their levels check reads.
+SIGNOFF_FLAGS ?= --release
 signoff: cluster top_a top_b
-	signoff run signoff/sc_cluster.toml --out $(BUILD)/signoff/sc_cluster
-	signoff run signoff/sc_top.toml --out $(BUILD)/signoff/sc_top-a
-	signoff run signoff/sc_top.toml -D outline=b --out $(BUILD)/signoff/sc_top-b
+	signoff run signoff/sc_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_cluster
+	signoff run signoff/sc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-a & top_a=$$!; \
+	  signoff run signoff/sc_top.toml -D outline=b $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-b & top_b=$$!; \
+	  status=0; wait $$top_a || status=1; wait $$top_b || status=1; exit $$status
 	$(MAKE) checks check-targets check-pins flat-timing-top_a flat-timing-top_b activity
 	$(MAKE) check-flow cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) $(level)_check_stage=final &&) true
+	$(MAKE) spares-case check-models check-models-case handoff
 
 # A variable's value, for scripts
 print-%:
