@@ -122,10 +122,15 @@ lacks all fail. Two kinds of difference are known:
   cause and fails if one is negative or larger than that latency. The core
   must time these pins to the same bound rather than to the model's arcs.
 - The pulse width arcs of the clock pins are pessimistic by the clock
-  tree's reconvergence credit, which the model leaves out. At SS this is
-  18.2 ps in the cluster, under the limit.
+  tree's reconvergence credit, which the model leaves out. In outline B the
+  core clock's low pulse width is 28.2 ps wider in the model at SS (20.4 ps
+  at FF). The check lists such a difference with this cause and fails if the
+  model is optimistic or the difference exceeds the clock's latency, which
+  bounds the shared clock path. A wider pulse in the model is safe for the
+  core.
 
-The worst differences on the layouts signed off at commit ``10ac1d4``:
+The worst differences other than these, on the layouts signed off for
+release 1.0 (see the README):
 
 .. list-table::
    :header-rows: 1
@@ -135,17 +140,17 @@ The worst differences on the layouts signed off at commit ``10ac1d4``:
      - TT
      - FF
    * - ``sc_cluster``
-     - 18.18 ps, ``clk`` high pulse width
-     - 14.04 ps, ``clk`` low pulse width
-     - 12.38 ps, ``clk`` low pulse width
+     - 17.80 ps, ``clk`` high pulse width
+     - 13.42 ps, ``clk`` high pulse width
+     - 11.12 ps, ``clk`` high pulse width
    * - ``sc_top`` A
-     - 12.22 ps, ``ring_clk`` low pulse width
-     - 9.51 ps, ``ring_clk`` low pulse width
-     - 8.28 ps, ``ring_clk`` low pulse width
+     - 14.42 ps, ``ring_clk`` low pulse width
+     - 15.81 ps, ``clk`` low pulse width
+     - 13.38 ps, ``clk`` high pulse width
    * - ``sc_top`` B
-     - 18.47 ps, setup of ``ring_in_data[14]`` (rise)
-     - 15.45 ps, setup of ``ring_in_data[14]`` (fall)
-     - 12.47 ps, setup of ``ring_in_data[10]`` (fall)
+     - 15.90 ps, setup of ``ring_in_data[11]`` (fall)
+     - 15.52 ps, setup of ``ring_in_data[11]`` (fall)
+     - 13.30 ps, setup of ``ring_in_data[11]`` (fall)
 
 Each level and corner leaves ``models.rpt`` in ``build/checks/models/``
 with every arc's difference, the model's and the layout's value, and the

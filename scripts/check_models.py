@@ -257,6 +257,12 @@ KNOWN = {
     ('sc_top', 'rst_n', 'setup_rising'): 'reset bound ignores clock latency',
     ('sc_top', 'ring_rst_n', 'setup_rising'): 'reset bound ignores clock latency',
 }
+# A model's pulse-width arc takes no credit for the clock path that the
+# pulse's two edges share, which the layout's check takes, so the model asks
+# for a wider pulse than the layout needs. That difference is listed too,
+# and fails when the model is optimistic or the difference exceeds the
+# clock's latency, which bounds the shared path.
+PULSE_CAUSE = 'no reconvergence credit in the model'
 EDGES = {'rise_constraint': 'rise', 'fall_constraint': 'fall', 'cell_rise': 'rise', 'cell_fall': 'fall',
          'rise_transition': 'rise', 'fall_transition': 'fall'}
 
@@ -315,6 +321,8 @@ def compare(args):
         text = (f'{port} {arc} ({source} line {line}): {quantity} {model_value:.2f} ps in the model, '
                 f'{layout_value:.2f} ps in the layout, off by {difference:+.2f} ps')
         cause = KNOWN.get((cell.name, port, arc.split()[0]))
+        if arc.startswith('min_pulse_width'):
+            cause = PULSE_CAUSE
         if cause and abs(difference) > limit:
             latency = clock_latency(clock)
             if latency is not None and 0 < difference <= latency:
@@ -376,7 +384,7 @@ def compare(args):
                     pulse = 'high' if edge == 'rise' else 'low'
                     value = lookup(layout, ('pulse', pulse, port), 'layout', line)
                     if slew is not None:
-                        measure(port, arc, 'pulse width', table.at(related_pin_transition=slew), value, line)
+                        measure(port, arc, 'pulse width', table.at(related_pin_transition=slew), value, line, port)
                 else:
                     problems.append(f'{where}: {port} {kind} {table_group.kind} at line {line} is an arc '
                                     f'that the check does not read')
