@@ -203,7 +203,7 @@ reviewer with no part in the change.
      - Covered by
    * - T1
      - The requirements count 50 SRAMs at the planned 64 inputs; the design
-       now has 54, and at about 146,000 placed instances it is still half
+       now has 54, and at about 154,000 placed instances (README) it is still half
        the estimate of 275,000.
      - high
      - None in the design. The requirements accept 16 to 80 inputs, give

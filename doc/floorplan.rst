@@ -18,26 +18,25 @@ Sizes from the first synthesis
    * - Level
      - First estimate
      - Synthesized cells
-     - Placed cells (final)
-     - Cell area (um2, final)
    * - ``sc_cluster``
      - 60,000
-     - 19,008
-     - 23,482
-     - 2,751
+     - 18,997
    * - ``sc_top`` own logic
      - 35,000
-     - 47,468
-     - see ``runs/signoff.csv``
-     - see ``runs/signoff.csv``
+     - 46,439
+
+Synthesized cells are sign-off's ``synth_cells`` of the release runs (the
+cluster's) and synthesis's own count of the top (``build/top_a/synth.log``).
+Placed cells, cell area and utilization of the final layouts are in the
+README's targets table, which names their runs.
 
 ``PERC_INPUTS`` is 80, the top of its range and the value nearest the first
 estimate of about 275,000 placed instances. At 64 the cluster synthesized to
 16,542 cells and the design placed about 137,000 instances; at 80 each
 cluster gets a fifth 64x256 weight SRAM and about 2,500 more cells, and the
 top's own logic hardly changes, because only the global-history buses get
-wider. The design is about 146,000 placed instances plus 54 SRAMs, so the
-planned sizes are now 19,000 cells for the cluster and 47,500 for the top's
+wider. The design is about 154,000 placed instances plus 54 SRAMs (README),
+so the planned sizes are now 19,000 cells for the cluster and 47,500 for the top's
 own logic. No function was added or removed to move that figure.
 
 Cluster
@@ -82,8 +81,8 @@ between the rows.
      - 19,690.5 um2 of rows less the SRAMs and halos
      - 4,510 um2
    * - Utilization
-     - cells at the final layout (see ``runs/signoff.csv``)
-     - 59.8% to 61.0% (target 62% +/- 3)
+     - cells at the final layout, by ``make check-floorplan-cluster``
+     - see the README's targets (target 62% +/- 3)
 
 A first outline with 8.08 um between the rows (103.68 um high) left 9 gcell
 edges over capacity in global routing, all in the channel between the rows
