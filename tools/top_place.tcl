@@ -48,6 +48,20 @@ foreach bterm [$block getBTerms] {
 }
 
 lappend long_nets [[[$block findBTerm rst_n] getNet] getName]
+
+# Ring inputs of outline B
+# Without the east strip no row lies near the ring pins, and the middle
+# channel is blocked, so each ring input drives its wire across the channel
+# to its buffer in the band. On the lower layers ring_in_data[8] reached
+# 323 ps of slew there in sign-off, against 320.
+set strip_x [expr {round(($::env(BAND_WIDTH) + $::env(CLUSTER_WIDTH) + $::env(CLUSTER_EAST_MARGIN)) * $units)}]
+if {[[$block getDieArea] xMax] <= $strip_x} {
+  foreach bterm [$block getBTerms] {
+    if {[string match ring_in_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend long_nets [[$bterm getNet] getName]
+    }
+  }
+}
 set long_nets [lsort -unique $long_nets]
 set_net_routing -layers M5-M7 [get_nets $long_nets]
 utl::info FLW 962 "[llength $long_nets] nets on M5 to M7: [join $long_nets { }]"
