@@ -54,7 +54,8 @@
       "+test=loop",
       "+test=local_hazard",
       "+test=stalls",
-      "+test=min_resets"
+      "+test=min_resets",
+      "+test=update_banks"
     ]
   },
   "spec": "doc/specification.rst",

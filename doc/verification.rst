@@ -56,11 +56,17 @@ Runs
      - Resets at their 40 ns minimum from power-up, alone and together,
        a read right after a ring write, and a ring reset that ends after
        the start-up clear
+   * - ``test=update_banks``
+     - One block trains all eight slots of all twelve tables 40 times, and
+       then the block and a twin with the same rows and the other bank
+       selects are each predicted once, with thresholds placed half a
+       training count from the full sum
 
-The runs take about 10 s together in Verilator, which sign-off uses. They
-pass in the four-state simulator of ``tools/README.rst`` too, where the
-cycle counts of the top's traffic differ because the two simulators draw the
-bench's random numbers in another order. The X check after reset runs in the
+The runs take about 13 s together in Verilator, which sign-off uses. They
+pass in the four-state simulator of ``tools/README.rst`` too, with the same
+cycle counts and figures: every core port has the same value at every
+``clk`` edge in both, apart from ``pred_*`` before the first reset, which
+the four-state simulator shows as X. The X check after reset runs in the
 four-state simulator on its own bench.
 
 Other checks
@@ -108,7 +114,7 @@ Other checks
        (``runs/flat_timing.rst``)
    * - SRAM activity and partial-sum hold
      - ``make activity``
-     - The bench's nine runs with monitors bound to every SRAM model and
+     - The bench's ten runs with monitors bound to every SRAM model and
        cluster: between quiet points each of the 54 SRAMs makes exactly the
        reads and writes that the model's ops ask for, none in idle cycles,
        and ``partial`` changes only when a predict op lands
@@ -263,6 +269,19 @@ output uses, and drew another mutant in its place, which the bench caught.
 The analysis behind that rule takes about 28 s of the 37 s of CPU time that
 sign-off allows it. When it runs out of time, 93 stays a survivor and the
 top reads 18 of 20, still above the bar.
+
+Top mutant 8 inverts the bank select that an update gives slot 4 of table
+8, so the update trains the counter in the bank that the slot does not use.
+In random traffic that moves one slot's sum by one, which shows only when
+the sum lies on a threshold. The earlier bench caught it by chance, and
+after the request generator was recoded (``tools/README.rst``) it survived.
+The ``update_banks`` run trains one block until every trained counter sits
+40 steps from zero, with only the counter tables enabled. It then predicts
+that block with the thresholds at 460, half a count below the full sum of
+480, and a twin block that reads the other banks with the thresholds at 20.
+A counter written to the wrong bank takes its slot across the threshold in
+one of the two predictions, and ``pred_conf`` differs from the model. The
+run catches this mutant and any other wrong bank select of an update.
 
 The survivors left (cluster 100 and 108, top 98, and 93 when it is not set
 aside) are equivalent at their ports. The case at the cluster's ports also

@@ -1472,6 +1472,82 @@ module sc_tb;
       fail($sformatf("STATUS %08h expected %08h (Register ring)", status_value, model.status()));
   endtask
 
+  // Eight-slot block that never branches, base not taken at confidence 0
+  function automatic void add_fall_block(bit [41:0] block, bit [31:0] pos);
+    block_desc_t d = '0;
+    d.valid = 8'hFF;
+    d.pos = pos;
+    for (int s = 0; s < 8; s++) begin
+      d.kind[3*s +: 3] = 3'(KIND_NEVER);
+      d.target[42*s +: 42] = region_add(block, 1);
+    end
+    custom[block] = d;
+    fixed_base[block] = 4'b0000;
+  endfunction
+
+  task automatic predict_checked(bit [41:0] block);
+    longint checked_before = checked_preds;
+    run_script('{block});
+    if (checked_preds == checked_before) fail("update banks: the revealing prediction was not checked");
+  endtask
+
+  // update_banks: one block trains every slot of every table, and two
+  // predictions then read the banks that its updates wrote and the banks
+  // they must have left alone. A counter written in the wrong bank moves its
+  // slot's sum by the whole training count, and pred_conf shows it.
+  task automatic run_update_banks();
+    bit [31:0] positions = 32'hEDB87421;
+    bit [41:0] block = region_base ^ 42'h2C0;
+    bit [41:0] blocks[$];
+    longint    updates_before;
+    int        trained;
+    int        sum;
+
+    // The twin has the same fold8 and so the same rows in every table. Its
+    // positions are the complement of the block's, which puts them in
+    // reverse order, but only the bank selects matter here.
+    bit [41:0] twin = block ^ 42'h101;
+
+    start_run();
+    add_fall_block(block, positions);
+    add_fall_block(twin, ~positions);
+    extra_flush_permille = 0;
+    latency_mode = 2;
+
+    // Tables on, weights off, thresholds out of reach
+    image_write(8'h40, 32'h0FFF);
+    set_seeds(1023);
+
+    // Training. Not-taken blocks leave every history at zero, so each
+    // update hits the same rows, and no prediction gets confident.
+    updates_before = model.writing_updates;
+    for (int i = 0; i < 40; i++) blocks.push_back(block);
+    run_script(blocks);
+    trained = int'(model.writing_updates - updates_before);
+    if (trained < 20) fail($sformatf("update banks: only %0d of 40 blocks trained", trained));
+    for (int s = 0; s < 8; s++) begin
+      sum = model.preview_sum(block, positions, 8'hFF, s, 16'h0FFF);
+      if (sum != -12 * trained)
+        fail($sformatf("update banks: slot %0d sums to %0d after %0d updates, expected %0d", s, sum, trained, -12 * trained));
+      sum = model.preview_sum(twin, ~positions, 8'hFF, s, 16'h0FFF);
+      if (sum != 0) fail($sformatf("update banks: slot %0d of the twin sums to %0d, expected 0", s, sum));
+    end
+
+    // Trained banks: each slot's margin is 12 steps of the training count,
+    // and the threshold half a count below it
+    set_seeds(12 * trained - trained / 2);
+    predict_checked(block);
+
+    // Other banks: margin 0 against half a count
+    set_seeds(trained / 2);
+    predict_checked(twin);
+
+    script_on = 0;
+    extra_flush_permille = 5;
+    latency_mode = 0;
+    $display("update banks: %0d updates of all eight slots, thresholds %0d and %0d", trained, 12 * trained - trained / 2, trained / 2);
+  endtask
+
 `ifndef SC_ACTIVITY
   // Cluster at its own ports
   // The top never gives its clusters an update with an empty train mask, nor
@@ -1718,6 +1794,7 @@ module sc_tb;
       "local_hazard":  run_local_hazard();
       "stalls":        run_stalls();
       "min_resets":    run_min_resets();
+      "update_banks":  run_update_banks();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "workload" && test_name != "loop" && test_name != "local_hazard" && test_name != "stalls" && test_name != "min_resets") begin
