@@ -156,3 +156,15 @@ check-models-case: $(MODELS_DIR)/cluster/slow/check.log tests/cases/models/setup
 	grep -Eq '^FAIL models cluster slow: a_enable\[3\] setup_rising rise_constraint \(sc_cluster_slow.lib line [0-9]+\): slack [-0-9.]+ ps in the model, [-0-9.]+ ps in the layout, off by -[0-9.]+ ps, limit 19.04 ps$$' \
 	  $(models_case)/check.log
 	@echo "check-models-case: the moved arc failed, and nothing else"
+
+# The scan description must fail on a spare flop that a change has used but
+# no chain holds
+.PHONY: scan-description-case
+scan-description-case: $(cluster_final_netlist) tests/cases/scan/used_spare_flop.sed scripts/scan_chains.py
+	mkdir -p $(BUILD)/cases/scan_description
+	sed -f tests/cases/scan/used_spare_flop.sed $< > $(BUILD)/cases/scan_description/netlist.v
+	! cmp -s $< $(BUILD)/cases/scan_description/netlist.v
+	! python3 scripts/scan_chains.py $(BUILD)/cases/scan_description/netlist.v $(scan_cluster) \
+	  --output $(BUILD)/cases/scan_description/scan.txt > $(BUILD)/cases/scan_description/check.log 2>&1
+	grep -q 'FAIL scan description: 2 scan registers in no chain' $(BUILD)/cases/scan_description/check.log
+	@echo "scan-description-case: the used spare flops were found outside the chains"

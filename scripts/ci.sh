@@ -55,7 +55,7 @@ step floorplan-top_b make check-floorplan-top_b
 step floorplan-case make -f tests/cases/floorplan/check_floorplan.mk check-floorplan-case
 step own-checks make xcheck scan-cluster scan-top_a scan-top_b flat-timing-top_a flat-timing-top_b check-targets-slvt check-targets-latency check-pins activity
 step spares make cluster-spares top_a-spares top_b-spares spares-case
-step models make check-models check-models-case
+step models make check-models check-models-case scan-description-case
 step own-check-cases make xcheck-case scan-case scan-top-case flat-timing-case equivalence-case check-targets-case check-pins-case activity-case
 
 if [ -n "$failed" ]; then

@@ -75,10 +75,18 @@ def main():
                 return net
             return None
 
-    # Spare registers stand outside the chains until a change uses them
+    # Spare registers stand outside the chains while D, SI and SE are still
+    # on their group's tie; one that a change has used must be in a chain
+    def unused_spare(place, name):
+        if not name.startswith('spare_'):
+            return False
+        pins = design.cell(place, name)[1]
+        tie = name.split('_flop')[0] + '_zero'
+        return all(pins.get(pin, '').strip() == tie for pin in ('D', 'SI', 'SE'))
+
     problems = []
     chains = []
-    all_flops = {flop for flop in design.flops(root, is_scan_flop) if not flop[1].startswith('spare_')}
+    all_flops = {flop for flop in design.flops(root, is_scan_flop) if not unused_spare(*flop)}
     chained = set()
     for index in range(args.chains):
         # Back from scan_out: the inversions of each hop between two registers

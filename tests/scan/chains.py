@@ -215,8 +215,16 @@ def main():
             at_port = name is None and len(place) == 1 and net in top.inputs
             return net if at_port else f'(from {label(place, name or net)})'
 
-    # Spare flops stand outside the chains until a change uses them
-    flops = set(flop for flop in design.flops(root, scan_flop) if not flop[1].startswith('spare_'))
+    # Spare flops stand outside the chains while D, SI and SE are still on
+    # their group's tie; one that a change has used must be in a chain
+    def unused_spare(place, name):
+        if not name.startswith('spare_'):
+            return False
+        pins = design.cell(place, name)[1]
+        tie = name.split('_flop')[0] + '_zero'
+        return all(pins.get(pin, '').strip() == tie for pin in ('D', 'SI', 'SE'))
+
+    flops = set(flop for flop in design.flops(root, scan_flop) if not unused_spare(*flop))
     problems = []
     chained = set()
     rows = []
