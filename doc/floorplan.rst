@@ -192,25 +192,40 @@ the group's inverters on the select. Each group holds 17 cells:
      - 1 each
      - tie for the group's inputs, and a spare tie
 
+Each ``TIELOx1`` holds the group's 36 inputs, about 30 fF of pins and wire.
+Neither the library nor the constraints limit a tie cell's load, so this is
+not checked.
+
 The gates are LVT because a late change usually lands on a path that was
 already closed. The flops are the same scan flop as the design's registers.
 
 How far a spare can be from the logic it serves follows from the period.
 ``scripts/spare_reach.py`` prices a path from a register's clock pin through
 a wire of length L to a spare NAND2 and through another wire of length L to
-the capturing register, with the slow Liberty's delays and the platform's
-mean signal RC. With the whole cycle such a path reaches 225 um each way.
-A detour that costs at most 10% of the period (95 ps), which is what a
-closed path can usually give up, allows 36 um each way. The grid pitch must
-stay below that, and the count sets it: a 20 um grid gives about 1.5% of
-each level's cells, within the 1 to 2% that a block of this kind reserves.
-A group goes on every grid point with a free pair of rows within half a
-pitch, then more groups go next to any register that is still farther than
-36 um from a group (``SPARE_REACH``). Each group stands on two adjacent rows,
-about 5 um wide, so it also fits the access channels between SRAMs. Groups
-keep out of the gcells whose global routing was over capacity, grown by
-3 um (``flow/*/spare_keepout.txt``, written by
-``scripts/congestion_keepout.py`` from the congestion reports).
+the capturing register, with the slow Liberty's delays at 20 ps input slew
+and the platform's mean signal RC. With the whole cycle such a path reaches
+225 um each way. A detour that costs at most 10% of the period (95 ps),
+which a closed path can usually give up (only 6.6% of the cluster's
+register endpoints and 6.3% of outline A's have less slack than that), is
+29 um each way by the model. Timing real detours in the final layouts (a
+register wired through its nearest spare NAND2 to its load) gave 62, 90 and
+130 ps for legs of 15, 22 and 35 um, 10 to 20% more than the model, because
+a slow register output raises the gate's delay. Measured, 10% of the period
+allows about 23 um each way. The groups were placed with
+``SPARE_REACH`` = 36 um, taken from a first version of the model that left
+out the gate's own delay; the README lists this.
+
+The grid pitch must stay below the reach, and the count sets it: a 20 um
+grid gives about 1.5% of each level's cells, within the 1 to 2% that a
+block of this kind reserves. A group goes on every grid point with a free
+pair of rows within half a pitch, then more groups go next to any register
+that global placement left farther than ``SPARE_REACH`` from a group. Each
+group stands on two adjacent rows, about 5 um wide, so it also fits the
+access channels between SRAMs. Groups keep out of the gcells whose global
+routing was over capacity, grown by 3 um (``flow/*/spare_keepout.txt``,
+written by ``scripts/congestion_keepout.py`` from the congestion reports of
+the layouts before the spares). The edges over capacity moved with the
+spares, and a few groups now stand within 3 um of one.
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +254,10 @@ keep out of the gcells whose global routing was over capacity, grown by
 The figures are those of ``make LEVEL-spares`` on the layouts signed off
 for release 1.0 (see the README). The cluster's farthest register sits in
 the one-micrometre rows along the south edge, under the counter banks,
-where no pair of rows has room for a group within 36 um; its detour would
-cost 115 ps by the same model, 12% of the period. In the tops every
-register is within 22.4 um of a group (58 ps).
+where no pair of rows has room for a group within 36 um; wiring it through
+its nearest group measured 132 ps of detour, 14% of the period. In the tops
+every register is within 22.4 um of a group, and the farthest one measured
+90 ps (9.5%).
 
 The groups are placed after global placement, after the scan chains are
 stitched, so no chain holds a spare flop. They are fixed at once. The gates
@@ -255,9 +271,16 @@ balances them with the registers. A change that uses a spare flop then
 needs only its D and Q wiring, and the flop is clocked like its neighbours.
 The tree builder refuses a dont_touch sink, so the flops are fixed but not
 dont_touch; with D, SI and SE tied and Q open they carry no timing path,
-so no repair has a reason to touch them. A flop taken by a metal-only change stays out of the scan chains, since
-restitching would cut a chain in several places, so its state is not
-observed by scan and the change must list it as untested. The cost to the tree is one sink
+so no repair has a reason to touch them. A flop taken by a metal-only change must join a scan chain, or scan cannot
+set or observe it and it becomes an unknown state for the test patterns.
+That costs one cut link and three connections (SI from the register ahead,
+QN to the next SI, SE onto ``scan_en``), and the scan description and the
+patterns are then generated again. The scan checks leave out only spare
+flops whose D, SI and SE are still on their tie, so a used flop outside the
+chains fails them. The spare flops are all on the core clock; a change to
+the ring's registers that needs a flop moves a spare's clock pin onto a
+``ring_clk`` leaf net, which leaves that flop unbalanced against the ring's
+tree, harmless at the ring's 8 ns period. The cost to the tree is one sink
 per flop: the cluster's tree has 1,284 sinks for its 1,242 registers, and
 the spare flops toggle only their clock pins. The alternative, a clock pin tied and
 moved onto a leaf net in the change, leaves sign-off's ``constrained``

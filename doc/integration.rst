@@ -26,8 +26,9 @@ order beside them and a ``SHA256SUMS`` file over every file. ``NAME`` is
      - none
    * - Timing model
      - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
-     - SS 0.63 V 100 C, TT, FF; functional mode (``scan_en`` and
-       ``test_mode`` low)
+     - SS 0.63 V 100 C, TT, FF; written with the flow's constraints, in
+       which ``scan_en`` and ``test_mode`` are free, so the scan pins carry
+       arcs too
    * - Netlist
      - ``NAME.v``, the routed netlist with the scan chains
      - none
@@ -213,7 +214,40 @@ when it was shifted in, and one marked ``inverted`` holds its complement, so
 a pattern loads a 1 into the second register above by a 0 at ``scan_in``.
 After ``length`` shifts the bit applied at ``scan_in`` appears at
 ``scan_out`` as the header's last word says. Spare registers (instances
-named ``spare_*``) are in no chain.
+named ``spare_*``) are in no chain while their inputs are on their tie.
+
+Spare cells
+-----------
+
+Each level carries groups of spare gates and flops for metal-only changes
+(``NAME_spares.csv`` gives each cell's lower-left corner; the floorplan
+document gives the mix and spacing). A change that uses them keeps every
+cell where it is and touches only wires and vias:
+
+1. Pick the nearest group with the cells the change needs
+   (``NAME_spares.csv``), and take its gates' and ties' dont_touch off in
+   the database, since the tool refuses to rewire them otherwise.
+2. Disconnect the chosen inputs from the group's tie net
+   (``spare_gNNN_zero``) and connect the new nets. A used spare flop keeps
+   its clock pin on the core clock's tree and must be stitched into a scan
+   chain (one cut link, SI, QN and SE).
+3. Route incrementally (global route with ``-start_incremental`` and
+   ``-end_incremental`` around the edits, then detailed routing), without
+   placement, repair or fill steps, and extract.
+4. Check that the base layers are unchanged: sign-off's ``frozen`` check
+   with ``keep`` holding ``base_layers``, ``pins``, ``pin_order``,
+   ``outline`` and ``clock_tree`` against the released database. First
+   vias draw small pads on M1, which the layer list must allow.
+5. Rebuild the views, the scan description and the spare list, and sign
+   the level off again.
+
+One such change (gating ``update_start`` in the update scheduler with the
+inverse of the clearing register, with one NAND2 and one inverter of a group
+in outline A) routed with no violation on M2 to M7, moved no cell and cut
+the slack of the path it joined from 446 to 423 ps at SS on placement
+wires. The repository holds no scripted stage for such a change yet, and
+the spare report flags used spares as faults, so a change must update its
+list of used spares.
 
 Power
 -----

@@ -108,24 +108,27 @@ def path(length):
             + through_gate[0] + leg(length, through_gate, flop_input) + setup)
 
 
+def detour(length):
+    """What the spare gate and its two wires add to a register-to-register path."""
+    return path(length) - (clock_to_q[0] + clock_to_q[1] * flop_input + setup)
+
+
 def solve(budget):
     low, high = 0.0, 5000.0
     for _ in range(60):
         middle = (low + high) / 2
-        if path(middle) - path(0.0) < budget:
+        if detour(middle) < budget:
             low = middle
         else:
             high = middle
     return low
 
 
-budget = args.period - args.uncertainty - path(0.0)
-print(f'wire: {resistance * 1000:.1f} ohm/um, {capacitance:.4f} fF/um')
-print(f'clock to QN {clock_to_q[0]:.1f} ps + {clock_to_q[1]:.2f} ps/fF, '
-      f'NAND2 {through_gate[0]:.1f} ps + {through_gate[1]:.2f} ps/fF, setup {setup:.1f} ps')
-print(f'path with no wire {path(0.0):.1f} ps, wire budget {budget:.1f} ps')
+base = clock_to_q[0] + clock_to_q[1] * flop_input + setup
+budget = args.period - args.uncertainty - base
+print(f'register to register with no gate {base:.1f} ps, left for a spare gate and its wires {budget:.1f} ps')
 print(f'reach in one cycle: {solve(budget):.0f} um each way')
-detour = args.period * args.share / 100
-print(f'distance for a detour of {args.share:.0f}% of the period ({detour:.0f} ps): {solve(detour):.0f} um each way')
+share = args.period * args.share / 100
+print(f'distance for a detour of {args.share:.0f}% of the period ({share:.0f} ps): {solve(share):.0f} um each way')
 for distance in args.at:
-    print(f'detour at {distance:.1f} um each way: {path(distance) - path(0.0):.0f} ps')
+    print(f'detour at {distance:.1f} um each way: {detour(distance):.0f} ps')
