@@ -280,3 +280,88 @@ reviewer with no part in the change.
      - low
      - The floorplan document gives both.
      - None (document)
+
+Review of the spare cells and the hand-off
+------------------------------------------
+
+Release 1.0 adds spare-cell groups at every level and a fuller hand-off.
+A reviewer with no part in the change was given the requirements, the
+specification, the floorplan document and the spare-cell derivation, and
+worked concrete cases on copies of the final layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A register wired through its nearest spare NAND2 to its load, timed
+       at SS: 62, 90 and 130 ps for legs of 15, 22 and 35 um, where the
+       reach model gave 40, 55 and 93 ps. The model left out the gate's own
+       delay and the slow register output's effect on it.
+     - medium
+     - The model now counts the gate (57, 75 and 113 ps), and the floorplan
+       document gives the measured detours: 10% of the period allows about
+       23 um each way. The groups were placed with a reach of 36 um and
+       were not rebuilt; listed in the README.
+     - ``scripts/spare_reach.py``; open
+   * - U2
+     - The cluster's register ``s3_sel[16]`` is 43.1 um from a group (132
+       ps of detour), and the spare report passes.
+     - low
+     - Stated in the floorplan document. The report does not yet fail on a
+       register beyond the reach; listed in the README.
+     - ``make cluster-spares``; open
+   * - U3
+     - No scripted metal-only change. Done by hand on outline A (one NAND2
+       and one inverter gating ``update_start``), the change needed the
+       spares' dont_touch cleared, routed on M2 to M7 with no violation and
+       moved no cell, but the spare report then flags the used spares and
+       ``make handoff`` stops on it.
+     - high
+     - The integration notes give the procedure and the frozen check to
+       run against the released database. A scripted stage and a list of
+       used spares are not written; listed in the README.
+     - open
+   * - U4
+     - A copy of the cluster's netlist with ``spare_g000``'s flops taken off
+       their tie still passed the scan description, which left out every
+       ``spare_*`` flop.
+     - medium
+     - The scan checks leave out only spare flops whose D, SI and SE are on
+       their tie; the floorplan document says a used flop must be
+       stitched.
+     - ``make scan-description-case``
+   * - U5
+     - Every spare flop is on ``clk``; the ring's registers run on
+       ``ring_clk``.
+     - low
+     - The floorplan document gives the change for a ring register (the
+       spare's clock pin onto a ``ring_clk`` leaf).
+     - None (document)
+   * - U6
+     - Each tie cell holds 36 inputs (up to 31.5 fF) and nothing limits
+       it.
+     - low
+     - Stated in the floorplan document.
+     - None (document)
+   * - U7
+     - The timing models' setup arcs of ``rst_n`` and ``ring_rst_n`` are
+       optimistic by up to the clock latency, and known pulse-width
+       differences are accepted up to the clock's latency rather than the
+       layout's own reconvergence credit. The integration notes called the
+       views functional-mode, but the scan pins carry arcs.
+     - medium
+     - The integration notes tell the core to time the reset pins to the
+       bound of the constraints and describe the views' mode. A tighter
+       bound on the pulse-width difference is open.
+     - ``make check-models``
+   * - U8
+     - The keep-out boxes come from the layouts before the spares, and a
+       few groups now stand within 3 um of an edge over capacity.
+     - low
+     - Stated in the floorplan document.
+     - None (document)
