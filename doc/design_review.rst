@@ -316,7 +316,7 @@ worked concrete cases on copies of the final layouts.
        register beyond the reach; listed in the README.
      - ``make cluster-spares``; open
    * - U3
-     - No scripted metal-only change. Done by hand on outline A (one NAND2
+     - No scripted metal-only change. Made in a scratch session on outline A (one NAND2
        and one inverter gating ``update_start``), the change needed the
        spares' dont_touch cleared, routed on M2 to M7 with no violation and
        moved no cell, but the spare report then flags the used spares and
