@@ -152,7 +152,10 @@ $(foreach level,$(LEVELS),$(foreach stage,floorplan place cts groute route final
 # ECO stage on the routed database: threshold-voltage recovery, repair on
 # extracted wires and incremental routing of what changed (flow/eco.tcl).
 # It writes over the flow's routed database, which the final stage reads.
-ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_SETUP_FLOOR=10 ECO_HOLD_MARGIN=20 ECO_HOLD_CELLS=300 ECO_VT_BANDS='200 150 100 80 60'
+# The hold margin is 10 ps: on extracted wires sign-off reads hold 2 to 3 ps
+# below this stage, while every hold cell on a shared path costs setup, which
+# sign-off read up to 27 ps below this stage on a path of long wires.
+ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_SETUP_FLOOR=10 ECO_HOLD_MARGIN=10 ECO_HOLD_CELLS=300 ECO_VT_BANDS='200 150 100 80 60'
 
 # eco_rules: level
 define eco_rules
