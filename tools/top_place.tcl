@@ -51,14 +51,17 @@ lappend long_nets [[[$block findBTerm rst_n] getNet] getName]
 
 # Ring inputs of outline B
 # Without the east strip no row lies near the ring pins, and the middle
-# channel is blocked, so each ring input drives its wire across the channel
-# to its buffer in the band. On the lower layers ring_in_data[8] reached
-# 323 ps of slew there in sign-off, against 320.
+# channel is blocked, so each ring input drives about 190 um of wire across
+# the channel to its buffer in the band. The port's driver sets the slew by
+# the wire's capacitance, and ring_in_data[8] reached 323 ps in sign-off
+# against 320; on M5 to M7 the wires grew to 47 fF and 495 ps. Double
+# spacing takes the coupling off these wires.
 set strip_x [expr {round(($::env(BAND_WIDTH) + $::env(CLUSTER_WIDTH) + $::env(CLUSTER_EAST_MARGIN)) * $units)}]
 if {[[$block getDieArea] xMax] <= $strip_x} {
+  create_ndr -name ring_spaced -spacing {M2:M7 *2}
   foreach bterm [$block getBTerms] {
     if {[string match ring_in_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend long_nets [[$bterm getNet] getName]
+      assign_ndr -ndr ring_spaced -net [[$bterm getNet] getName]
     }
   }
 }
