@@ -294,8 +294,11 @@ two levels add. SRAM power for IR is taken as 1.2 mW per 256x64, 2.0 mW per
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``02f5e27``, which sets ``PERC_INPUTS`` to 80.
-It reopened the freeze at ``a7d8b90`` (the size at 64) to bring the design
+The RTL is frozen at commit ``0d5af1a``. It gave each chain variable of
+``sc_local_hist`` one driver, because IEEE 1800-2017 (section 9.2.2.2) lets
+no other process write a variable that an ``always_comb`` writes; the
+synthesized netlist is byte-identical to that of ``02f5e27``, which set
+``PERC_INPUTS`` to 80, and was proved equal to it. ``02f5e27`` reopened the freeze at ``a7d8b90`` (the size at 64) to bring the design
 nearer the estimate of about 275,000 placed instances. A later change
 to ``rtl/`` must give its reason in the commit message: a sign-off or flow
 report, a design-review finding or a failing test. From the freeze on, the
