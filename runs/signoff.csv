@@ -1,45 +1,45 @@
 name,figure,value
 sc_cluster,bench_drop_rate_pct,0
-sc_cluster,bench_throughput_pct,100.47
-sc_cluster,cell_area_um2,2695.35
+sc_cluster,bench_throughput_pct,100.22
+sc_cluster,cell_area_um2,2768.25
 sc_cluster,core_area_um2,19690.5
 sc_cluster,die_area_um2,19696.1
 sc_cluster,excepted_endpoints,0
 sc_cluster,exceptions,4
-sc_cluster,hold_slack_ns,0.013306
+sc_cluster,hold_slack_ns,0.010923
 sc_cluster,period_ns,0.952
-sc_cluster,power_mw,55.0937
-sc_cluster,setup_slack_ns,0.026255
+sc_cluster,power_mw,55.1242
+sc_cluster,setup_slack_ns,0.037683
 sc_cluster,synth_cells,18997
 sc_cluster,timed_endpoints,8722
-sc_cluster,wire_length_um,268618
+sc_cluster,wire_length_um,271041
 sc_top-a,bench_drop_rate_pct,0
-sc_top-a,bench_throughput_pct,100.47
-sc_top-a,cell_area_um2,8234.59
+sc_top-a,bench_throughput_pct,100.22
+sc_top-a,cell_area_um2,8416.01
 sc_top-a,core_area_um2,118465
 sc_top-a,die_area_um2,118489
 sc_top-a,excepted_endpoints,622
 sc_top-a,exceptions,15
-sc_top-a,hold_slack_ns,0.017267
+sc_top-a,hold_slack_ns,0.01602
 sc_top-a,max_delays_ns,9.952
 sc_top-a,period_ns,0.952
-sc_top-a,power_mw,282.797
-sc_top-a,setup_slack_ns,0.070306
-sc_top-a,synth_cells,46001
+sc_top-a,power_mw,283.679
+sc_top-a,setup_slack_ns,0.038653
+sc_top-a,synth_cells,46628
 sc_top-a,timed_endpoints,45635
-sc_top-a,wire_length_um,657445
+sc_top-a,wire_length_um,653233
 sc_top-b,bench_drop_rate_pct,0
-sc_top-b,bench_throughput_pct,100.47
-sc_top-b,cell_area_um2,8108.05
+sc_top-b,bench_throughput_pct,100.22
+sc_top-b,cell_area_um2,8297.32
 sc_top-b,core_area_um2,108980
 sc_top-b,die_area_um2,109002
 sc_top-b,excepted_endpoints,622
 sc_top-b,exceptions,15
-sc_top-b,hold_slack_ns,0.015741
+sc_top-b,hold_slack_ns,0.015366
 sc_top-b,max_delays_ns,9.952
 sc_top-b,period_ns,0.952
-sc_top-b,power_mw,282.755
-sc_top-b,setup_slack_ns,0.06152
-sc_top-b,synth_cells,46001
+sc_top-b,power_mw,283.518
+sc_top-b,setup_slack_ns,0.074502
+sc_top-b,synth_cells,46628
 sc_top-b,timed_endpoints,45635
-sc_top-b,wire_length_um,633471
+sc_top-b,wire_length_um,632317
