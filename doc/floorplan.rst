@@ -23,10 +23,10 @@ Sizes from the first synthesis
      - 18,997
    * - ``sc_top`` own logic
      - 35,000
-     - 46,439
+     - 46,628
 
-Synthesized cells are sign-off's ``synth_cells`` of the release runs (the
-cluster's) and synthesis's own count of the top (``build/top_a/synth.log``).
+Synthesized cells are sign-off's ``synth_cells`` of the runs that wrote
+``runs/signoff.csv`` for release 1.0.
 Placed cells, cell area and utilization of the final layouts are in the
 README's targets table, which names their runs.
 
@@ -238,18 +238,18 @@ spares, and a few groups now stand within 3 um of one.
    * - ``sc_cluster``
      - 21
      - 357
-     - 1.52% of 23,532
+     - 1.52% of 23,487
      - 43.1 um (``s3_sel[16]``)
    * - ``sc_top`` A
-     - 56
-     - 952
-     - 1.60% of 59,502
+     - 58
+     - 986
+     - 1.62% of 60,760
      - 22.4 um
    * - ``sc_top`` B
      - 53
      - 901
-     - 1.49% of 60,454
-     - 22.3 um
+     - 1.53% of 58,967
+     - 22.4 um
 
 The figures are those of ``make LEVEL-spares`` on the layouts signed off
 for release 1.0 (see the README). The cluster's farthest register sits in

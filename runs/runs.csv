@@ -64,3 +64,9 @@ groute_overflow,top_a,groute,,,,3,,,,M7 reserve 0.10 and M5 0.15; ECO route left
 groute_overflow,top_a,groute,,,,37,,,,placer routability target 0.9 (not kept)
 groute_overflow,top_a,final,15.9,,18.5,24,2,,58716,on the 1-edge cluster; 8 threads (not kept)
 groute_overflow,top_b,final,48.2,,20.3,23,0,,61960,on the 1-edge cluster; 8 threads; ECO added 4308 hold buffers (not kept)
+spares_eco,cluster,final,30.9,,20.1,6,0,,23532,spares on a 20 um grid; hold margin 20; 46 ECO hold cells (not kept)
+spares_eco,top_a,final,16.6,,20.0,11,0,,59502,spares; hold margin 20; 105 ECO hold cells; sign-off setup -11.1 ps (not kept)
+spares_eco,top_b,final,18.5,,20.0,9,0,,60454,spares; hold margin 20; sign-off ring input slew 322.6 ps (not kept)
+spares_eco,cluster,final,31.2,,10.8,6,0,,23487,release layout; hold margin 10; 1 ECO hold cell
+spares_eco,top_a,final,34.8,,15.4,11,0,,60760,release layout; 0 ECO hold cells
+spares_eco,top_b,final,62.2,,14.1,15,0,,58967,release layout; ring inputs double-spaced; 0 ECO hold cells

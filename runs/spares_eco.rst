@@ -48,7 +48,7 @@ one after the grid.
      - 357 (1.52%)
      - 43.1 um
 
-In the tops the 20 um grid gives 56 (A) and 53 (B) groups, 1.60% and 1.49%
+In the release layouts the tops carry 58 (A) and 53 (B) groups, 1.62% and 1.53%
 of their cells, and every register is within 22.4 um of a group. The
 cluster's 43.1 um register lies in the edge rows under the counter banks,
 where no pair of rows has room within 36 um.
@@ -123,26 +123,40 @@ Fill now comes out before the repairs, and a moved cell counts as a change.
    * - B at ``10ac1d4``, new repair
      - 71
      - 19.9 / 20.0
-   * - cluster with spares, release layout
+   * - cluster with spares, 20 ps margin
      - 46
      - 30.9 / 20.1
-   * - A with spares, release layout
+   * - A with spares, 20 ps margin
      - 105
      - 16.6 / 20.0
-   * - B with spares, release layout
+   * - B with spares, 20 ps margin
      - 96
      - 18.5 / 20.0
+   * - cluster, release layout (10 ps margin)
+     - 1
+     - 31.2 / 10.8
+   * - A, release layout
+     - 0
+     - 34.8 / 15.4
+   * - B, release layout
+     - 0
+     - 62.2 / 14.1
 
 Setup and hold are the ECO stage's own figures (``FLW-0956``); sign-off's
-are in the README. Outline A loses setup in the stage (43.0 to 16.6 ps) while hold is
-padded; the repair's setup margin of 15 ps bounds the loss. Which hold
-cells cost it was not traced, and it is listed as a weakness in the README.
+are in the README. With the 20 ps margin outline A lost setup in the stage
+(43.0 to 16.6 ps) while hold was padded, and sign-off then read -11.1 ps on
+a path of long wires (``runs/signoff_top_a.rst``). Sign-off reads hold 2 to
+3 ps below this stage, so the margin is now 10 ps, and the release layouts
+took 1, 0 and 0 hold cells.
 
 Global-route overflow
 ---------------------
 
-Measured again on the release layouts (edges one track over the reserved
-capacity at the end of the global-route stage): cluster 6 (was 8), A 11
-(was 23), B 9 (was 10). The spare groups keep out of the earlier edges by
-3 um, and the edges moved but did not vanish; ``signoff/pending`` carries
-the new figures.
+Measured on the layouts with spare cells (edges over the reserved
+capacity at the end of the global-route stage): cluster 6 (was 8). The tops
+came to A 11 and B 9 (were 23 and 10) on the first cluster with spares, and
+to A 21 and B 23 in the release layouts, built on the cluster of the final
+ECO settings and, in B, with the ring inputs double-spaced; most edges are
+one track over, a few two or three. The spare groups keep out of the
+earlier edges by 3 um, and the edges moved but did not vanish;
+``signoff/pending`` carries the figures.
