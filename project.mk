@@ -257,7 +257,7 @@ activity-case:
 # run takes much memory. The tops run side by side, after the cluster, whose
 # run their levels check reads.
 SIGNOFF_FLAGS ?= --release
-signoff: cluster top_a top_b $(cluster_typical_view)
+signoff: cluster top_a top_b $(cluster_typical_view) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.rpt)
 	signoff run signoff/sc_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_cluster
 	signoff run signoff/sc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-a & top_a=$$!; \
 	  signoff run signoff/sc_top.toml -D outline=b $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-b & top_b=$$!; \
