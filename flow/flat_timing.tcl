@@ -161,8 +161,9 @@ if {[llength $typical_only]} {
 }
 
 # Parasitic annotation
-# Unused memory outputs drive nets with no load and no wire, so the SPEF
-# has none of them. Every other driver must be annotated.
+# Unused memory outputs drive nets with no load and no wire, and the spare
+# cells' outputs drive no net at all, so the SPEF has none of them. Every
+# other driver must be annotated.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set dangling 0
@@ -177,8 +178,8 @@ foreach line [split $text \n] {
       set pins [get_ports -quiet $name]
     }
     set net [get_nets -quiet -of_objects $pins]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] == 1
-        && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net]] == 1
+        && [llength [get_ports -quiet -of_objects $net]] == 0)} {
       incr dangling
     } else {
       incr unannotated
