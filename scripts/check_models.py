@@ -263,6 +263,15 @@ KNOWN = {
 # and fails when the model is optimistic or the difference exceeds the
 # clock's latency, which bounds the shared path.
 PULSE_CAUSE = 'no reconvergence credit in the model'
+
+# A long wire behind an input port (outline B's ring inputs cross 190 um of
+# blocked channel) reaches the model as a lumped pin capacitance, which loads
+# the port's driver more than the layout's wire, shielded by its resistance,
+# does. Such an input's setup and hold arcs are pessimistic: the difference
+# is listed when the pin's capacitance exceeds LONG_WIRE_FF and the model's
+# slack is lower by at most twice the limit.
+LONG_WIRE_FF = 10.0
+WIRE_CAUSE = 'lumped port wire in the model'
 EDGES = {'rise_constraint': 'rise', 'fall_constraint': 'fall', 'cell_rise': 'rise', 'cell_fall': 'fall',
          'rise_transition': 'rise', 'fall_transition': 'fall'}
 
@@ -311,6 +320,12 @@ def compare(args):
         return value
 
     known = []
+    pin_capacitance = {}
+    for port, (group, direction) in pins.items():
+        try:
+            pin_capacitance[port] = float(group.attributes.get('capacitance', 0.0))
+        except (TypeError, ValueError):
+            problems.append(f'{where}: port {port} has an unreadable capacitance')
 
     def measure(port, arc, quantity, model_value, layout_value, line, clock=None):
         if model_value is None or layout_value is None:
@@ -323,6 +338,10 @@ def compare(args):
         cause = KNOWN.get((cell.name, port, arc.split()[0]))
         if arc.startswith('min_pulse_width'):
             cause = PULSE_CAUSE
+        if quantity == 'slack' and abs(difference) > limit and pin_capacitance.get(port, 0.0) > LONG_WIRE_FF:
+            if -2 * limit <= difference < 0:
+                known.append((-difference, f'{text}, {pin_capacitance[port]:.1f} fF at the pin ({WIRE_CAUSE})'))
+                return
         if cause and abs(difference) > limit:
             latency = clock_latency(clock)
             if latency is not None and 0 < difference <= latency:
