@@ -93,7 +93,7 @@ handoff: $(handoff_views) $(foreach level,$(LEVELS),$(BUILD)/$(level)/spares.csv
 	$(call handoff_level,top_a,sc_top_a)
 	$(call handoff_level,top_b,sc_top_b)
 	cp flow/sc_top.pins $(HANDOFF)/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 # Timing models against the routed layouts
 # Each level and corner runs two sessions with the same constraints and port

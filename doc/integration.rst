@@ -113,7 +113,7 @@ of its arcs. The arcs are compared as follows:
 
 An arc passes within 2% of the core period (19.04 ps). A missing file, an
 arc or table the check cannot read and a port of the model that the layout
-lacks all fail. Two kinds of difference are known:
+lacks all fail. Three kinds of difference are known:
 
 - The setup arcs of ``rst_n`` and ``ring_rst_n`` in ``sc_top`` are
   optimistic by up to the latency of the capturing clock (up to 302 ps at
@@ -123,15 +123,20 @@ lacks all fail. Two kinds of difference are known:
   cause and fails if one is negative or larger than that latency. The core
   must time these pins to the same bound rather than to the model's arcs.
 - The pulse width arcs of the clock pins are pessimistic by the clock
-  tree's reconvergence credit, which the model leaves out. In outline B the
-  core clock's low pulse width is 28.2 ps wider in the model at SS (20.4 ps
-  at FF). The check lists such a difference with this cause and fails if the
-  model is optimistic or the difference exceeds the clock's latency, which
-  bounds the shared clock path. A wider pulse in the model is safe for the
-  core.
+  tree's reconvergence credit, which the model leaves out. The check lists
+  such a difference past the limit with this cause and fails if the model
+  is optimistic or the difference exceeds the clock's latency. An earlier
+  layout of outline B showed 28.2 ps at SS; the release layouts stay under
+  the limit.
+- In outline B each ring input drives about 190 um of wire to its buffer,
+  and the model lumps that wire at the pin (25 fF), which loads the port's
+  driver more than the shielded wire of the layout does. The setup arcs of
+  ``ring_in_data[24]`` at SS are pessimistic by 19.2 and 19.6 ps. The check
+  lists such a difference for a pin over 10 fF when the model is the
+  pessimistic side by at most twice the limit.
 
-The worst differences other than these, on the layouts signed off for
-release 1.0 (see the README):
+The worst differences other than these, on the release layouts
+(``runs/release_1_0.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +150,13 @@ release 1.0 (see the README):
      - 13.42 ps, ``clk`` high pulse width
      - 11.12 ps, ``clk`` high pulse width
    * - ``sc_top`` A
-     - 14.42 ps, ``ring_clk`` low pulse width
-     - 15.81 ps, ``clk`` low pulse width
-     - 13.38 ps, ``clk`` high pulse width
+     - 12.90 ps, ``clk`` low pulse width
+     - 9.88 ps, ``ring_clk`` low pulse width
+     - 8.52 ps, ``ring_clk`` low pulse width
    * - ``sc_top`` B
-     - 15.90 ps, setup of ``ring_in_data[11]`` (fall)
-     - 15.52 ps, setup of ``ring_in_data[11]`` (fall)
-     - 13.30 ps, setup of ``ring_in_data[11]`` (fall)
+     - 17.98 ps, setup of ``ring_in_data[4]`` (fall)
+     - 18.52 ps, setup of ``ring_in_data[24]`` (fall)
+     - 14.78 ps, setup of ``ring_in_data[24]`` (fall)
 
 Each level and corner leaves ``models.rpt`` in ``build/checks/models/``
 with every arc's difference, the model's and the layout's value, and the
