@@ -66,7 +66,8 @@
       "+test=local_hazard",
       "+test=stalls",
       "+test=min_resets",
-      "+test=update_banks"
+      "+test=update_banks",
+      "+test=bucket_hash"
     ]
   },
   "spec": "doc/specification.rst",

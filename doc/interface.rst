@@ -225,11 +225,19 @@ The request uses the histories as they stand at the start of cycle ``a``
    * - Local-history rotation ``r``
      - ``A[2:0]``
    * - Threshold bucket ``b(s)``
-     - ``A[3:0] ^ s``
+     - ``A[3:0] ^ A[7:4] ^ s``. Release 1.0 uses ``A[3:0] ^ s``.
    * - Global inputs ``G``
      - ``GH[4*NG-1:0]`` (``GH[31:0]`` at P = 64)
 
 Counter tables 3k to 3k+2 and weight row ``widx_k`` belong to cluster k.
+
+Release 1.1 folds ``A[7:4]`` (``req_addr[13:10]``) into the threshold
+bucket. In release 1.0 the bucket is ``A[3:0] ^ s``, so blocks a multiple of
+1 KB apart always share their buckets. From release 1.1 two blocks share a
+bucket only when ``A[3:0] ^ A[7:4]`` agrees. For example, slot 0 of the blocks
+with ``A[7:0]`` = 0x35 and 0x45, which are 1 KB apart, uses buckets 6 and 1,
+and slot 0 of 0x9C and 0x27 uses bucket 5 in both. The seeds, the sixteen
+thresholds and their adaptation are those of release 1.0.
 
 Sum and decision
 ~~~~~~~~~~~~~~~~
@@ -376,10 +384,11 @@ For a resolve accepted in cycle ``f``, in cycle ``f+1``, with ``final`` and
 ``conf`` the ``pred_taken`` and ``pred_conf`` given to that block:
 
 - ``train[s] = rslv_mask[s] AND (final[s] != rslv_taken[s] OR NOT conf[s])``
-- For every slot in ``rslv_mask``, bucket ``b = rslv_addr[9:6] ^ s`` takes
+- For every slot in ``rslv_mask``, bucket
+  ``b = rslv_addr[9:6] ^ rslv_addr[13:10] ^ s`` takes
   ``T[b] = sat10(T[b] + 1)`` if ``final[s] != rslv_taken[s]``, else
   ``sat10(T[b] - 1)`` if ``conf[s]`` is 0, at the end of ``f+1``. An image
-  load in the same cycle wins.
+  load in the same cycle wins. Release 1.0 uses ``b = rslv_addr[9:6] ^ s``.
 - If any ``train`` bit is set, the resolve is a writing update: it becomes a
   held update, its metadata is read, and the update counter (16 bits,
   saturating) counts one.

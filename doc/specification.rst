@@ -316,3 +316,22 @@ the floorplan document:
      - 256.284 x 462.336
    * - ``sc_top``, outline B
      - 235.764 x 462.336
+
+Release 1.1
+-----------
+
+Release 1.1 changes the threshold bucket of slot s from ``A[3:0] ^ s``, the
+rule of release 1.0, to ``A[3:0] ^ A[7:4] ^ s``, where ``A`` is the block
+address (``req_addr[47:6]`` or ``rslv_addr[46:6]``). Under the old rule blocks
+a multiple of 1 KB apart always shared their buckets, and now they share one
+only when ``A[3:0] ^ A[7:4]`` agrees. The seeds, the sixteen thresholds and
+their adaptation stay as they were.
+
+The change is in ``sc_top`` alone, which forms the bucket base of a
+prediction from the stage-4 address before the bucket flops of the combine,
+and that of a resolve from the address in the resolve stage before the
+threshold adaptation, each with one XOR of two 4-bit fields. ``sc_combine``,
+``sc_update_sched``, the cluster and every other RTL file are as in release
+1.0, and the release 1.0 top is kept as ``rtl/release_1_0/sc_top.sv``, from
+which ``make base_a base_b`` builds the 1.0 layouts. Release 1.1 makes the
+change in metal alone on those layouts, as the integration guide describes.

@@ -61,6 +61,28 @@ Runs
        then the block and a twin with the same rows and the other bank
        selects are each predicted once, with thresholds placed half a
        training count from the full sum
+   * - ``test=bucket_hash``
+     - Two pairs of one-slot blocks, with every table and weight off and the
+       thresholds seeded at 0, so that slot 0 is confident exactly while its
+       bucket reads 0. One block of each pair is taken twice against its
+       prediction, which raises its bucket to 2, and the other is predicted
+       before and after. Blocks 0x35 and 0x45 (``A[7:0]``, 1 KB apart) share
+       a bucket only under the release 1.0 rule, and 0x9C and 0x27 only under
+       that of release 1.1. The bench gives the ``pred_*`` of each of these
+       predictions itself and checks them at the falling edge of ``a+7``,
+       ahead of the model's check
+
+The ``bucket_hash`` run was also made with the release 1.0 top
+(``rtl/release_1_0/sc_top.sv``) in place of ``rtl/sc_top.sv`` and with the
+release 1.1 bench and model. It fails at the last prediction of the first
+pair::
+
+    BENCH FAIL cycle 710: bucket hash: block 3da55822145 pred taken=00 invert=00 conf=00 expected taken=00 invert=00 conf=01 (Hashes)
+
+With the first pair left out it fails at the last prediction of the second,
+with ``conf=01`` where ``conf=00`` is expected. Every other run but
+``update_banks`` fails on the release 1.0 top too, at the model's check of a
+prediction, because the model then adapts other buckets than the design.
 
 The runs take about 13 s together in Verilator, which sign-off uses. They
 pass in the four-state simulator of ``tools/README.rst`` too, with the same
@@ -114,7 +136,7 @@ Other checks
        (``runs/flat_timing.rst``)
    * - SRAM activity and partial-sum hold
      - ``make activity``
-     - The bench's ten runs with monitors bound to every SRAM model and
+     - The bench's eleven runs with monitors bound to every SRAM model and
        cluster: between quiet points each of the 54 SRAMs makes exactly the
        reads and writes that the model's ops ask for, none in idle cycles,
        and ``partial`` changes only when a predict op lands

@@ -103,6 +103,11 @@ package sc_model_pkg;
     return (x << k) | (x >> (8 - k));
   endfunction
 
+  // Threshold bucket of slot s. Release 1.0 took block[3:0] ^ s alone.
+  function automatic int bucket(bit [40:0] block, int s);
+    return int'(block[3:0] ^ block[7:4] ^ 4'(s));
+  endfunction
+
   function automatic int sat8(int value);
     if (value > 127) return 127;
     if (value < -128) return -128;
@@ -390,7 +395,7 @@ package sc_model_pkg;
               sum += r.input_bit(k, i, s) ? r.weight_read[k][i][s] : -r.weight_read[k][i][s];
         end
         margin = (r.base_taken[s] ? sum : -sum) + 16 * int'(r.base_conf[3*s +: 3]);
-        limit = threshold[r.block[3:0] ^ 4'(s)];
+        limit = threshold[bucket(r.block[40:0], s)];
         r.exp_invert[s] = (margin + limit < 0);
         r.exp_taken[s] = r.base_taken[s] ^ r.exp_invert[s];
         r.exp_conf[s] = r.exp_invert[s] | (margin - limit >= 0);
@@ -630,7 +635,7 @@ package sc_model_pkg;
         bit [7:0] final_conf = info_conf[rs.rslv_id];
         bit [7:0] train = rs.rslv_mask & ((final_taken ^ rs.rslv_taken) | ~final_conf);
         for (int s = 0; s < 8; s++) begin
-          int b = rs.rslv_addr[3:0] ^ 4'(s);
+          int b = bucket(rs.rslv_addr, s);
           if (!rs.rslv_mask[s]) continue;
           if (final_taken[s] != rs.rslv_taken[s]) threshold[b] = sat10(threshold[b] + 1);
           else if (!final_conf[s]) threshold[b] = sat10(threshold[b] - 1);

@@ -1548,6 +1548,87 @@ module sc_tb;
     $display("update banks: %0d updates of all eight slots, thresholds %0d and %0d", trained, 12 * trained - trained / 2, trained / 2);
   endtask
 
+  // The watched request is judged at the falling edge of its cycle a+7,
+  // ahead of the model's check at the closing edge, so that a wrong bucket
+  // fails on the value that the bench itself expects.
+  bit        watch_on = 0;
+  bit [41:0] watch_block;
+  bit [7:0]  watch_conf;
+  int        watch_seen = 0;
+  int        watch_total = 0;
+
+  always @(negedge clk) begin
+    if (watch_on) begin
+      if (stage[7] != null) begin
+        automatic fetch_entry p = stage[7];
+        if (p.block == watch_block) begin
+          watch_seen++;
+          watch_total++;
+          if (pred_taken != 8'h00 || pred_invert != 8'h00 || pred_conf != watch_conf)
+            fail($sformatf("cycle %0d: bucket hash: block %h pred %s expected %s (Hashes)", core_cycle, p.block,
+                           model.fmt_pred(pred_taken, pred_invert, pred_conf), model.fmt_pred(8'h00, 8'h00, watch_conf)));
+          if (model.pipe[7] == null)
+            fail($sformatf("cycle %0d: bucket hash: the model holds no request for block %h", core_cycle, p.block));
+          else if (model.pipe[7].exp_taken != 8'h00 || model.pipe[7].exp_invert != 8'h00 || model.pipe[7].exp_conf != watch_conf)
+            fail($sformatf("cycle %0d: bucket hash: the model expects %s for block %h, the bench %s", core_cycle,
+                           model.fmt_pred(model.pipe[7].exp_taken, model.pipe[7].exp_invert, model.pipe[7].exp_conf), p.block,
+                           model.fmt_pred(8'h00, 8'h00, watch_conf)));
+        end
+      end
+    end
+  end
+
+  task automatic predict_watched(bit [41:0] block, bit conf);
+    longint checked_before = checked_preds;
+    watch_block = block;
+    watch_conf = {7'b0, conf};
+    watch_seen = 0;
+    watch_on = 1;
+    run_script('{block});
+    watch_on = 0;
+    if (watch_seen != 1 || checked_preds == checked_before)
+      fail($sformatf("bucket hash: the prediction of block %h was not checked", block));
+  endtask
+
+  // Both blocks have slot 0 alone, not taken at confidence 0. With every
+  // table and weight off the margin is 0, so slot 0 is confident exactly
+  // when its threshold is 0. The first block is taken twice against its
+  // prediction, which takes its bucket from 0 to 2, and the second block
+  // is predicted before and after.
+  task automatic bucket_pair(bit [41:0] first, bit [41:0] second, bit shared);
+    add_slot0_block(first, KIND_ALWAYS, 0);
+    add_slot0_block(second, KIND_NEVER, 0);
+    set_seeds(0);
+    predict_watched(second, 1);
+    predict_watched(first, 1);
+    predict_watched(first, 0);
+    predict_watched(second, !shared);
+  endtask
+
+  // bucket_hash: block pairs that share a threshold bucket under one
+  // release's rule and not under the other's
+  task automatic run_bucket_hash();
+    // 1 KB apart: A[3:0] 5 in both, A[7:4] 3 and 4, buckets 6 and 1
+    bit [41:0] apart = region_base | 42'h35;
+    bit [41:0] apart_twin = region_base | 42'h45;
+
+    // A[3:0] C and 7, folded with A[7:4] both to bucket 5
+    bit [41:0] folded = region_base | 42'h9C;
+    bit [41:0] folded_twin = region_base | 42'h27;
+
+    start_run();
+    extra_flush_permille = 0;
+    latency_mode = 2;
+    image_write(8'h40, 32'h0);
+    bucket_pair(apart, apart_twin, 0);
+    bucket_pair(folded, folded_twin, 1);
+
+    script_on = 0;
+    extra_flush_permille = 5;
+    latency_mode = 0;
+    $display("bucket hash: %0d watched predictions as expected", watch_total);
+  endtask
+
 `ifndef SC_ACTIVITY
   // Cluster at its own ports
   // The top never gives its clusters an update with an empty train mask, nor
@@ -1795,6 +1876,7 @@ module sc_tb;
       "stalls":        run_stalls();
       "min_resets":    run_min_resets();
       "update_banks":  run_update_banks();
+      "bucket_hash":   run_bucket_hash();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "workload" && test_name != "loop" && test_name != "local_hazard" && test_name != "stalls" && test_name != "min_resets") begin
