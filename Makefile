@@ -1,6 +1,7 @@
 # Build of sc_cluster and of sc_top in outlines A and B
 #
-# make                     every level to its final layout
+# make                     every level of the release to its final layout
+# make base_a base_b       release 1.0 of sc_top, the base layers of 1.1
 # make cluster-place       one level up to one stage
 # make cluster-views       the cluster's LEF and its slow, typical and fast Liberty
 # make top_b-groute-check  global route of a placed top, with the ring nets
@@ -16,6 +17,8 @@ include tools/tools.mk
 
 BUILD := build
 LEVELS := cluster top_a top_b
+FLOW_LEVELS := cluster base_a base_b
+METAL_LEVELS := top_a top_b
 STAGES := synth floorplan place cts groute route final
 
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) FORCE
@@ -36,6 +39,32 @@ cluster_vars :=
 top_rtl := $(filter-out rtl/sc_cluster_%,$(sort $(wildcard rtl/*.sv)))
 top_macros := fakeram7_256x32 fakeram7_64x256
 
+# Release 1.0 of sc_top: the full flow from the 1.0 RTL, whose layouts are
+# the base layers of release 1.1
+base_rtl := $(patsubst rtl/sc_top.sv,rtl/release_1_0/sc_top.sv,$(top_rtl))
+
+base_a_design := sc_top
+base_a_config := flow/sc_top/config.mk
+base_a_rtl := $(base_rtl)
+base_a_sdc := constraints/sc_top.sdc
+base_a_macros := $(top_macros)
+base_a_boxes := sc_cluster
+base_a_box_libs := $(BUILD)/cluster/sc_cluster_slow.lib
+base_a_box_views := $(BUILD)/cluster/sc_cluster
+base_a_vars := OUTLINE=a
+
+base_b_design := sc_top
+base_b_config := flow/sc_top/config.mk
+base_b_rtl := $(base_rtl)
+base_b_sdc := constraints/sc_top.sdc
+base_b_macros := $(top_macros)
+base_b_boxes := sc_cluster
+base_b_box_views := $(BUILD)/cluster/sc_cluster
+base_b_vars := OUTLINE=b
+base_b_synth_from := base_a
+
+# Release 1.1 of sc_top: the 1.1 RTL, synthesized for sign-off's comparison,
+# and each outline's layout made from its base by the metal-only change
 top_a_design := sc_top
 top_a_config := flow/sc_top/config.mk
 top_a_rtl := $(top_rtl)
@@ -45,6 +74,8 @@ top_a_boxes := sc_cluster
 top_a_box_libs := $(BUILD)/cluster/sc_cluster_slow.lib
 top_a_box_views := $(BUILD)/cluster/sc_cluster
 top_a_vars := OUTLINE=a
+top_a_base := base_a
+top_a_change := eco/release_1_1.eco
 
 top_b_design := sc_top
 top_b_config := flow/sc_top/config.mk
@@ -55,6 +86,8 @@ top_b_boxes := sc_cluster
 top_b_box_views := $(BUILD)/cluster/sc_cluster
 top_b_vars := OUTLINE=b
 top_b_synth_from := top_a
+top_b_base := base_b
+top_b_change := eco/release_1_1.eco
 
 # Content hashes
 # sum_file: the hashes of the prerequisites and the words given
@@ -72,7 +105,7 @@ place_scripts = flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl 
 cts_scripts = flow/cts_pre.tcl flow/cts_post.tcl $(wildcard flow/$(1)/cts_post.tcl)
 groute_scripts = $(wildcard flow/$(1)/fastroute.tcl) flow/groute_post.tcl
 route_scripts =
-final_scripts =
+final_scripts = scripts/gds_stamp.py
 
 orfs_floorplan = do-1_synth do-floorplan
 orfs_place = do-place
@@ -120,8 +153,23 @@ $(1)-$(2): $$($(1)_dir)/$(2).odb
 
 $$($(1)_dir)/$(2).sum: $$($(1)_dir)/$(previous_$(2)) $$($(1)_config) tools/tools.mk \
     $$($(1)_sdc) $$(call $(2)_scripts,$$($(1)_flow)) FORCE
-	$$(call sum_file,$$($(1)_vars))
+	$$(call sum_file,$$($(1)_vars) $(if $(filter final,$(2)),$$(GDS_TIME)))
 
+$$($(1)_dir)/$(2).odb: $$($(1)_dir)/$(2).sum
+	@mkdir -p $$($(1)_results)
+	$(if $(filter floorplan,$(2)),cp $$($(1)_dir)/synth.v $$($(1)_results)/1_2_yosys.v)
+	$(if $(filter floorplan,$(2)),cp $$($(1)_sdc) $$($(1)_results)/1_2_yosys.sdc)
+	$$(call pnr_stage,$$($(1)_dir),$$($(1)_config),LEVEL_DIR=$$(abspath $$($(1)_dir)) $$($(1)_vars),$(orfs_$(2)))
+	$(if $(filter final,$(2)),python3 scripts/gds_stamp.py --time '$$(GDS_TIME)' $$($(1)_results)/6_final.gds)
+	cp $$($(1)_results)/$(orfs_out_$(2)).odb $$@
+	STAGE_ODB=$$(abspath $$@) STAGE_DEF=$$(abspath $$($(1)_dir)/$(2).def) \
+	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,$(2)_def)
+	PICTURE_LEFS='$$(if $$($(1)_boxes),$$(abspath $$(BUILD)/cluster/sc_cluster.lef))' \
+	  $$(call picture,$$($(1)_dir),$$($(1)_dir)/$(2).def,$$($(1)_dir)/$(2).png)
+endef
+
+# report_rules: level, stage
+define report_rules
 $(1)-$(2)-report: $$($(1)_dir)/$(2).rpt
 
 $$($(1)_dir)/$(2).rpt: $$($(1)_dir)/$(2).odb flow/report.tcl
@@ -132,22 +180,16 @@ $$($(1)_dir)/$(2).rpt: $$($(1)_dir)/$(2).odb flow/report.tcl
 	  MACRO_HALO=2 \
 	  $$(call pnr_script,$$($(1)_dir),flow/report.tcl,$(2)_report)
 	grep '^figure' $$($(1)_dir)/$(2)_report.log > $$@
-
-$$($(1)_dir)/$(2).odb: $$($(1)_dir)/$(2).sum
-	@mkdir -p $$($(1)_results)
-	$(if $(filter floorplan,$(2)),cp $$($(1)_dir)/synth.v $$($(1)_results)/1_2_yosys.v)
-	$(if $(filter floorplan,$(2)),cp $$($(1)_sdc) $$($(1)_results)/1_2_yosys.sdc)
-	$$(call pnr_stage,$$($(1)_dir),$$($(1)_config),LEVEL_DIR=$$(abspath $$($(1)_dir)) $$($(1)_vars),$(orfs_$(2)))
-	cp $$($(1)_results)/$(orfs_out_$(2)).odb $$@
-	STAGE_ODB=$$(abspath $$@) STAGE_DEF=$$(abspath $$($(1)_dir)/$(2).def) \
-	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,$(2)_def)
-	PICTURE_LEFS='$$(if $$($(1)_boxes),$$(abspath $$(BUILD)/cluster/sc_cluster.lef))' \
-	  $$(call picture,$$($(1)_dir),$$($(1)_dir)/$(2).def,$$($(1)_dir)/$(2).png)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,floorplan place cts groute route final,\
-  $(eval $(call stage_rules,$(level),$(stage)))))
+# The GDS carries this time in its headers in place of the time it was
+# written, so that its sum repeats: the date of the release
+GDS_TIME := 2026-12-25 00:00:00
+
+$(foreach level,$(FLOW_LEVELS) $(METAL_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,floorplan place cts groute route final,\
+  $(eval $(call stage_rules,$(level),$(stage)))$(eval $(call report_rules,$(level),$(stage)))))
+$(foreach level,$(METAL_LEVELS),$(eval $(call report_rules,$(level),final)))
 
 # ECO stage on the routed database: threshold-voltage recovery, repair on
 # extracted wires and incremental routing of what changed (flow/eco.tcl).
@@ -174,43 +216,160 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sum
 	STAGE_ODB=$$(abspath $$@) STAGE_DEF=$$(abspath $$($(1)_dir)/eco.def) \
 	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,eco_def)
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Metal-only change on a base layout's spare cells (flow/metal_eco.tcl)
+# The changed database takes the place of the flow's fill result, and the
+# flow's final report and GDS merge go on from it. The reach is the detour of
+# a tenth of the period that the routed spares measured; a spare beyond it
+# stands only if its paths keep a tenth of the period on placement wires.
+METAL_SETTINGS := METAL_ECO_REACH=23 METAL_ECO_FAR_MARGIN=40
+
+# metal_eco_run: level, folder, start, result, other settings
+define metal_eco_run
+METAL_ECO_START=$(abspath $(3)) METAL_ECO_ODB=$(abspath $(4)) \
+	  METAL_ECO_CHANGE=$(abspath $($(1)_change)) METAL_ECO_REPORT=$(abspath $(2)/metal_eco.rpt) \
+	  FLOW_SDC=$(abspath $($(1)_sdc)) FLOW_HOME=$(FLOW_HOME) FASTROUTE_TCL=$(abspath flow/$($(1)_flow)/fastroute.tcl) \
+	  METAL_ECO_SLOW_LIBS='$(foreach macro,$($(1)_macros),$(abspath $(PLATFORM_LIB)/$(macro).lib)) $(abspath $(addsuffix _slow.lib,$($(1)_box_views)))' \
+	  METAL_ECO_FAST_LIBS='$(foreach macro,$($(1)_macros),$(abspath $(PLATFORM_LIB)/$(macro).lib)) $(abspath $(addsuffix _fast.lib,$($(1)_box_views)))' \
+	  $(METAL_SETTINGS) $(5) $(call pnr_script,$(2),flow/metal_eco.tcl,metal_eco)
+endef
+
+# metal_rules: level
+define metal_rules
+$(1)-final: $$($(1)_dir)/final.odb
+$(1)_base_results := $$(BUILD)/$$($(1)_base)/orfs/results/asap7/$$($(1)_design)/base
+
+$$($(1)_dir)/final.sum: $$(BUILD)/$$($(1)_base)/final.odb $$($(1)_change) flow/metal_eco.tcl flow/metal_eco_check.tcl \
+    $$($(1)_sdc) flow/$$($(1)_flow)/fastroute.tcl $$($(1)_config) tools/tools.mk scripts/gds_stamp.py FORCE
+	$$(call sum_file,$$(METAL_SETTINGS) $$($(1)_vars) $$(GDS_TIME))
+
+$$($(1)_dir)/final.odb: $$($(1)_dir)/final.sum $$(cluster_views)
+	@mkdir -p $$($(1)_results)
+	for name in 5_route 6_1_fill 6_final; do cp $$($(1)_base_results)/6_final.sdc $$($(1)_results)/$$$$name.sdc; done
+	$$(call metal_eco_run,$(1),$$($(1)_dir),$$(BUILD)/$$($(1)_base)/final.odb,$$($(1)_results)/6_1_fill.odb)
+	$$(call pnr_stage,$$($(1)_dir),$$($(1)_config),LEVEL_DIR=$$(abspath $$($(1)_dir)) $$($(1)_vars),do-6_report do-gds)
+	python3 scripts/gds_stamp.py --time '$$(GDS_TIME)' $$($(1)_results)/6_final.gds
+	cp $$($(1)_results)/6_final.odb $$@
+	STAGE_ODB=$$(abspath $$@) STAGE_DEF=$$(abspath $$($(1)_dir)/final.def) \
+	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,final_def)
+	PICTURE_LEFS='$$(abspath $$(BUILD)/cluster/sc_cluster.lef)' \
+	  $$(call picture,$$($(1)_dir),$$($(1)_dir)/final.def,$$($(1)_dir)/final.png)
+endef
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_rules,$(level))))
+
+# The metal-only stage must stop on each fault of tests/cases/metal_eco: a
+# spare beyond the reach, a start that already carries the change, overflow,
+# a router violation, negative setup on a changed path, and cells that moved
+metal_case_dir = $(BUILD)/cases/metal_eco
+metal_case_start = $(BUILD)/base_a/final.odb
+
+.PHONY: metal-eco-case
+metal-eco-case: $(BUILD)/base_a/final.odb $(BUILD)/top_a/final.odb flow/metal_eco.tcl flow/metal_eco_check.tcl \
+    $(wildcard tests/cases/metal_eco/*)
+	rm -rf $(metal_case_dir) && mkdir -p $(addprefix $(metal_case_dir)/,far rerun overflow blocked slack cells)
+	! $(call metal_eco_run,top_a,$(metal_case_dir)/far,$(metal_case_start),$(metal_case_dir)/far/result.odb,METAL_ECO_FAR_MARGIN=1000)
+	grep -q 'FLW-1009.*: no free spare [a-z0-9]* within 23 um (nearest' $(metal_case_dir)/far/metal_eco.log
+	! $(call metal_eco_run,top_a,$(metal_case_dir)/rerun,$(BUILD)/top_a/final.odb,$(metal_case_dir)/rerun/result.odb)
+	grep -q 'FLW-1003.*already carries a change' $(metal_case_dir)/rerun/metal_eco.log
+	! $(call metal_eco_run,top_a,$(metal_case_dir)/overflow,$(metal_case_start),$(metal_case_dir)/overflow/result.odb,\
+	  FASTROUTE_TCL=$(abspath tests/cases/metal_eco/no_capacity.tcl))
+	grep -q 'FLW-1010.*gcell edges over capacity' $(metal_case_dir)/overflow/metal_eco.log
+	CASE_IN=$(abspath $(metal_case_start)) CASE_OUT=$(abspath $(metal_case_dir)/blocked/start.odb) \
+	  $(call pnr_script,$(metal_case_dir)/blocked,tests/cases/metal_eco/blocked_spare.tcl,make_case)
+	! $(call metal_eco_run,top_a,$(metal_case_dir)/blocked,$(metal_case_dir)/blocked/start.odb,$(metal_case_dir)/blocked/result.odb)
+	grep -q 'FLW-1010.*[1-9][0-9]* router and 0 antenna violations' $(metal_case_dir)/blocked/metal_eco.log
+	! $(call metal_eco_run,top_a,$(metal_case_dir)/slack,$(metal_case_start),$(metal_case_dir)/slack/result.odb,\
+	  FLOW_SDC='$(abspath $(top_a_sdc) tests/cases/metal_eco/tight_clock.sdc)' METAL_ECO_FAR_MARGIN=-1000)
+	grep -q 'FLW-1012.*changed paths have negative setup' $(metal_case_dir)/slack/metal_eco.log
+	CASE_IN=$(abspath $(BUILD)/top_a/final.odb) CASE_OUT=$(abspath $(metal_case_dir)/cells/changed.odb) \
+	  $(call pnr_script,$(metal_case_dir)/cells,tests/cases/metal_eco/disturbed_cells.tcl,make_case)
+	! STAGE_ODB=$(abspath $(metal_case_dir)/cells/changed.odb) METAL_ECO_STATE=$(abspath $(BUILD)/top_a/metal_eco_start.state) \
+	  $(call pnr_script,$(metal_case_dir)/cells,flow/metal_eco_check.tcl,check)
+	grep -q '^figure cells_added 1$$' $(metal_case_dir)/cells/check.log
+	grep -q '^figure cells_removed 1$$' $(metal_case_dir)/cells/check.log
+	grep -q '^figure cells_resized 1$$' $(metal_case_dir)/cells/check.log
+	grep -q '^figure cells_moved 2$$' $(metal_case_dir)/cells/check.log
+	grep -q 'FLW-1011.*5 cells other than wiring changed' $(metal_case_dir)/cells/check.log
+	@echo "metal-eco-case: the stage stopped on each of the six faults"
 
 # Spare cells of each level: place list, share and reach
 SPARE_GROUP_CELLS := 17
 
 # spare_rules: level
+# A level that carries a metal-only change names the change file and the
+# place list of the layout the change started from
 define spare_rules
 $(1)-spares: $$($(1)_dir)/spares.csv
 
-$$($(1)_dir)/spares.csv: $$($(1)_dir)/final.odb flow/spare_report.tcl
+$$($(1)_dir)/spares.csv: $$($(1)_dir)/final.odb flow/spare_report.tcl $$($(1)_change) \
+    $$(if $$($(1)_base),$$(BUILD)/$$($(1)_base)/spares.csv)
 	STAGE_ODB=$$(abspath $$<) SPARE_CSV=$$(abspath $$@).new SPARE_GROUP_CELLS=$$(SPARE_GROUP_CELLS) \
+	  SPARE_CHANGE_FILE='$$(if $$($(1)_change),$$(abspath $$($(1)_change)))' \
+	  SPARE_BASE_CSV='$$(if $$($(1)_base),$$(abspath $$(BUILD)/$$($(1)_base)/spares.csv))' \
 	  $$(call pnr_script,$$($(1)_dir),flow/spare_report.tcl,spare_report)
-	grep '^figure' $$($(1)_dir)/spare_report.log > $$($(1)_dir)/spares.rpt
+	grep -E '^(figure|used|left_out) ' $$($(1)_dir)/spare_report.log > $$($(1)_dir)/spares.rpt
 	mv $$@.new $$@
 
 endef
-$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(METAL_LEVELS),$(eval $(call spare_rules,$(level))))
 
-# The spare report must fail on a cluster whose spares were disturbed
+# The spare report must fail on a cluster whose spares were disturbed, and
+# pass on one whose used spare carries a gate of the case's change file
+spare_case_dir = $(BUILD)/cases/spares
+
+# spare_case: case script, database it starts from
+define spare_case
+CASE_IN=$(abspath $(2)) CASE_OUT=$(abspath $(spare_case_dir)/$(1).odb) \
+	  $(call pnr_script,$(spare_case_dir),tests/cases/spares/$(1).tcl,$(1))
+endef
+
+# spare_case_report: case, report variables
+define spare_case_report
+STAGE_ODB=$(abspath $(spare_case_dir)/$(1).odb) SPARE_CSV=$(abspath $(spare_case_dir)/$(1).csv) \
+	  SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) $(2) \
+	  $(call pnr_script,$(spare_case_dir),flow/spare_report.tcl,$(1)_report)
+endef
+
 .PHONY: spares-case
-spares-case: $(BUILD)/cluster/spares.csv tests/cases/spares/input_off_tie.tcl
-	mkdir -p $(BUILD)/cases/spares
-	CASE_IN=$(abspath $(BUILD)/cluster/final.odb) CASE_OUT=$(abspath $(BUILD)/cases/spares/case.odb) \
-	  $(call pnr_script,$(BUILD)/cases/spares,tests/cases/spares/input_off_tie.tcl,make_case)
-	! STAGE_ODB=$(abspath $(BUILD)/cases/spares/case.odb) SPARE_CSV=$(abspath $(BUILD)/cases/spares/spares.csv) \
-	  SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) $(call pnr_script,$(BUILD)/cases/spares,flow/spare_report.tcl,spare_report)
-	grep -q 'FLW-0981.*spare_g000_nand2_0/A is open' $(BUILD)/cases/spares/spare_report.log
-	grep -q 'FLW-0980.*spare_g001_xor2 is not fixed' $(BUILD)/cases/spares/spare_report.log
-	grep -q 'FLW-0987.*2 spare cell faults' $(BUILD)/cases/spares/spare_report.log
-	@echo "spares-case: both faults were found"
+spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/cases/spares/*)
+	mkdir -p $(spare_case_dir)
+	$(call spare_case,input_off_tie,$(BUILD)/cluster/final.odb)
+	! $(call spare_case_report,input_off_tie)
+	grep -q 'FLW-0981.*spare_g000_nand2_0/A is open' $(spare_case_dir)/input_off_tie_report.log
+	grep -q 'FLW-0980.*spare_g001_xor2 is not fixed' $(spare_case_dir)/input_off_tie_report.log
+	grep -q 'FLW-0987.*2 spare cell faults' $(spare_case_dir)/input_off_tie_report.log
+	$(call spare_case,used_spare,$(BUILD)/cluster/final.odb)
+	$(call spare_case_report,used_spare,SPARE_CHANGE_FILE=$(abspath tests/cases/spares/change.eco))
+	grep -q '^used case_inv  *spare_g000_inv_0  *INVx2_ASAP7_75t_L$$' $(spare_case_dir)/used_spare_report.log
+	grep -q '^figure spare_inv 1 used, 41 free$$' $(spare_case_dir)/used_spare_report.log
+	grep -q '^spare_g000_inv_0,INVx2_ASAP7_75t_L,.*,case_inv$$' $(spare_case_dir)/used_spare.csv
+	$(call spare_case,unnamed_spare,$(spare_case_dir)/used_spare.odb)
+	! $(call spare_case_report,unnamed_spare,SPARE_CHANGE_FILE=$(abspath tests/cases/spares/change.eco))
+	grep -q 'FLW-0984.*spare_g001_nand2_0/Y drives eco_case_nand, and .* carries no eco_gate property' $(spare_case_dir)/unnamed_spare_report.log
+	grep -q 'FLW-0987.*1 spare cell faults' $(spare_case_dir)/unnamed_spare_report.log
+	$(call spare_case,moved_spare,$(BUILD)/cluster/final.odb)
+	! $(call spare_case_report,moved_spare,SPARE_BASE_CSV=$(abspath $(BUILD)/cluster/spares.csv))
+	grep -q 'FLW-0997.*spare_g002_buf_0 moved' $(spare_case_dir)/moved_spare_report.log
+	grep -q 'FLW-0987.*1 spare cell faults' $(spare_case_dir)/moved_spare_report.log
+	@echo "spares-case: the three faulty cases failed as expected and the used spare passed"
+
+# The stamp must make equal two GDS files that differ only in their time
+# stamps, and refuse a truncated or malformed stream
+.PHONY: gds-stamp-case
+gds-stamp-case: scripts/gds_stamp.py tests/cases/gds_stamp/check.py
+	rm -rf $(BUILD)/cases/gds_stamp && mkdir -p $(BUILD)/cases/gds_stamp
+	$(PYTHON_EXE) tests/cases/gds_stamp/check.py --stamp scripts/gds_stamp.py --work $(BUILD)/cases/gds_stamp \
+	  > $(BUILD)/cases/gds_stamp/check.log 2>&1 || { cat $(BUILD)/cases/gds_stamp/check.log; exit 1; }
+	grep -q '^gds stamp: 12 passed, 0 failed$$' $(BUILD)/cases/gds_stamp/check.log
+	@echo "gds-stamp-case: stamped files agree and the faulty streams were refused"
 
 # Global route of a placed top, for overflow by layer and the ring nets
-.PHONY: top_a-groute-check top_b-groute-check
-top_a-groute-check top_b-groute-check: top_%-groute-check: $(BUILD)/top_%/place.odb flow/groute_check.tcl
+.PHONY: base_a-groute-check base_b-groute-check
+base_a-groute-check base_b-groute-check: base_%-groute-check: $(BUILD)/base_%/place.odb flow/groute_check.tcl
 	STAGE_ODB=$(abspath $<) FASTROUTE_TCL=$(CURDIR)/flow/sc_top/fastroute.tcl \
 	  $(foreach name,BAND_WIDTH CLUSTER_HEIGHT CLUSTER_CHANNEL,$(name)=$$(sed -n 's/^export $(name) = //p' flow/sc_top/config.mk)) \
-	  $(call pnr_script,$(BUILD)/top_$*,flow/groute_check.tcl,groute_check)
+	  $(call pnr_script,$(BUILD)/base_$*,flow/groute_check.tcl,groute_check)
 
 # Views of the hardened cluster, one session a corner
 cluster_views := $(BUILD)/cluster/sc_cluster.lef $(BUILD)/cluster/sc_cluster_slow.lib $(BUILD)/cluster/sc_cluster_fast.lib
@@ -261,12 +420,16 @@ $(BUILD)/top_b/synth.v: $(BUILD)/top_a/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(BUILD)/base_b/synth.v: $(BUILD)/base_a/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The top's layouts need the cluster's views
-$(BUILD)/top_a/floorplan.odb $(BUILD)/top_b/floorplan.odb: $(cluster_views)
+$(BUILD)/base_a/floorplan.odb $(BUILD)/base_b/floorplan.odb: $(cluster_views)
 
 # Pictures
 %.png: %.def
-	PICTURE_LEFS='$(if $(findstring top_,$(@D)),$(abspath $(BUILD)/cluster/sc_cluster.lef))' \
+	PICTURE_LEFS='$(if $(findstring /cluster,$(@D)),,$(abspath $(BUILD)/cluster/sc_cluster.lef))' \
 	  $(call picture,$(@D),$<,$@)
 
 FORCE:

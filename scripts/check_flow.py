@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Results of the flow at the stage each level reached.
 
-usage: check_flow.py LEVEL:STAGE ...   (for example cluster:final top_a:place)
+usage: check_flow.py LEVEL:STAGE ...   (for example cluster:final base_a:place)
 
 Fails on negative setup or hold slack, or on router violations (of the
-flow's route, or at the final stage of the ECO stage's route where it ran), that
+flow's route, or at the final stage of the ECO stage's route where it ran, or
+of the metal-only change's route for a level that a change made), that
 signoff/pending does not list under flow_LEVEL_setup, flow_LEVEL_hold or
 flow_LEVEL_drc, and always on an illegal placement, an unconnected supply pin,
 a supply net in pieces or an unrouted net. A missing report or figure fails.
@@ -17,7 +18,7 @@ import subprocess
 import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-DESIGNS = {"cluster": "sc_cluster", "top_a": "sc_top", "top_b": "sc_top"}
+DESIGNS = {"cluster": "sc_cluster", "base_a": "sc_top", "base_b": "sc_top", "top_a": "sc_top", "top_b": "sc_top"}
 ROUTED = {"route", "final"}
 
 
@@ -71,6 +72,16 @@ def eco_violations(level):
         return None
 
 
+def metal_violations(level):
+    """Router and antenna violations the metal-only change left, None if unknown"""
+    try:
+        with open("build/%s/metal_eco.log" % level) as handle:
+            match = re.search(r"^router violations (\d+), antenna violations (\d+)$", handle.read(), re.M)
+    except OSError:
+        return None
+    return int(match.group(1)) + int(match.group(2)) if match else None
+
+
 def check(level, stage, pending):
     problems = []
     report = "build/%s/%s.rpt" % (level, stage)
@@ -85,7 +96,14 @@ def check(level, stage, pending):
             problems.append("%s: %s is %.1f ps at %s, not in signoff/pending" % (level, name, timing[name], stage))
         print("%s %s %s %.1f" % (level, stage, name, timing.get(name, float("nan"))))
 
-    if stage in ROUTED:
+    if stage in ROUTED and os.path.exists("build/%s/metal_eco.log" % level):
+        violations = metal_violations(level)
+        if violations is None:
+            return problems + ["%s: the metal-only change's router report is unreadable" % level]
+        print("%s %s router_violations %d" % (level, stage, violations))
+        if violations and "flow_%s_drc" % level not in pending:
+            problems.append("%s: %d router violations, not in signoff/pending" % (level, violations))
+    elif stage in ROUTED:
         route_json = "build/%s/orfs/logs/asap7/%s/base/5_2_route.json" % (level, DESIGNS[level])
         try:
             with open(route_json) as handle:
