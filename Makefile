@@ -221,9 +221,13 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
 # Metal-only change on a base layout's spare cells (flow/metal_eco.tcl)
 # The changed database takes the place of the flow's fill result, and the
 # flow's final report and GDS merge go on from it. The reach is the detour of
-# a tenth of the period that the routed spares measured; a spare beyond it
-# stands only if its paths keep a tenth of the period on placement wires.
-METAL_SETTINGS := METAL_ECO_REACH=23 METAL_ECO_FAR_MARGIN=40
+# a tenth of the period that the routed spares measured. A spare beyond it
+# stands only if its paths keep 50 ps on placement wires: routing moved a
+# changed path by up to 20 ps from that figure, and sign-off read paths of
+# long wires up to 27 ps below the flow's extraction. Routed, every changed
+# path must keep those 27 ps of setup, and the 3 ps of hold by which sign-off
+# read hold below the ECO stage.
+METAL_SETTINGS := METAL_ECO_REACH=23 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
 
 # metal_eco_run: level, folder, start, result, other settings
 define metal_eco_run
@@ -237,6 +241,7 @@ endef
 
 # metal_rules: level
 define metal_rules
+$(1): $(1)-synth
 $(1)-final: $$($(1)_dir)/final.odb
 $(1)_base_results := $$(BUILD)/$$($(1)_base)/orfs/results/asap7/$$($(1)_design)/base
 
@@ -258,16 +263,25 @@ $$($(1)_dir)/final.odb: $$($(1)_dir)/final.sum $$(cluster_views)
 endef
 $(foreach level,$(METAL_LEVELS),$(eval $(call metal_rules,$(level))))
 
+# Close view of the change: used spares, the cells whose pins moved and the
+# new nets' wires, over the combine's corner of the band (um)
+CHANGE_AREA := 0 275 50 335
+$(foreach level,$(METAL_LEVELS),$(BUILD)/$(level)/change.png): $(BUILD)/%/change.png: \
+    $(BUILD)/%/final.odb $(BUILD)/%/spares.csv scripts/change_picture.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/change_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/spares.csv $(CHANGE_AREA) $@
+
 # The metal-only stage must stop on each fault of tests/cases/metal_eco: a
 # spare beyond the reach, a start that already carries the change, overflow,
-# a router violation, negative setup on a changed path, and cells that moved
+# a router violation, too little setup on a changed path, a gate that feeds
+# both kinds of register left uncopied, a gate input left unnamed, and cells
+# that moved
 metal_case_dir = $(BUILD)/cases/metal_eco
 metal_case_start = $(BUILD)/base_a/final.odb
 
 .PHONY: metal-eco-case
 metal-eco-case: $(BUILD)/base_a/final.odb $(BUILD)/top_a/final.odb flow/metal_eco.tcl flow/metal_eco_check.tcl \
     $(wildcard tests/cases/metal_eco/*)
-	rm -rf $(metal_case_dir) && mkdir -p $(addprefix $(metal_case_dir)/,far rerun overflow blocked slack cells)
+	rm -rf $(metal_case_dir) && mkdir -p $(addprefix $(metal_case_dir)/,far rerun overflow blocked slack copy input cells)
 	! $(call metal_eco_run,top_a,$(metal_case_dir)/far,$(metal_case_start),$(metal_case_dir)/far/result.odb,METAL_ECO_FAR_MARGIN=1000)
 	grep -q 'FLW-1009.*: no free spare [a-z0-9]* within 23 um (nearest' $(metal_case_dir)/far/metal_eco.log
 	! $(call metal_eco_run,top_a,$(metal_case_dir)/rerun,$(BUILD)/top_a/final.odb,$(metal_case_dir)/rerun/result.odb)
@@ -281,7 +295,17 @@ metal-eco-case: $(BUILD)/base_a/final.odb $(BUILD)/top_a/final.odb flow/metal_ec
 	grep -q 'FLW-1010.*[1-9][0-9]* router and 0 antenna violations' $(metal_case_dir)/blocked/metal_eco.log
 	! $(call metal_eco_run,top_a,$(metal_case_dir)/slack,$(metal_case_start),$(metal_case_dir)/slack/result.odb,\
 	  FLOW_SDC='$(abspath $(top_a_sdc) tests/cases/metal_eco/tight_clock.sdc)' METAL_ECO_FAR_MARGIN=-1000)
-	grep -q 'FLW-1012.*changed paths have negative setup' $(metal_case_dir)/slack/metal_eco.log
+	grep -q 'FLW-1012.*changed paths have setup at SS under 27 ps' $(metal_case_dir)/slack/metal_eco.log
+	sed -f tests/cases/metal_eco/no_copy.sed $(top_a_change) > $(metal_case_dir)/copy/change.eco
+	! cmp -s $(top_a_change) $(metal_case_dir)/copy/change.eco
+	! $(call metal_eco_run,top_a,$(metal_case_dir)/copy,$(metal_case_start),$(metal_case_dir)/copy/result.odb,\
+	  METAL_ECO_CHANGE=$(abspath $(metal_case_dir)/copy/change.eco))
+	grep -q 'FLW-1005.*_058645_/A feeds both the moved and other registers' $(metal_case_dir)/copy/metal_eco.log
+	sed -f tests/cases/metal_eco/missing_input.sed $(top_a_change) > $(metal_case_dir)/input/change.eco
+	! cmp -s $(top_a_change) $(metal_case_dir)/input/change.eco
+	! $(call metal_eco_run,top_a,$(metal_case_dir)/input,$(metal_case_start),$(metal_case_dir)/input/result.odb,\
+	  METAL_ECO_CHANGE=$(abspath $(metal_case_dir)/input/change.eco))
+	grep -q 'FLW-1001.*xor2 needs A, B' $(metal_case_dir)/input/metal_eco.log
 	CASE_IN=$(abspath $(BUILD)/top_a/final.odb) CASE_OUT=$(abspath $(metal_case_dir)/cells/changed.odb) \
 	  $(call pnr_script,$(metal_case_dir)/cells,tests/cases/metal_eco/disturbed_cells.tcl,make_case)
 	! STAGE_ODB=$(abspath $(metal_case_dir)/cells/changed.odb) METAL_ECO_STATE=$(abspath $(BUILD)/top_a/metal_eco_start.state) \
@@ -291,7 +315,7 @@ metal-eco-case: $(BUILD)/base_a/final.odb $(BUILD)/top_a/final.odb flow/metal_ec
 	grep -q '^figure cells_resized 1$$' $(metal_case_dir)/cells/check.log
 	grep -q '^figure cells_moved 2$$' $(metal_case_dir)/cells/check.log
 	grep -q 'FLW-1011.*5 cells other than wiring changed' $(metal_case_dir)/cells/check.log
-	@echo "metal-eco-case: the stage stopped on each of the six faults"
+	@echo "metal-eco-case: the stage stopped on each of the eight faults"
 
 # Spare cells of each level: place list, share and reach
 SPARE_GROUP_CELLS := 17

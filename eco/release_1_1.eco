@@ -4,19 +4,21 @@
 #   A new gate on a spare cell of KIND (nand2 nor2 inv aoi22 oai22 mux xor2 buf).
 #   It drives a new net eco_NAME. SOURCE is reg:R (the QN output of register R),
 #   gate:G (the output of an earlier gate) or pin:I/P (the net now on pin P of I).
-#   Gates take their spares in this order.
+#   Its inputs are A and B (nand2, nor2, xor2), A (inv, buf) or A1, A2, B1 and
+#   B2 (aoi22, oai22, mux), each named once.
 # move FROM REACH POLARITY=GATE ...
 #   Cuts every load pin of FROM (reg:R or inst:I, followed through buffers and
 #   inverters) whose fan-out reaches only registers named REACH, and puts it on
 #   the gate's net. Pins an even number of inverters from FROM take qn= (for a
 #   register) or same= (for a gate), the others q= or inverse=.
 #
-# Every register stores the true value and drives QN.
+# Every register stores the true value and drives QN. A mux is the AO22
+# cell: Y = A1 & A2 | B1 & B2, with no select pin of its own.
 
 # Resolve, R1: the adaptation's bucket base bit k is A[6+k] ^ A[10+k]
 # r1_block holds rslv_addr[46:6]. Its low four bits also feed the history and
 # the scan chain, so only the loads inside the threshold adaptation move.
-# These paths have the least slack, so they choose first. Each bit takes both
+# These paths have the least slack, so they come first. Each bit takes both
 # polarities from two levels of cells: inverters give the true bits, AOI22
 # their XOR and OAI22 its inverse, each with a buffer.
 gate r0_a    inv   A=reg:r1_block[0]

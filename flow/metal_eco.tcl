@@ -40,6 +40,11 @@ proc note {text} {
 }
 
 # Change file
+# Each kind's inputs, all of which a gate must name once
+set kind_pins {
+  nand2 {A B} nor2 {A B} xor2 {A B} inv {A} buf {A}
+  aoi22 {A1 A2 B1 B2} oai22 {A1 A2 B1 B2} mux {A1 A2 B1 B2}
+}
 set gates {}
 set gate_order {}
 set moves {}
@@ -55,12 +60,26 @@ foreach line [split [read $channel] "\n"] {
   switch -- [lindex $words 0] {
     gate {
       lassign $words - name kind
+      if {![dict exists $kind_pins $kind]} {
+        utl::error FLW 1001 "line $line_number: unknown kind '$kind'"
+      }
       set inputs {}
+      set named {}
       foreach word [lrange $words 3 end] {
         if {![regexp {^(\w+)=(reg|gate|pin):(.+)$} $word -> pin type value]} {
           utl::error FLW 1001 "line $line_number: cannot read '$word'"
         }
+        if {$pin ni [dict get $kind_pins $kind] || $pin in $named} {
+          utl::error FLW 1001 "line $line_number: $kind takes [join [dict get $kind_pins $kind] {, }] once each, not '$pin'"
+        }
+        if {$type eq "gate" && ![dict exists $gates $value]} {
+          utl::error FLW 1001 "line $line_number: gate $value is not defined above"
+        }
+        lappend named $pin
         lappend inputs $pin $type $value
+      }
+      if {[llength $named] != [llength [dict get $kind_pins $kind]]} {
+        utl::error FLW 1001 "line $line_number: $kind needs [join [dict get $kind_pins $kind] {, }]"
       }
       if {[dict exists $gates $name]} {
         utl::error FLW 1001 "line $line_number: gate $name given twice"
@@ -150,6 +169,25 @@ foreach inst [$block getInsts] {
     utl::error FLW 1003 "[$inst getName] already carries a change: the start must be the base layout"
   }
 }
+foreach net [$block getNets] {
+  if {[string match eco_* [$net getName]]} {
+    utl::error FLW 1003 "net [$net getName] is a change's: the start must be the base layout"
+  }
+}
+
+# Every register the file names, with its line
+foreach name $gate_order {
+  foreach {pin type value} [dict get $gates $name inputs] {
+    if {$type eq "reg" && [catch {register_output $value} message]} {
+      utl::error FLW 1002 "gate $name: $message"
+    }
+  }
+}
+foreach move $moves {
+  if {[lindex $move 0] eq "reg" && [catch {register_output [lindex $move 1]} message]} {
+    utl::error FLW 1002 "line [lindex $move 4]: $message"
+  }
+}
 
 # The scan chains are not part of the function, so a scan input never moves
 # and counts as another register's load.
@@ -220,6 +258,7 @@ proc select_loads {net pattern parity found_name} {
 
 # Pins to move, found on the start layout
 set planned {}
+set planned_lines {}
 set mixed_pins {}
 foreach move $moves {
   lassign $move from_type from_name pattern targets line_number
@@ -247,6 +286,11 @@ foreach move $moves {
     if {![dict exists $targets $polarity]} {
       utl::error FLW 1004 "line $line_number: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads the $polarity polarity of $from_name, which the move gives no gate"
     }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $planned_lines $pin_name]} {
+      utl::error FLW 1004 "line $line_number: $pin_name is moved by line [dict get $planned_lines $pin_name] already"
+    }
+    dict set planned_lines $pin_name $line_number
     lappend planned [list $iterm [dict get $targets $polarity] $line_number]
   }
   foreach pin $found(mixed) {
@@ -255,24 +299,18 @@ foreach move $moves {
 }
 
 # A gate that feeds both kinds of register must be handled by the file: a
-# later line that moves its own loads, or a copy that reads one of its pins.
+# line that moves that gate's own loads of the same pattern to a copy.
 set handled {}
 foreach move $moves {
   if {[lindex $move 0] eq "inst"} {
-    lappend handled [lindex $move 1]
-  }
-}
-dict for {name gate} $gates {
-  foreach {pin type value} [dict get $gate inputs] {
-    if {$type eq "pin"} {
-      lappend handled [lindex [split $value /] 0]
-    }
+    lappend handled "[lindex $move 1] [lindex $move 2]"
   }
 }
 foreach item $mixed_pins {
   lassign $item pin line_number
   set inst_name [lindex [split $pin /] 0]
-  if {$inst_name ni $handled} {
+  set pattern [lindex [lindex $moves [lsearch -index 4 $moves $line_number]] 2]
+  if {"$inst_name $pattern" ni $handled} {
     utl::error FLW 1005 "line $line_number: $pin feeds both the moved and other registers, and the change does not copy it"
   }
   note "mixed $pin (line $line_number), handled by the change file"
@@ -674,7 +712,7 @@ foreach name $gate_order {
       set setup [dict get $slacks $name $label setup]
       set hold [dict get $slacks $name $label hold]
       set cell [format "%12s %12s" [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}]]
-      if {$label eq "routed_after" && (($setup ne "" && $setup < 0) || ($hold ne "" && $hold < 0))} {
+      if {$label eq "routed_after" && (($setup ne "" && $setup < $::env(METAL_ECO_SETUP_MARGIN)) || ($hold ne "" && $hold < $::env(METAL_ECO_HOLD_MARGIN)))} {
         incr negative
       }
     }
@@ -683,7 +721,7 @@ foreach name $gate_order {
   note $row
 }
 if {$negative > 0} {
-  utl::error FLW 1012 "$negative changed paths have negative setup at SS or hold at FF"
+  utl::error FLW 1012 "$negative changed paths have setup at SS under $::env(METAL_ECO_SETUP_MARGIN) ps or hold at FF under $::env(METAL_ECO_HOLD_MARGIN) ps"
 }
 
 # Result, as the flow's fill stage would leave it

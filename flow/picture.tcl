@@ -14,4 +14,10 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 2000 $::env(PICTURE_PNG)
+
+# A close view, such as the area of a metal-only change
+if {[info exists ::env(PICTURE_AREA)]} {
+  save_image -area $::env(PICTURE_AREA) -width 1200 $::env(PICTURE_PNG)
+} else {
+  save_image -width 2000 $::env(PICTURE_PNG)
+}
