@@ -15,6 +15,9 @@
 
 include tools/tools.mk
 
+# Python with the klayout module, for pictures and the GDS checks
+PYTHON_EXE ?= python3
+
 BUILD := build
 LEVELS := cluster top_a top_b
 FLOW_LEVELS := cluster base_a base_b

@@ -322,10 +322,10 @@ worked concrete cases on copies of the final layouts.
        moved no cell, but the spare report then flags the used spares and
        ``make handoff`` stops on it.
      - high
-     - The integration notes give the procedure and the frozen check to
-       run against the released database. A scripted stage and a list of
-       used spares are not written; listed in the README.
-     - open
+     - Release 1.1 adds the metal-only stage (``flow/metal_eco.tcl``) and
+       a spare report that reads the change file; see the review of release
+       1.1 below.
+     - ``make metal-eco-case``, ``make spares-case``
    * - U4
      - A copy of the cluster's netlist with ``spare_g000``'s flops taken off
        their tie still passed the scan description, which left out every
@@ -365,3 +365,119 @@ worked concrete cases on copies of the final layouts.
      - low
      - Stated in the floorplan document.
      - None (document)
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 makes the bucket change in metal on the spare cells of both
+outlines. A reviewer with no part in the change was given the requirements,
+the specification's 1.1 change and the change file, traced the edits for
+slot 5 by hand on outline A from the RTL through the 1.0 netlist to the
+changed netlist, and ran the stage on 30 cases of their own. The hand trace
+found the four bucket bits of slot 5 and bit 0 of the adaptation equal to
+the RTL (for example, ``A[7:0]`` = 0x35 gives base 6 and bucket 3 for slot
+5). A comparison on 30,720 random vectors of every register and macro input
+of both outlines, and a directed check of all 256 values of ``A[7:0]`` in
+all eight slots, found no mismatch with the 1.1 rule, where the 1.0 layout
+of A showed 4,096. Every scan connection of both outlines was traced and
+found unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The release file without the line that moves the bucket loads of
+       ``_058645_`` (a NOR2 that also feeds ``stage_block[5]``) to its copy:
+       the stage counted the gate as handled because the copy read one of
+       its pins, left the copy out and exited 0. Bit 0 of four buckets kept
+       the 1.0 rule.
+     - medium
+     - A gate that feeds both kinds of register needs a ``move`` of its own
+       loads with the same pattern, or the stage stops (FLW-1005).
+     - ``make metal-eco-case`` (``no_copy.sed``)
+   * - V2
+     - A ``gate`` line without the XOR2's second input: the input stayed on
+       the group's tie and the stage exited 0. A pin given twice was taken
+       silently.
+     - medium
+     - Each kind takes its inputs once each, checked when the file is read
+       (FLW-1001), and the file's header lists them.
+     - ``make metal-eco-case`` (``missing_input.sed``)
+   * - V3
+     - With 120 ps of setup uncertainty added, a changed path ended at
+       +1.3 ps routed and the stage passed, though sign-off reads paths of
+       long wires up to 27 ps below the flow.
+     - medium
+     - Every changed path must keep 27 ps of setup and 3 ps of hold after
+       routing (FLW-1012).
+     - ``make metal-eco-case`` (``tight_clock.sdc``)
+   * - V4
+     - A copy of the changed layout with its ``eco_gate`` marks removed was
+       stopped only by accident (a polarity error, a clash of net names). A
+       later change on the 1.1 layout cannot use the stage.
+     - low
+     - A start with any ``eco_*`` net is refused too (FLW-1003). A second
+       change on a changed layout is not supported; listed in the README.
+     - ``make metal-eco-case`` (rerun); the rest open
+   * - V5
+     - The distance that the reach is measured against runs from the mean of
+       a gate's cells, so a gate whose inputs lie far apart (one case added
+       about 270 um of wire at a reported 58 um) and a gate fed only by
+       other new gates both read short.
+     - low
+     - Not changed. The slack test on placement wires and the routed
+       margin bound the harm; listed in the README.
+     - open
+   * - V6
+     - Two ``move`` lines that take the same pins: the second won, the first
+       gate was left with no load, and the report's count was 110 for 109
+       pins.
+     - low
+     - A pin moved twice stops the stage (FLW-1004).
+     - review case only
+   * - V7
+     - A misspelt register, a reference to a missing or later gate, or a
+       ``Y=`` output pin failed late or with a raw Tcl message; unused gates
+       were never checked.
+     - low
+     - Gates are referred to only after their definition and registers are
+       checked with their line before any timing work. A misspelt register
+       in a gate left out of a layout is still only reported as left out.
+     - review cases only
+   * - V8
+     - The pattern of a ``move`` is matched against the database's escaped
+       names, so ``u_combine.threshold[*]*`` matched nothing.
+     - low
+     - Not changed; the header gives the glob form used. Open.
+     - open
+   * - V9
+     - On a failure the stage's report ends before the failing step, and
+       FLW-1009 names only the first far gate.
+     - low
+     - Not changed; the log carries the message. Open.
+     - open
+   * - V10
+     - The stage times only the changed paths; the remaining loads of a
+       register that gained a pin are not timed there.
+     - low
+     - Sign-off times every path. The reviewer's own timing of the other
+       loads of ``r1_block[0]`` and ``r1_block[3]`` found them healthy
+       (setup 196.9 to 325.7 ps and 247.8 to 262.5 ps).
+     - sign-off ``slack``
+   * - V11
+     - The committed comment called the far margin a tenth of the period
+       while setting 40 ps.
+     - low
+     - The margin is 50 ps, with its reason in the Makefile.
+     - none (comment)
+
+The reviewer also noted that the 1.0 netlists hold 12,983 cells of the
+``*xp*`` sizes that synthesis is barred from (inverters and NOR2 gates that
+the flow's repair steps chose). That is outside this change and is listed
+in the README.
+

@@ -289,11 +289,15 @@ check with registers that have no clock, and leaves the leaf unbalanced.
 Sign-off needs no setting for the spares. ``structure`` takes tied inputs
 and open outputs as they are, ``equiv`` and ``rtl`` see registers that
 drive nothing, and ``lvs`` compares every pin that has a net. The placed
-list of each level (instance, cell, x, y) is ``build/LEVEL/spares.csv``,
-written by ``make LEVEL-spares`` from the final database together with the
-share and the farthest register; the check there fails if a group lost a
-cell, a spare is not fixed, an input is off its tie or clock, or an output
-drives a net. The hand-off carries the list.
+list of each level (instance, cell, x, y, orientation and use) is
+``build/LEVEL/spares.csv``, written by ``make LEVEL-spares`` from the final
+database together with the share, the farthest register and the count of
+used and free cells of each kind; the check there fails if a group lost a
+cell, a spare is not fixed, or a free spare has an input off its tie or
+clock or an output on a net. For a level made by a metal-only change it
+reads the change file and the base layout's list too, and fails on a wired
+spare that the file does not name, a gate of the file on no spare, and a
+spare that moved. The hand-off carries the list.
 
 Power grid
 ----------

@@ -43,8 +43,9 @@ order beside them and a ``SHA256SUMS`` file over every file. ``NAME`` is
        and its registers in shift order
      - shift
    * - Spare cells
-     - ``NAME_spares.csv``: instance, cell and placement (x, y in um) of
-       every spare cell
+     - ``NAME_spares.csv``: instance, cell, placement (x, y in um),
+       orientation and use (``free`` or the change's gate) of every spare
+       cell
      - none
    * - Clock tree
      - ``NAME_clocks.txt``: insertion delay and skew of each clock
@@ -53,6 +54,15 @@ order beside them and a ``SHA256SUMS`` file over every file. ``NAME`` is
      - ``NAME_signoff.txt``: power on the sign-off workload and the static
        drop of each rail
      - as the sign-off run (power at TT, functional, ``test=workload``)
+   * - Metal-only change (tops)
+     - ``NAME_change.eco``, the change file; ``NAME_change_report.txt``,
+       the stage's spares and changed paths; ``NAME_frozen.txt``,
+       sign-off's comparison with the release 1.0 layout
+     - SS and FF
+   * - Release
+     - ``RELEASE``: the release of the level's layout (the cluster's is
+       release 1.0's, unchanged in 1.1)
+     - none
    * - Pin order
      - ``sc_top.pins``: each port's edge, layer and offset from the
        south-west corner along its edge
@@ -225,34 +235,55 @@ Spare cells
 -----------
 
 Each level carries groups of spare gates and flops for metal-only changes
-(``NAME_spares.csv`` gives each cell's lower-left corner; the floorplan
-document gives the mix and spacing). A change that uses them keeps every
-cell where it is and touches only wires and vias:
+(``NAME_spares.csv`` gives each cell's lower-left corner, orientation and
+use; the floorplan document gives the mix and spacing). A change is written
+as a change file and made by the metal-only stage, which keeps every cell
+where it is and touches only wires and vias. Release 1.1 is made so
+(``eco/release_1_1.eco``, ``make top_a top_b``), and ``runs/release_1_1.rst``
+records it.
 
-1. Pick the nearest group with the cells the change needs
-   (``NAME_spares.csv``), and take its gates' and ties' dont_touch off in
-   the database, since the tool refuses to rewire them otherwise.
-2. Disconnect the chosen inputs from the group's tie net
-   (``spare_gNNN_zero``) and connect the new nets. A used spare flop keeps
-   its clock pin on the core clock's tree and must be stitched into a scan
-   chain (one cut link, SI, QN and SE).
-3. Route incrementally (global route with ``-start_incremental`` and
-   ``-end_incremental`` around the edits, then detailed routing), without
-   placement, repair or fill steps, and extract.
-4. Check that the base layers are unchanged: sign-off's ``frozen`` check
-   with ``keep`` holding ``base_layers``, ``pins``, ``pin_order``,
-   ``outline`` and ``clock_tree`` against the released database. First
-   vias draw small pads on M1, which the layer list must allow.
-5. Rebuild the views, the scan description and the spare list, and sign
-   the level off again.
+The change file names each new gate by its kind (``nand2``, ``nor2``,
+``inv``, ``aoi22``, ``oai22``, ``mux``, ``xor2``, ``buf``) and the nets on
+its inputs, given as a register's output, another new gate or the net now on
+a named pin. A ``move`` line cuts the load pins of a register or gate whose
+fan-out reaches only the registers of a pattern, followed through buffers and
+inverters, and puts each on the new gate of its polarity. Pins are found in
+each layout, so one file serves both outlines although their repair buffers
+differ. A gate that no pin needs in a layout is left out there, and scan
+inputs never move. A pin that feeds the pattern's registers and others
+stops the stage unless the file copies its gate.
 
-One such change (gating ``update_start`` in the update scheduler with the
-inverse of the clearing register, with one NAND2 and one inverter of a group
-in outline A) routed with no violation on M2 to M7, moved no cell and cut
-the slack of the path it joined from 446 to 423 ps at SS on placement
-wires. The repository holds no scripted stage for such a change yet, and
-the spare report flags used spares as faults, so a change must update its
-list of used spares.
+The stage (``flow/metal_eco.tcl``) then:
+
+1. Chooses a spare for each gate, the loads' buffers first and then their
+   drivers: the nearest group with a free cell of the kind, measured from the
+   cells the gate joins. The reach is 23 um, the detour that costs a tenth
+   of the period by the measured spare routes. A spare farther away stands
+   only if its paths keep 50 ps on placement wires.
+2. Takes dont_touch off the chosen cells alone, cuts their inputs from the
+   group's tie net (``spare_gNNN_zero``) and connects the new nets, and
+   marks each with the gate's name (property ``eco_gate``).
+3. Routes every net that gained or lost a pin again, incrementally, with
+   antennas cured in metal. There is no placement, sizing, buffering, repair
+   or fill step, and the clock tree and ties stay.
+4. Extracts, and writes the database as the flow's fill result, from which
+   the flow's final report and GDS merge run as after a full flow.
+
+It stops on a spare beyond the reach without the slack for it, a start
+database that already carries a change, global-route overflow, a router or
+antenna violation, negative setup at SS or hold at FF on a changed path, and
+any cell added, removed, resized or moved (``make metal-eco-case`` shows
+each). Its report (``NAME_change_report.txt`` in the hand-off) gives each
+gate's spare and distance and the slack of each changed path before and
+after, on placement wires and routed. The spare report then lists the used
+spares against the change file and the base layout's place list, and fails
+on a wired spare that the file does not name, a free spare off its tie and a
+spare that moved. Sign-off's ``frozen`` check compares the result with the
+base layout's DEF (``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, and the supply layers V7 to Pad, which the change leaves as
+they were). A used spare flop keeps its clock pin on the core clock's tree;
+no change so far has used one, and one that does must also stitch it into a
+scan chain.
 
 Power
 -----

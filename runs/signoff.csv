@@ -14,7 +14,7 @@ sc_cluster,synth_cells,18997
 sc_cluster,timed_endpoints,8722
 sc_cluster,wire_length_um,271041
 sc_top-a,bench_drop_rate_pct,0
-sc_top-a,bench_throughput_pct,100.22
+sc_top-a,bench_throughput_pct,100.62
 sc_top-a,cell_area_um2,8416.01
 sc_top-a,core_area_um2,118465
 sc_top-a,die_area_um2,118489
@@ -23,13 +23,13 @@ sc_top-a,exceptions,15
 sc_top-a,hold_slack_ns,0.01602
 sc_top-a,max_delays_ns,9.952
 sc_top-a,period_ns,0.952
-sc_top-a,power_mw,283.679
-sc_top-a,setup_slack_ns,0.038653
-sc_top-a,synth_cells,46628
+sc_top-a,power_mw,283.706
+sc_top-a,setup_slack_ns,0.03956
+sc_top-a,synth_cells,47357
 sc_top-a,timed_endpoints,45635
-sc_top-a,wire_length_um,653233
+sc_top-a,wire_length_um,653833
 sc_top-b,bench_drop_rate_pct,0
-sc_top-b,bench_throughput_pct,100.22
+sc_top-b,bench_throughput_pct,100.62
 sc_top-b,cell_area_um2,8297.32
 sc_top-b,core_area_um2,108980
 sc_top-b,die_area_um2,109002
@@ -38,8 +38,8 @@ sc_top-b,exceptions,15
 sc_top-b,hold_slack_ns,0.015366
 sc_top-b,max_delays_ns,9.952
 sc_top-b,period_ns,0.952
-sc_top-b,power_mw,283.518
-sc_top-b,setup_slack_ns,0.074502
-sc_top-b,synth_cells,46628
+sc_top-b,power_mw,283.532
+sc_top-b,setup_slack_ns,0.05462
+sc_top-b,synth_cells,47357
 sc_top-b,timed_endpoints,45635
-sc_top-b,wire_length_um,632317
+sc_top-b,wire_length_um,632845
