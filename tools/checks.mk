@@ -44,7 +44,7 @@ equivalence-cluster-layout: scan-cluster
 	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$(cluster_macros),$(PLATFORM_LIB)/$(macro).lib)' \
 	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh
 
-equivalence-top:
+equivalence-top: $(BUILD)/top_a/synth.v
 	$(call eq_run,top_a,sc_top,clk ring_clk,sc_cluster)
 
 # The changed layouts of release 1.1 against the 1.1 RTL, from the stitched
