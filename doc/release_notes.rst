@@ -1,6 +1,220 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the threshold bucket of slot s to
+``A[9:6] ^ A[13:10] ^ s`` (specification, section Release 1.1), so blocks
+1 KB apart no longer always share a bucket. The RTL change is commit
+``f30dd85``, to which the RTL freeze moves for this reason. The cluster is
+release 1.0's, unchanged. Both outlines of ``sc_top`` are release 1.0's
+layouts, rebuilt by ``make base_a base_b`` and byte-identical to 1.0's final
+databases, with the change made in metal alone on their spare cells by the
+metal-only stage (``eco/release_1_1.eco``, ``flow/metal_eco.tcl``,
+``runs/release_1_1.rst``). No cell was added, removed, resized or moved.
+
+A clean clone of commit ``6e717af`` with an empty ``build/`` built every
+level with ``make`` at 8 threads in 14 minutes, and every final database,
+both base layouts and every GDS came out byte-identical to those of the
+record runs. The clone was brought to commit ``7638a27``, which adds the
+record and documents and changes no input of a layout, and ``make signoff``
+ran there under the release bars, ``record`` compared with
+``runs/signoff.csv``. The cluster and outline B passed in that run; outline
+A's run was ended by the machine running out of memory beside B's and a CI
+run, and was run again alone with the same command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict (``--release``, ``record`` compared)
+     - Setup / hold (ps)
+     - Static drop VDD / VSS
+     - ``frozen``
+   * - ``sc_cluster`` (release 1.0 layout)
+     - SIGNOFF PASS, 29 passed
+     - +37.7 / +10.9
+     - 0.71% / 0.66%
+     - N/A (not changed)
+   * - ``sc_top`` outline A
+     - SIGNOFF PASS, 31 passed
+     - +39.6 / +16.0
+     - 1.34% / 1.12%
+     - PASS: cells added, removed, resized, moved 0; 74 nets rerouted
+   * - ``sc_top`` outline B
+     - SIGNOFF PASS, 31 passed
+     - +54.6 / +15.4
+     - 1.36% / 1.30%
+     - PASS: cells 0; 58 nets rerouted
+
+The rest of ``make signoff`` passed in the same clone: the project's
+checks (X after reset, equivalence of every level and of both changed
+layouts, scan shift of every level), the SLVT, IR split (at most 2.07%) and
+latency targets, pins, flat timing of both outlines (all eight sessions each;
+worst setup +31.2 ps and hold +12.0 ps, inside a cluster, as in release
+1.0), SRAM activity, flow results of every level including the change's
+route, floorplan of every level, the spare cases, the timing-model check
+and its case, and ``make handoff``.
+
+Against release 1.0's hand-off: the scan descriptions are unchanged (no
+spare flop is used; only the netlist's sum in the header differs), the
+clock figures of A moved by 0.1 ps (mean top arrival 358.1 to 358.2 ps at
+SS, SRAM skew 31.4 to 31.3 ps) and B's not at all, power on the workload
+rose by 0.03 mW in A and 0.01 mW in B (the workload itself runs 7.6 ns
+longer, 14,205 ns, as its traffic meets other buckets), and the static drop
+is unchanged in both outlines; the cluster's drop reads 0.714% (0.718% in
+1.0) on the new workload. The cluster's Liberty and LEF views are release
+1.0's, byte for byte.
+
+The hand-off of release 1.1 (``make handoff``) adds to each outline its
+change file, the stage's report, sign-off's ``frozen`` figures and a
+``RELEASE`` file; the cluster's folder is marked release 1.0. Its sums, made
+in the release clone at ``7638a27``::
+
+   b86d925afd46454cfe784a2e179369e038f83ec23a475d19363b24fb9031b30f  ./sc_cluster/RELEASE
+   6bdbc462cb0e0c13fe0a9a503cda5849e16ab5a36a9104a9c082d420b8117507  ./sc_cluster/sc_cluster.gds
+   d92878f87b9ffb412c2ca3b61119f20f88a0c5ec0f321723f47c614617c869fe  ./sc_cluster/sc_cluster.lef
+   edc3eae60e7d0767575a03145685af841470c5d04cee6525aef282784241b4a0  ./sc_cluster/sc_cluster.sdc
+   53d933584f0be8106bf6766ef764e45d8e8b1196180e421e72ff8e7118e75395  ./sc_cluster/sc_cluster.spef
+   64a5c74b7b659f3530641eaf77fc665dd34f16d5f82ea8d6fd8b0d77b293f115  ./sc_cluster/sc_cluster.v
+   055031fb2d1e8dccea17de7697904c92b42dfa989a6b2af0f41f1853d6ece324  ./sc_cluster/sc_cluster_clocks.txt
+   9aef860c8be94950b25d144be84ad81db6d89e7dc3fd885809554711b1be94c4  ./sc_cluster/sc_cluster_fast.lib
+   8a99a0a03c0fc39d150a97fe3315189050aeb3e47cc5f3abbddc08e82e42f7ae  ./sc_cluster/sc_cluster_scan.txt
+   0cedb315661b8277a9ac7145f02143bf336af0792827009bc52b53e65393c748  ./sc_cluster/sc_cluster_signoff.txt
+   08bbc6f4d9d5ce8170267ca7b22b7d0348c4c806fa3b3c8912230b9727a9bc1e  ./sc_cluster/sc_cluster_slow.lib
+   6f16e74641fa54105e2f5984547858a52a3702c9df269560f9dde2d8a82135b7  ./sc_cluster/sc_cluster_spares.csv
+   8421feadc5bd25f3db68269b71959b29a495313cbf1dd8dd4a149c95b1388b54  ./sc_cluster/sc_cluster_typical.lib
+   00f1694b5a23cca0210ecd1f66d2eca5f90ae1262410acbf28ae6d1bebec327b  ./sc_top.pins
+   08c87d0658c9881ee2b4c68a0005c6f24058231cefb887dc4ed309d8958969f3  ./sc_top_a/RELEASE
+   4b2ef28fce2f364ed43e57c0d228f2923c2a5448c2688996e875b4b7379c2b42  ./sc_top_a/sc_top.gds
+   c54b0e397cefc786f3ec3bee726c20f323a52009c16bb8185889a4ff9fa51de0  ./sc_top_a/sc_top.lef
+   b15282186d8db18ac145b63f60aa789c7973eb8edb0bc5b353e73efc15e9ef9a  ./sc_top_a/sc_top.sdc
+   af9570f7a35a4d30ea1809e4217457f5f5d5a3612d515fae9495cc4475dc2305  ./sc_top_a/sc_top.spef
+   3f4bec0313f96e8e58e152100977a9f2d3e8832cb06e0f021ab8301953c52bcd  ./sc_top_a/sc_top.v
+   72266c57bee2092569c9c820a88fca8bb67d665dc4a050e7d00d5339a94a5f80  ./sc_top_a/sc_top_change.eco
+   56e5b8c134c9001bf9ed1b12f4d6637e4dfcd73e53d2cb4b2799813987dc00b6  ./sc_top_a/sc_top_change_report.txt
+   7e6f11ef13084cac8d662276e5d37cef4bbec3db3436b5e6e5ae44ec8deff5e8  ./sc_top_a/sc_top_clocks.txt
+   d520dd0d123c693d0fe9f53386e00a9d5ca5e9f966257f23c3af1c7fed28a343  ./sc_top_a/sc_top_fast.lib
+   4a1f640e973271348fb407c331d5f4736f43f81a8439da995e9d3c8805355eaf  ./sc_top_a/sc_top_frozen.txt
+   c5870e4d500b6a6d7176a8ec9a86f6cb0c13e372fcf6611536dc25316f6a6860  ./sc_top_a/sc_top_scan.txt
+   88de6747c03a5e3cec25802ad04225c4d799db7a226c2c3bb3778c5c0ceee48b  ./sc_top_a/sc_top_signoff.txt
+   5e95d8be4b25962cf17f53110149134dbfd562b9488076157fe70fb6a5bdaec5  ./sc_top_a/sc_top_slow.lib
+   48d310ed202258fbd7fa04767b5e83243b1dc5ec3eb7d600908549e8a58897af  ./sc_top_a/sc_top_spares.csv
+   05e543fbd59724fc0240006fd9229433d8552bab09f34c9145a34f2f16df9f52  ./sc_top_a/sc_top_typical.lib
+   1f2351bb2b81c453f525121937db773aa395e305d24fb92d0aad07431208c8ee  ./sc_top_b/RELEASE
+   3d99e9932ce4e630627e5b75420e904132fdfd6bed69bbd813988146eb80eede  ./sc_top_b/sc_top.gds
+   e9959a606e12db3da17868395a122441a310a74e3734e732bf01aad38e2cdcb2  ./sc_top_b/sc_top.lef
+   2d5186ea718b804e998f0e89055d9d780afa31f69b74d74af7e3b9339f43fe63  ./sc_top_b/sc_top.sdc
+   16478be343e579e5bab9d9aed6e9740a9f971e5857d3506d542e4a240facf6f3  ./sc_top_b/sc_top.spef
+   935e028b4e62cea1143681c2a821744b0e4960ed8f772a62fb07ca8bee7648b2  ./sc_top_b/sc_top.v
+   72266c57bee2092569c9c820a88fca8bb67d665dc4a050e7d00d5339a94a5f80  ./sc_top_b/sc_top_change.eco
+   2488283de8ed15f3fe498ab8965ee7a4487851ea4d5b13cff0248533ed1d12b0  ./sc_top_b/sc_top_change_report.txt
+   aa9283be7219b06a74469f949d072901c3a56f863faa6fc9c8f0e909c4ea3209  ./sc_top_b/sc_top_clocks.txt
+   ce6308a522381f5e27017bd24cc15f02d51c82e6154cb566471248d952ade475  ./sc_top_b/sc_top_fast.lib
+   c293cd719f6e4a0db09cfe31497aab344ca9d2c5bd2f1090a946a802653ef9fb  ./sc_top_b/sc_top_frozen.txt
+   9ed0c16e6bfa37cc50aeaebd8e7f6dc0950e89b82e2d1dff57385acf3b0f6f71  ./sc_top_b/sc_top_scan.txt
+   e1384a7c321b2205e110b9faf07d1f7cebd99048f2782284f597034a3547c8c5  ./sc_top_b/sc_top_signoff.txt
+   c4149b6b984719419b2cefbe85df0be5d6cca38c332f7ab9876795d68569e482  ./sc_top_b/sc_top_slow.lib
+   5d92ee08037e96906f8383a28a69d30318c3c06e5e0740a7eb1a35d050c1eb93  ./sc_top_b/sc_top_spares.csv
+   b0fe66dc3ecccf635634749f1338748b0b1151bfce8fe5d6ab2276d567efe124  ./sc_top_b/sc_top_typical.lib
+
+
+Spares used
+~~~~~~~~~~~
+
+Each resolve bit takes two inverters, an AOI22, an OAI22 and a BUFx4 for
+each polarity its layout needs, and each prediction bit an XOR2 and two NOR2
+gates, in the groups around the combine in the band's west corner (y = 280
+to 330 um). The table gives what is left: free cells of each kind in the
+eight groups within 23 um of the combine's threshold and bucket registers,
+and in the groups within 23 um of a register of the update scheduler
+(``u_sched``, whose 2,926 registers span the band: 45 groups in A, 46 in B).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used, A / B
+     - Free near the combine, A / B
+     - Free near the update scheduler, A / B
+   * - INVx2
+     - 8 / 8
+     - 10 / 10
+     - 82 / 84
+   * - NOR2x1
+     - 8 / 8
+     - 8 / 8
+     - 82 / 84
+   * - NAND2x1
+     - 0 / 0
+     - 16 / 16
+     - 90 / 92
+   * - AOI22x1
+     - 4 / 1
+     - 5 / 7
+     - 41 / 45
+   * - OAI22x1
+     - 3 / 3
+     - 6 / 6
+     - 42 / 43
+   * - AO22x1 (mux)
+     - 0 / 0
+     - 16 / 16
+     - 90 / 92
+   * - XOR2x1
+     - 4 / 4
+     - 4 / 4
+     - 41 / 42
+   * - BUFx4
+     - 7 / 4
+     - 11 / 12
+     - 83 / 88
+   * - SDFHx1
+     - 0 / 0
+     - 16 / 16
+     - 90 / 92
+
+The hand-off's ``sc_top_spares.csv`` of each outline marks the used cells
+with their gate.
+
+What this release closes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bucket change, with a directed bench run (``test=bucket_hash``) that
+  fails on the 1.0 RTL and passes on 1.1; the model's two lines that held
+  the 1.0 rule changed with the specification.
+- A scripted metal-only stage (design review U3), with a failing case for
+  each fault it stops on, and a spare report that reads the change file.
+- Both changed layouts proved equal to the 1.1 RTL by the project's
+  equivalence check as well as by sign-off.
+- GDS files carry the release date in their headers, so a clean clone
+  repeats the sums of every file of the hand-off that names no commit. The
+  files that name the commit, and so differ from one commit to the next by
+  design, are each level's ``NAME_clocks.txt`` and ``NAME_signoff.txt`` and
+  the tops' ``NAME_frozen.txt``. The GDS sums given for release 1.0 below
+  carried their write time and cannot be repeated.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- ``groute_overflow:sc_cluster`` and ``groute_overflow:sc_top`` in
+  ``signoff/pending``, as in release 1.0: this release keeps every base
+  layer of 1.0.
+- For the same reason, the spare reach of 36 um against the 23 um that the
+  measured detours give, the cluster register 43.1 um from a group (review
+  findings U1 and U2), the tie cells' load (U6) and the lack of a spare flop
+  on ``ring_clk`` (U5) stay as they were.
+- The stage's own weaknesses from its review (V4, V5, V8, V9): a base layout
+  only as its start, a reach measured from the mean of a gate's cells,
+  patterns matched against escaped names, and a report that ends before a
+  failing step.
+- Sign-off's ``frozen`` holds the layers it lists unchanged, so it lists the
+  supply layers V7 to Pad; the change itself runs on M1 to M7.
+- The weaknesses of release 1.0 listed in the README.
+
+
+
 Release 1.0
 -----------
 

@@ -294,7 +294,9 @@ two levels add. SRAM power for IR is taken as 1.2 mW per 256x64, 2.0 mW per
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0d5af1a``. It gave each chain variable of
+The RTL is frozen at commit ``f30dd85``, the specification change for
+release 1.1 (section Release 1.1), which changed ``sc_top`` alone. Release
+1.0 was frozen at commit ``0d5af1a``. That commit gave each chain variable of
 ``sc_local_hist`` one driver, because IEEE 1800-2017 (section 9.2.2.2) lets
 no other process write a variable that an ``always_comb`` writes; the
 synthesized netlist is byte-identical to that of ``02f5e27``, which set

@@ -299,6 +299,51 @@ lines as printed were::
     SIGNOFF PASS sc_top-a: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF PASS sc_top-b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+Release runs from a clean clone
+-------------------------------
+
+A clean clone of commit ``6e717af`` with an empty ``build/`` ran ``make
+cluster top_a top_b`` at 8 threads in 14 minutes. Its final databases of
+every level, the base layouts of both outlines and the three GDS files came
+out byte-identical to the working tree's, where the record runs ran (the
+GDS sums repeat now that their headers carry a fixed time). The clone was
+brought to ``7638a27`` (the record and documents; no input of a layout
+changed) and ``make signoff`` ran with ``--release``, ``record`` compared:
+
+    SIGNOFF PASS sc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sc_top-b: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS sc_top-a: 31 passed; not applicable: antenna, rebuilt, faults
+
+A's run in ``make signoff`` was ended by the machine running out of memory
+(B's run and a CI run beside it) and was run again alone with the same
+command. The figures equal the record runs'.
+
+The rest of ``make signoff`` passed in the same clone: the project's
+checks (X after reset, equivalence of every level and of both changed
+layouts, scan shift of every level), the SLVT, IR split (at most 2.07%) and
+latency targets, pins, flat timing of both outlines (all eight sessions each;
+worst setup +31.2 ps and hold +12.0 ps, inside a cluster, as in release
+1.0), SRAM activity, flow results of every level including the change's
+route, floorplan of every level, the spare cases, the timing-model check
+and its case, and ``make handoff``.
+
+Against release 1.0's hand-off: the scan descriptions are unchanged (no
+spare flop is used; only the netlist's sum in the header differs), the
+clock figures of A moved by 0.1 ps (mean top arrival 358.1 to 358.2 ps at
+SS, SRAM skew 31.4 to 31.3 ps) and B's not at all, power on the workload
+rose by 0.03 mW in A and 0.01 mW in B (the workload itself runs 7.6 ns
+longer, 14,205 ns, as its traffic meets other buckets), and the static drop
+is unchanged in both outlines; the cluster's drop reads 0.714% (0.718% in
+1.0) on the new workload. The cluster's Liberty and LEF views are release
+1.0's, byte for byte.
+
+
+A clean-clone CI run (``.ci/run``, empty HOME, 8 threads) of ``c93e6bc``
+passed every step (CI PASS); its steps took 3,022 s in all beside the
+release run of A. An earlier one of ``6e717af`` failed only the top's
+equivalence step, which had no synthesized netlist in a clean clone; that
+is fixed in ``c93e6bc``.
+
 Picture
 -------
 
