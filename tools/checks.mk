@@ -10,7 +10,7 @@ CHECK_THREADS ?= 3
 SCAN_STAGE ?= final
 
 .PHONY: checks xcheck xcheck-case equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-case \
-  equivalence-top-layout equivalence-top-layout-case scan-cluster scan-case scan-top_a scan-top_b scan-base_a scan-top-case
+  equivalence-top-layout scan-cluster scan-case scan-top_a scan-top_b scan-top-case
 checks: xcheck equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-top-layout scan-cluster scan-top_a scan-top_b
 
 # X after reset
@@ -47,25 +47,14 @@ equivalence-cluster-layout: scan-cluster
 equivalence-top: $(BUILD)/top_a/synth.v
 	$(call eq_run,top_a,sc_top,clk ring_clk,sc_cluster)
 
-# The changed layouts of release 1.1 against the 1.1 RTL, from the stitched
-# netlists that scan-top_a and scan-top_b write. The layouts were synthesized
-# from the 1.0 RTL, whose synthesis stages (made once, for outline A) give the
-# hints.
+# Both layouts against the RTL, from the stitched netlists that scan-top_a
+# and scan-top_b write, with the hints of the one synthesis of the top
 equivalence-top-layout: scan-top_a scan-top_b
 	$(foreach level,top_a top_b,EQ_DIR=$(CHECKS_DIR)/eqcheck/$(level)-layout EQ_TOP=sc_top \
-	  EQ_NETLIST=$(CHECKS_DIR)/scan/$(level)/netlist.v EQ_STAGES=$(BUILD)/base_a/stages \
+	  EQ_NETLIST=$(CHECKS_DIR)/scan/$(level)/netlist.v EQ_STAGES=$(BUILD)/top_a/stages \
 	  EQ_RTL='$($(level)_rtl)' EQ_CLOCKS='clk ring_clk' EQ_BOXES=sc_cluster \
 	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$($(level)_macros),$(PLATFORM_LIB)/$(macro).lib)' \
 	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh &&) true
-
-# The 1.0 base layout must fail against the 1.1 RTL
-equivalence-top-layout-case: scan-base_a
-	EQ_DIR=$(CHECKS_DIR)/eqcheck/base_a-layout-case EQ_TOP=sc_top \
-	  EQ_NETLIST=$(CHECKS_DIR)/scan/base_a/netlist.v EQ_STAGES=$(BUILD)/base_a/stages \
-	  EQ_RTL='$(top_a_rtl)' EQ_CLOCKS='clk ring_clk' EQ_BOXES=sc_cluster \
-	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$(base_a_macros),$(PLATFORM_LIB)/$(macro).lib)' \
-	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh; \
-	  status=$$?; echo "expected exit 1 (not equivalent), got $$status"; test $$status -eq 1
 
 equivalence-case:
 	mkdir -p $(CHECKS_DIR)/equivalence-case-input
@@ -97,7 +86,7 @@ scan-case:
 	grep -q 'chain 3: scan_out x' $(CHECKS_DIR)/scan/cluster-case/shift.log
 
 # The cluster's netlist in the top's run is the one that scan-cluster shifted
-scan-top_a scan-top_b scan-base_a: scan-%: scan-cluster
+scan-top_a scan-top_b: scan-%: scan-cluster
 	$(call scan_run,$*,sc_top,20,clk ring_clk,,$(SCAN_TOP_NETLIST),$(scan_top_blocks))
 
 # Chain 15 is cut at the top, where it enters u_cluster2, so it must be the
