@@ -1,7 +1,6 @@
 # Build of sc_cluster and of sc_top in outlines A and B
 #
-# make                     every level of the release to its final layout
-# make base_a base_b       release 1.0 of sc_top, the base layers of 1.1
+# make                     every level to its final layout
 # make cluster-place       one level up to one stage
 # make cluster-views       the cluster's LEF and its slow, typical and fast Liberty
 # make top_b-groute-check  global route of a placed top, with the ring nets
@@ -20,8 +19,8 @@ PYTHON_EXE ?= python3
 
 BUILD := build
 LEVELS := cluster top_a top_b
-FLOW_LEVELS := cluster base_a base_b
-METAL_LEVELS := top_a top_b
+FLOW_LEVELS := cluster top_a top_b
+METAL_LEVELS :=
 STAGES := synth floorplan place cts groute route final
 
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) FORCE
@@ -42,32 +41,7 @@ cluster_vars :=
 top_rtl := $(filter-out rtl/sc_cluster_%,$(sort $(wildcard rtl/*.sv)))
 top_macros := fakeram7_256x32 fakeram7_64x256
 
-# Release 1.0 of sc_top: the full flow from the 1.0 RTL, whose layouts are
-# the base layers of release 1.1
-base_rtl := $(patsubst rtl/sc_top.sv,rtl/release_1_0/sc_top.sv,$(top_rtl))
-
-base_a_design := sc_top
-base_a_config := flow/sc_top/config.mk
-base_a_rtl := $(base_rtl)
-base_a_sdc := constraints/sc_top.sdc
-base_a_macros := $(top_macros)
-base_a_boxes := sc_cluster
-base_a_box_libs := $(BUILD)/cluster/sc_cluster_slow.lib
-base_a_box_views := $(BUILD)/cluster/sc_cluster
-base_a_vars := OUTLINE=a
-
-base_b_design := sc_top
-base_b_config := flow/sc_top/config.mk
-base_b_rtl := $(base_rtl)
-base_b_sdc := constraints/sc_top.sdc
-base_b_macros := $(top_macros)
-base_b_boxes := sc_cluster
-base_b_box_views := $(BUILD)/cluster/sc_cluster
-base_b_vars := OUTLINE=b
-base_b_synth_from := base_a
-
-# Release 1.1 of sc_top: the 1.1 RTL, synthesized for sign-off's comparison,
-# and each outline's layout made from its base by the metal-only change
+# sc_top in both outlines, synthesized once
 top_a_design := sc_top
 top_a_config := flow/sc_top/config.mk
 top_a_rtl := $(top_rtl)
@@ -76,9 +50,7 @@ top_a_macros := $(top_macros)
 top_a_boxes := sc_cluster
 top_a_box_libs := $(BUILD)/cluster/sc_cluster_slow.lib
 top_a_box_views := $(BUILD)/cluster/sc_cluster
-top_a_vars := OUTLINE=a
-top_a_base := base_a
-top_a_change := eco/release_1_1.eco
+top_a_vars := OUTLINE=a CLUSTER_DIR=$(abspath $(BUILD)/cluster)
 
 top_b_design := sc_top
 top_b_config := flow/sc_top/config.mk
@@ -87,10 +59,8 @@ top_b_sdc := constraints/sc_top.sdc
 top_b_macros := $(top_macros)
 top_b_boxes := sc_cluster
 top_b_box_views := $(BUILD)/cluster/sc_cluster
-top_b_vars := OUTLINE=b
+top_b_vars := OUTLINE=b CLUSTER_DIR=$(abspath $(BUILD)/cluster)
 top_b_synth_from := top_a
-top_b_base := base_b
-top_b_change := eco/release_1_1.eco
 
 # Content hashes
 # sum_file: the hashes of the prerequisites and the words given
@@ -392,11 +362,11 @@ gds-stamp-case: scripts/gds_stamp.py tests/cases/gds_stamp/check.py
 	@echo "gds-stamp-case: stamped files agree and the faulty streams were refused"
 
 # Global route of a placed top, for overflow by layer and the ring nets
-.PHONY: base_a-groute-check base_b-groute-check
-base_a-groute-check base_b-groute-check: base_%-groute-check: $(BUILD)/base_%/place.odb flow/groute_check.tcl
+.PHONY: top_a-groute-check top_b-groute-check
+top_a-groute-check top_b-groute-check: top_%-groute-check: $(BUILD)/top_%/place.odb flow/groute_check.tcl
 	STAGE_ODB=$(abspath $<) FASTROUTE_TCL=$(CURDIR)/flow/sc_top/fastroute.tcl \
 	  $(foreach name,BAND_WIDTH CLUSTER_HEIGHT CLUSTER_CHANNEL,$(name)=$$(sed -n 's/^export $(name) = //p' flow/sc_top/config.mk)) \
-	  $(call pnr_script,$(BUILD)/base_$*,flow/groute_check.tcl,groute_check)
+	  $(call pnr_script,$(BUILD)/top_$*,flow/groute_check.tcl,groute_check)
 
 # Views of the hardened cluster, one session a corner
 cluster_views := $(BUILD)/cluster/sc_cluster.lef $(BUILD)/cluster/sc_cluster_slow.lib $(BUILD)/cluster/sc_cluster_fast.lib
@@ -447,12 +417,8 @@ $(BUILD)/top_b/synth.v: $(BUILD)/top_a/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/base_b/synth.v: $(BUILD)/base_a/synth.v
-	@mkdir -p $(@D)
-	cp $< $@
-
 # The top's layouts need the cluster's views
-$(BUILD)/base_a/floorplan.odb $(BUILD)/base_b/floorplan.odb: $(cluster_views)
+$(BUILD)/top_a/floorplan.odb $(BUILD)/top_b/floorplan.odb: $(cluster_views)
 
 # Pictures
 %.png: %.def

@@ -36,7 +36,7 @@ $(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))
 
 # Timing, router violations, placement, supplies and routed nets per level
 check-flow:
-	python3 scripts/check_flow.py cluster:$(cluster_check_stage) base_a:final base_b:final \
+	python3 scripts/check_flow.py cluster:$(cluster_check_stage) \
 	  top_a:$(top_a_check_stage) top_b:$(top_b_check_stage)
 
 # The layout check must catch a filler cell moved onto its neighbour
@@ -257,7 +257,7 @@ activity-case:
 # run takes much memory. The tops run side by side, after the cluster, whose
 # run their levels check reads.
 SIGNOFF_FLAGS ?= --release
-signoff: cluster top_a top_b $(cluster_typical_view) $(foreach level,$(LEVELS) base_a base_b,$(BUILD)/$(level)/final.rpt)
+signoff: cluster top_a top_b $(cluster_typical_view) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.rpt)
 	signoff run signoff/sc_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_cluster
 	signoff run signoff/sc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-a & top_a=$$!; \
 	  signoff run signoff/sc_top.toml -D outline=b $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-b & top_b=$$!; \

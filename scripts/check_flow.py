@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Results of the flow at the stage each level reached.
 
-usage: check_flow.py LEVEL:STAGE ...   (for example cluster:final base_a:place)
+usage: check_flow.py LEVEL:STAGE ...   (for example cluster:final top_a:place)
 
 Fails on negative setup or hold slack, or on router violations (of the
 flow's route, or at the final stage of the ECO stage's route where it ran, or

@@ -40,14 +40,13 @@ for level in cluster top_a top_b; do
     step flow-$level make $level-$stage $level-$stage-report
 done
 step cluster-views make cluster-views
-step base-reports make base_a-final-report base_b-final-report
 step flow-results make check-flow
 step layout-case make check-layout-case
 
 # Early sign-off on each level's placed layout
 step early-cluster signoff run signoff/sc_cluster.toml --early build/cluster/place.def --out build/ci/signoff/cluster-early
-step early-top_a signoff run signoff/sc_top.toml --early build/base_a/place.def --out build/ci/signoff/top_a-early
-step early-top_b signoff run signoff/sc_top.toml -D outline=b --early build/base_b/place.def --out build/ci/signoff/top_b-early
+step early-top_a signoff run signoff/sc_top.toml --early build/top_a/place.def --out build/ci/signoff/top_a-early
+step early-top_b signoff run signoff/sc_top.toml -D outline=b --early build/top_b/place.def --out build/ci/signoff/top_b-early
 
 # Equivalence of the last netlists, floorplan targets, own checks
 step equivalence make equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-top-layout
@@ -59,7 +58,7 @@ step own-checks make xcheck scan-cluster scan-top_a scan-top_b flat-timing-top_a
 step spares make cluster-spares top_a-spares top_b-spares spares-case
 step metal-eco-case make metal-eco-case gds-stamp-case
 step models make check-models check-models-case scan-description-case
-step own-check-cases make xcheck-case scan-case scan-top-case flat-timing-case equivalence-case equivalence-top-layout-case \
+step own-check-cases make xcheck-case scan-case scan-top-case flat-timing-case equivalence-case \
   check-targets-case check-pins-case activity-case
 
 if [ -n "$failed" ]; then

@@ -8,7 +8,7 @@ REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_DIR := $(REPO)/flow
 OUTLINE ?= a
 LEVEL_DIR ?= $(REPO)/build/top_$(OUTLINE)
-CLUSTER_DIR := $(REPO)/build/cluster
+CLUSTER_DIR ?= $(REPO)/build/cluster
 
 export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth.v
 export SDC_FILE = $(REPO)/constraints/sc_top.sdc
