@@ -78,16 +78,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Release 1.1 changes release 1.0's layout of the outline in metal alone, on
-# its spare cells. The router takes the nets that gained or lost a pin up to
-# M7, as the flow does, and moves a few neighbours to make way, so the layers
-# held unchanged are those of the supply grid above.
-[frozen]
-start = "build/base_$outline/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "specification change for release 1.1, made on the spare cells of the 1.0 base layers"
-
 [files]
 synth = "build/top_$outline/synth.v"
 def = "build/top_$outline/final.def"
