@@ -304,6 +304,28 @@ check-pins-case:
 	grep -qxF 'FAIL pins scan_en: layer M5 in A, M4 in B' $(PINS_DIR)/case/south_pin_layer.log
 	@echo "check-pins-case: the pair passed and every case failed as expected"
 
+# Pins of the tops' abstracts against the pin order and the place list of
+# release 1.1, which the chip's integration reads. check-abstract-pins-case
+# passes only when the check fails on a copy of A's abstract with one pin
+# moved by a track.
+abstract_pins = $(foreach outline,a b,$(outline)=$(BUILD)/top_$(outline)/sc_top.lef:signoff/sc_top.outline_$(outline).toml)
+
+.PHONY: check-abstract-pins check-abstract-pins-case
+check-abstract-pins: $(BUILD)/top_a/sc_top.lef $(BUILD)/top_b/sc_top.lef
+	python3 scripts/check_abstract_pins.py --order flow/sc_top.pins --places flow/sc_top.pin_places $(abstract_pins)
+
+check-abstract-pins-case: $(BUILD)/top_a/sc_top.lef
+	rm -rf $(PINS_DIR)/abstract && mkdir -p $(PINS_DIR)/abstract
+	sed -f tests/cases/pins/abstract_pin_moved.sed $< > $(PINS_DIR)/abstract/sc_top.lef
+	! cmp -s $< $(PINS_DIR)/abstract/sc_top.lef
+	! python3 scripts/check_abstract_pins.py --order flow/sc_top.pins --places flow/sc_top.pin_places \
+	  a=$(PINS_DIR)/abstract/sc_top.lef:signoff/sc_top.outline_a.toml > $(PINS_DIR)/abstract/check.log
+	grep '^FAIL\|^figure' $(PINS_DIR)/abstract/check.log
+	grep -qxF 'FAIL abstract pins a: req_valid: M6 (0 108.544 0.032 108.576), M6 (0 108.48 0.032 108.512) in the place list' \
+	  $(PINS_DIR)/abstract/check.log
+	test $$(grep -c '^FAIL abstract pins a:' $(PINS_DIR)/abstract/check.log) -eq 1
+	@echo "check-abstract-pins-case: the moved pin failed as expected"
+
 # Clock arrival and skew of the tops, flat, by register group
 #
 # make clock-report-top_a   SS and FF, func and shift, of outline A
