@@ -36,34 +36,37 @@ proc place_pair {names x y width channel} {
   return [expr {$east_x + $width}]
 }
 
-set pair_gap 4.0
 set edge_margin 1.0
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set die_width [expr {[$die dx] / double($units)}]
 set die_height [expr {[$die dy] / double($units)}]
 
-# Both rows end at the east edge, which leaves the west strip for the pin
-# logic and the adder trees, between the SRAM outputs and the partial pins.
-# The north row holds two pairs of weight SRAMs, with 12 um channels for
-# their 521 pins a side.
+# The north row ends at the east edge, which leaves the west strip for the
+# pin logic and the adder trees, between the SRAM outputs and the partial
+# pins. It holds two pairs of weight SRAMs, with 14 um channels for their
+# 521 pins a side. The pairs stand back to back: their backs carry no pins,
+# and the halos alone would leave no row between them.
 set weights [macros_of fakeram7_64x256]
 if {[llength $weights] != 5} {
   utl::error FLW 931 "[llength $weights] weight SRAMs, 5 expected"
 }
 set y [expr {floor(($die_height - $edge_margin - 46.8) / 0.048) * 0.048}]
-set x [expr {$die_width - $edge_margin - 2 * (2 * 33.25 + 12.0) - $pair_gap}]
+set x [expr {$die_width - $edge_margin - 2 * (2 * 33.25 + 14.0)}]
 foreach {west east} [lrange $weights 0 3] {
-  set x [expr {[place_pair [list $west $east] $x $y 33.25 12.0] + $pair_gap}]
+  set x [place_pair [list $west $east] $x $y 33.25 14.0]
 }
 
-# The south row holds the three pairs of counter banks, one pair for each
-# table with a 6 um channel, and west of them the fifth weight SRAM, whose
-# pins face the west strip.
-set x [expr {$die_width - $edge_margin - 3 * (2 * 16.72 + 6.0) - 2 * $pair_gap}]
+# The south row holds the three pairs of counter banks back to back, one
+# pair for each table with a 6 um channel, and the fifth weight SRAM at the
+# west edge, mirrored so that its pins face east. Between them lies a block
+# of logic under the mouth of the first north channel: the traffic from
+# that channel turns down into it, and the 10 um between the fifth SRAM and
+# the north row carries only the west pins' wires.
+set x [expr {$die_width - $edge_margin - 3 * (2 * 16.72 + 6.0)}]
 set single [lindex $weights 4]
-set single_x [expr {floor(($x - $pair_gap - 33.25) / 0.054) * 0.054}]
-place_macro -macro_name $single -location [list $single_x $edge_margin] -orientation R0
+set single_x [expr {ceil($edge_margin / 0.054) * 0.054}]
+place_macro -macro_name $single -location [list $single_x $edge_margin] -orientation MY
 set_halo $single
 foreach table {0 1 2} {
   set banks {}
@@ -72,5 +75,5 @@ foreach table {0 1 2} {
       lappend banks $name
     }
   }
-  set x [expr {[place_pair $banks $x $edge_margin 16.72 6.0] + $pair_gap}]
+  set x [place_pair $banks $x $edge_margin 16.72 6.0]
 }
