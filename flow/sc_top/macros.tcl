@@ -3,7 +3,7 @@
 # and u_cluster3 in the south, with their pins facing the band. The band's
 # SRAMs stand along its west edge with their pins facing east: the two
 # metadata SRAMs at the north and south ends, the eight local-history banks
-# as facing pairs in between.
+# in one column in between.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -142,19 +142,43 @@ if {[llength $meta] != 2} {
 place_sram [lindex $meta 0] $halo $halo MY
 place_sram [lindex $meta 1] $halo [expr {$height - $halo - $meta_height - 0.048}] MY
 
-# Local-history banks in facing pairs, 6 um access channels, spread evenly
-# between the metadata SRAMs
+# Local-history banks in one column against the west edge, pins facing
+# east, spread evenly between the metadata SRAMs. As facing pairs they took
+# 25 um of the band, and the logic column beside them, which carries the
+# vertical buses to the clusters, ran out of vertical tracks.
 set banks [macros_of fakeram7_256x32]
 set bank_width 8.36
 set bank_height 42.0
-set pairs [expr {[llength $banks] / 2}]
-set low [expr {2 * $halo + $meta_height + $halo}]
-set high [expr {$height - 2 * $halo - $meta_height - $halo}]
-set gap [expr {($high - $low - $pairs * $bank_height) / ($pairs + 1)}]
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  set y [expr {$low + $gap + $pair * ($bank_height + $gap)}]
-  set west_x [snap $halo 0.054]
-  set east_x [expr {ceil(($west_x + $bank_width + 6.0) / 0.054) * 0.054}]
-  place_sram [lindex $banks [expr {2 * $pair}]] $west_x $y MY
-  place_sram [lindex $banks [expr {2 * $pair + 1}]] $east_x $y R0
+set low [expr {2 * $halo + $meta_height}]
+set high [expr {$height - 2 * $halo - $meta_height}]
+set count [llength $banks]
+set gap [expr {($high - $low - $count * $bank_height) / ($count + 1)}]
+if {$gap < 2.0} {
+  utl::error FLW 943 "local-history banks leave [format %.2f $gap] um between them"
+}
+for {set index 0} {$index < $count} {incr index} {
+  place_sram [lindex $banks $index] $halo [expr {$low + $gap + $index * ($bank_height + $gap)}] MY
+}
+
+# Rows between the banks end east of the column, since the gaps are too
+# short for a row clear of the halos
+set column_x [dbu [expr {[snap $halo 0.054] + $bank_width + $halo}]]
+set column_low [dbu $low]
+set column_high [dbu $high]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $column_x || [$box yMin] < $column_low || [$box yMax] > $column_high} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set east_x [expr {$origin_x + (($column_x - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+  set sites [expr {([$box xMax] - $east_x) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $east_x $origin_y $orient HORIZONTAL $sites $site_width
+  }
 }
