@@ -185,7 +185,7 @@ flat-timing check took the spare cells' open outputs for missing
 parasitics, and the model check now lists outline B's lumped ring-input
 wires with their cause):
 
-- equivalence of the cluster's and the top's netlists (eqcheck), X after
+- equivalence of the cluster's and the top's netlists by the equivalence checker, X after
   reset, scan shift through all 20 chains (15,467 flops) and through the
   cluster's 4
 - SLVT share (cluster 29.74%, A 7.34%, B 5.44% of logic cells), IR split

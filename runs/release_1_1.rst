@@ -241,7 +241,7 @@ Layout checks of the change
 - Scan: ``make scan-top_a scan-top_b`` passes (15,467 flops in 20 chains);
   no spare flop is used, so the scan description is unchanged.
 - Equivalence: ``make equivalence-top-layout`` proves both changed layouts
-  equal to the 1.1 RTL (eqcheck exit 0, 10 s each), and
+  equal to the 1.1 RTL (the equivalence checker exited 0, 10 s each), and
   ``equivalence-top-layout-case`` shows the 1.0 layout of A not equal to it
   (exit 1).
 - Spares: ``make top_a-spares top_b-spares`` lists the used spares against

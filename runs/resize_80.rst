@@ -168,5 +168,5 @@ the north half, so both ends sit at the west edge, and a buffer stands at
 each scan pin (``SCAN_FOLD`` in ``flow/scan_stitch.tcl``). The arrival at
 ``scan_out`` at SS, clock latency included, was 583 ps on ``scan_out[0]``
 at 64 inputs; on the final layout at 80 it is 352 to 433 ps over the four
-chains (laypnr, flow SDC, extracted), and every ``scan_in`` path keeps at
+chains (the place-and-route tool's timer, flow SDC, extracted wires), and every ``scan_in`` path keeps at
 least 216 ps of setup slack in the functional budget.
