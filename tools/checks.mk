@@ -10,7 +10,8 @@ CHECK_THREADS ?= 3
 SCAN_STAGE ?= final
 
 .PHONY: checks xcheck xcheck-case equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-case \
-  equivalence-top-layout scan-cluster scan-case scan-top_a scan-top_b scan-top-case
+  equivalence-top-layout scan-cluster scan-case scan-top_a scan-top_b scan-top-case \
+  $(addprefix equivalence-,$(CHANGES)) $(addprefix scan-,$(CHANGES)) equivalence-change-case
 checks: xcheck equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-top-layout scan-cluster scan-top_a scan-top_b
 
 # X after reset
@@ -56,6 +57,24 @@ equivalence-top-layout: scan-top_a scan-top_b
 	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$($(level)_macros),$(PLATFORM_LIB)/$(macro).lib)' \
 	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh &&) true
 
+# Each metal-only change against its patched RTL, from the stitched netlist
+# that scan-CHANGE writes, with the hints of the change's own synthesis
+$(addprefix equivalence-,$(CHANGES)): equivalence-%: scan-% $(BUILD)/%/synth.v
+	EQ_DIR=$(CHECKS_DIR)/eqcheck/$*-layout EQ_TOP=$($*_design) \
+	  EQ_NETLIST=$(CHECKS_DIR)/scan/$*/netlist.v EQ_STAGES=$(BUILD)/$(or $($*_synth_from),$*)/stages \
+	  EQ_RTL='$($*_rtl)' EQ_CLOCKS='clk ring_clk' EQ_BOXES='$($*_boxes)' \
+	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$($*_macros),$(PLATFORM_LIB)/$(macro).lib)' \
+	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh
+
+# The case change's base layout must fail against the case change's RTL
+equivalence-change-case: scan-$(metal_change_base) $(BUILD)/metal_change/synth.v
+	EQ_DIR=$(CHECKS_DIR)/eqcheck/metal_change-base-case EQ_TOP=$(metal_change_design) \
+	  EQ_NETLIST=$(CHECKS_DIR)/scan/$(metal_change_base)/netlist.v EQ_STAGES=$(BUILD)/metal_change/stages \
+	  EQ_RTL='$(metal_change_rtl)' EQ_CLOCKS='clk ring_clk' EQ_BOXES='$(metal_change_boxes)' \
+	  EQ_LIBS='$(SYNTH_CELL_LIBS) $(foreach macro,$(metal_change_macros),$(PLATFORM_LIB)/$(macro).lib)' \
+	  EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(CHECK_THREADS) tools/eqcheck.sh; \
+	  status=$$?; echo "expected exit 1 (not equivalent), got $$status"; test $$status -eq 1
+
 equivalence-case:
 	mkdir -p $(CHECKS_DIR)/equivalence-case-input
 	sed -f tests/cases/equivalence/and_to_or.sed $(BUILD)/cluster/synth.v > $(CHECKS_DIR)/equivalence-case-input/synth.v
@@ -86,7 +105,7 @@ scan-case:
 	grep -q 'chain 3: scan_out x' $(CHECKS_DIR)/scan/cluster-case/shift.log
 
 # The cluster's netlist in the top's run is the one that scan-cluster shifted
-scan-top_a scan-top_b: scan-%: scan-cluster
+scan-top_a scan-top_b $(addprefix scan-,$(CHANGES)): scan-%: scan-cluster
 	$(call scan_run,$*,sc_top,20,clk ring_clk,,$(SCAN_TOP_NETLIST),$(scan_top_blocks))
 
 # Chain 15 is cut at the top, where it enters u_cluster2, so it must be the

@@ -21,11 +21,12 @@ asap7_libs = $(foreach vt,$(2),\
 SYNTH_VT ?= R L SL
 SYNTH_CELL_LIBS = $(call asap7_libs,SS,$(SYNTH_VT))
 
-# Cells barred at every step
-# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH
-# after the floorplan. The full adder FAx1 drives its own carry chain with
-# slews near 200 ps at SS, so sums are built from plain gates.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*
+# Cells barred at every step, one pattern a line in flow/dont_use.txt
+DONT_USE_FILE := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../flow/dont_use.txt)
+DONT_USE := $(shell sed 's/\#.*//' '$(DONT_USE_FILE)' | awk 'NF { print $$1 }')
+ifeq ($(strip $(DONT_USE)),)
+$(error no dont-use patterns in $(DONT_USE_FILE))
+endif
 
 # synth_run: level folder, top, RTL files, SDC, macro Liberty, black boxes
 define synth_run
@@ -48,8 +49,9 @@ $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 endef
 
 # pnr_script: level folder, Tcl script, log name; the script reads LEVEL_DIR
+# and, where it chooses or sizes cells, DONT_USE_CELLS
 define pnr_script
-LEVEL_DIR=$(abspath $(1)) FLOW_DIR=$(CURDIR)/flow $(PNR_EXE) -threads $(THREADS) -exit $(2) > $(1)/$(3).log 2>&1
+LEVEL_DIR=$(abspath $(1)) FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS='$(DONT_USE)' $(PNR_EXE) -threads $(THREADS) -exit $(2) > $(1)/$(3).log 2>&1
 endef
 
 # picture: level folder, DEF, PNG
