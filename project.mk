@@ -90,6 +90,40 @@ check-targets-case:
 	grep -q '^FAIL latency: latency of 8 cycles, above 7' $(TARGETS_DIR)/case/latency/latency.log
 	@echo "check-targets-case: every check failed as expected"
 
+# Cells of the dont-use set in the final layouts
+# check-dont-use-case passes only when the check fails on each layout of
+# tests/cases/dont_use/ (a copy of the cluster's changed by the case's sed
+# script, and a cut-off copy) with the line that case is meant to show.
+
+DONT_USE_DIR ?= $(BUILD)/checks/dont_use
+DONT_USE_CASE_DEF ?= $(BUILD)/cluster/final.def
+
+.PHONY: check-dont-use check-dont-use-case
+check-dont-use:
+	python3 scripts/check_dont_use.py --build $(BUILD) $(LEVELS)
+
+check-dont-use-case:
+	rm -rf $(DONT_USE_DIR)/case && mkdir -p $(DONT_USE_DIR)/case
+	sed -f tests/cases/dont_use/xp_drive.sed $(DONT_USE_CASE_DEF) > $(DONT_USE_DIR)/case/xp_drive.def
+	! cmp -s $(DONT_USE_CASE_DEF) $(DONT_USE_DIR)/case/xp_drive.def
+	! python3 scripts/check_dont_use.py --build $(BUILD) cluster=$(DONT_USE_DIR)/case/xp_drive.def > $(DONT_USE_DIR)/case/xp_drive.log
+	grep '^figure\|^FAIL' $(DONT_USE_DIR)/case/xp_drive.log
+	grep -qxF 'FAIL dont_use cluster: spare_g000_inv_0 is INVxp67_ASAP7_75t_L, barred by *xp*_ASAP7* (drive)' \
+	  $(DONT_USE_DIR)/case/xp_drive.log
+	sed -f tests/cases/dont_use/flop_sizes.sed $(DONT_USE_CASE_DEF) > $(DONT_USE_DIR)/case/flop_sizes.def
+	! cmp -s $(DONT_USE_CASE_DEF) $(DONT_USE_DIR)/case/flop_sizes.def
+	! python3 scripts/check_dont_use.py --build $(BUILD) cluster=$(DONT_USE_DIR)/case/flop_sizes.def > $(DONT_USE_DIR)/case/flop_sizes.log
+	grep '^figure\|^FAIL' $(DONT_USE_DIR)/case/flop_sizes.log
+	grep -qxF 'FAIL dont_use cluster: g_slot\[0\].u_adder.partial\[0\]$$_DFF_P_ is SDFHx2_ASAP7_75t_R, barred by SDF* (named), where the scan swap placed SDFHx1_ASAP7_75t_R' \
+	  $(DONT_USE_DIR)/case/flop_sizes.log
+	grep -qxF 'FAIL dont_use cluster: spare_g000_flop_0 is SDFHx4_ASAP7_75t_R, barred by SDF* (named), where the spare groups place SDFHx1_ASAP7_75t_R' \
+	  $(DONT_USE_DIR)/case/flop_sizes.log
+	head -n 2000 $(DONT_USE_CASE_DEF) > $(DONT_USE_DIR)/case/cut_off.def
+	! python3 scripts/check_dont_use.py --build $(BUILD) cluster=$(DONT_USE_DIR)/case/cut_off.def > $(DONT_USE_DIR)/case/cut_off.log
+	grep '^figure\|^FAIL' $(DONT_USE_DIR)/case/cut_off.log
+	grep -q '^FAIL dont_use cluster: .*/cut_off.def: [0-9]* components read, [0-9]* declared$$' $(DONT_USE_DIR)/case/cut_off.log
+	@echo "check-dont-use-case: the check failed on every case as expected"
+
 # Flat timing of the tops with the four clusters as routed netlists and SPEF
 #
 # make flat-timing-top_a   SS and FF, func and shift, of outline A

@@ -1,4 +1,5 @@
 # After the clock tree
+source [file join [file dirname [info script]] dont_use.tcl]
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 

@@ -18,6 +18,7 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $lib
   }
 }
+source [file join [file dirname [info script]] dont_use.tcl]
 read_db $::env(STAGE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -66,6 +67,11 @@ foreach inst [get_cells *] {
     continue
   }
   if {[regexp {^(DECAP|FILLER|TAP|ICG)} $master] || [regexp {^(clkbuf|clkload|clknet)} [get_full_name $inst]]} {
+    continue
+  }
+
+  # Dont-use twins stay out
+  if {[get_property [lindex [get_lib_cells */[regsub {_SL$} $master {_L}]] 0] dont_use]} {
     continue
   }
   set slack 1e9

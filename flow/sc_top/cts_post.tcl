@@ -1,4 +1,5 @@
 # After the clock tree of the top
+source [file join [file dirname [file dirname [file normalize [info script]]]] dont_use.tcl]
 source [file join [file dirname [file dirname [file normalize [info script]]]] cts_post.tcl]
 
 # Holds from the reset pins

@@ -1,4 +1,5 @@
 # Ahead of detailed placement of sc_top
+source [file join [file dirname [file dirname [file normalize [info script]]]] dont_use.tcl]
 source [file join [file dirname [info script]] tie_nets.tcl]
 
 # Nets behind test_mode
