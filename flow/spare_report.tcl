@@ -1,9 +1,15 @@
-# Spare cells of a level: place list, use by a metal-only change, and reach
+# Spare cells of a level: place list, use by a metal-only change, ties and reach
 
 read_db $::env(STAGE_ODB)
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach name {SPARE_GROUP_CELLS SPARE_REACH SPARE_TIE_FANOUT SPARE_TIE_DISTANCE SPARE_SHARE_MIN SPARE_SHARE_MAX} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    utl::error FLW 1050 "$name is not set to a number"
+  }
+}
 set expected $::env(SPARE_GROUP_CELLS)
+set reach $::env(SPARE_REACH)
 
 # Spare roles that each gate kind of a change file can take
 set kind_roles {
@@ -84,6 +90,7 @@ if {[info exists ::env(SPARE_BASE_CSV)] && $::env(SPARE_BASE_CSV) ne ""} {
 set groups {}
 set rows {}
 set gate_spares {}
+set faulty {}
 set faults 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -107,6 +114,7 @@ foreach inst [$block getInsts] {
     if {[$mterm getIoType] eq "INPUT"} {
       if {$net eq "NULL"} {
         utl::warn FLW 981 "$name/$pin is open"
+        dict set faulty $name 1
         incr faults
       } elseif {$pin eq "CLK"} {
         if {[$net getSigType] ne "CLOCK"} {
@@ -128,6 +136,9 @@ foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst eco_gate]
   if {$property eq "NULL"} {
     set use free
+    if {[llength $wired] > 0} {
+      dict set faulty $name 1
+    }
     foreach {direction pin net} $wired {
       if {$direction eq "input"} {
         utl::warn FLW 983 "$name/$pin is on $net, not on its tie"
@@ -222,49 +233,203 @@ if {[info exists base_file]} {
   }
 }
 
-set centers {}
 dict for {group members} $groups {
   if {[llength $members] != $expected} {
     utl::warn FLW 985 "$group has [llength $members] cells, not $expected"
     incr faults
   }
-  set x 0.0
-  set y 0.0
-  foreach inst $members {
-    lassign [$inst getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x}]
-    set y [expr {$y + $inst_y}]
-  }
-  lappend centers [list $group [expr {$x / [llength $members] / $units}] [expr {$y / [llength $members] / $units}]]
 }
-if {[llength $centers] == 0} {
+if {[dict size $groups] == 0} {
   utl::error FLW 986 "no spare groups in $::env(STAGE_ODB)"
 }
 
-# Farthest register from a group, Manhattan, centre to centre
-set farthest 0.0
-set farthest_name ""
+proc pin_distance {first second} {
+  lassign [$first getAvgXY] found first_x first_y
+  lassign [$second getAvgXY] found second_x second_y
+  return [expr {(abs($first_x - $second_x) + abs($first_y - $second_y)) / $::units}]
+}
+
+# Ties
+# Each group's tie cell alone drives its net, and holds at most
+# SPARE_TIE_FANOUT inputs, each within SPARE_TIE_DISTANCE um of its output
+# pin. The wire figure is the net's routed length.
+set tie_fanout {0 -}
+set tie_distance {0.0 -}
+set tie_wire {0.0 -}
+foreach group [lsort [dict keys $groups]] {
+  set tie [$block findInst ${group}_tie_lo]
+  set net [$block findNet ${group}_zero]
+  if {$tie eq "NULL" || $net eq "NULL"} {
+    utl::warn FLW 1051 "$group has no tie cell ${group}_tie_lo or no net ${group}_zero"
+    incr faults
+    continue
+  }
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend drivers $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || [[lindex $drivers 0] getInst] ne $tie || [llength [$net getBTerms]] > 0} {
+    utl::warn FLW 1051 "${group}_zero is not driven by ${group}_tie_lo alone"
+    incr faults
+    continue
+  }
+  set output [lindex $drivers 0]
+  if {[llength $loads] > $::env(SPARE_TIE_FANOUT)} {
+    utl::warn FLW 1052 "${group}_tie_lo holds [llength $loads] inputs, more than $::env(SPARE_TIE_FANOUT)"
+    incr faults
+  }
+  if {[llength $loads] > [lindex $tie_fanout 0]} {
+    set tie_fanout [list [llength $loads] ${group}_zero]
+  }
+  foreach iterm $loads {
+    set distance [pin_distance $output $iterm]
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$distance > $::env(SPARE_TIE_DISTANCE)} {
+      utl::warn FLW 1053 [format "%s is %.1f um from its tie ${group}_tie_lo, more than %s um" $pin $distance $::env(SPARE_TIE_DISTANCE)]
+      incr faults
+    }
+    if {$distance > [lindex $tie_distance 0]} {
+      set tie_distance [list $distance $pin]
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$wire getLength] / $units > [lindex $tie_wire 0]} {
+    set tie_wire [list [expr {[$wire getLength] / $units}] ${group}_zero]
+  }
+}
+
+# Clock port of a clock net, back through the tree's buffers and gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
+}
+
+# Free cells by kind, the flops by the port of their clock, in buckets of
+# 10 um
+set bucket 10.0
+set kind_cells {}
+set kind_buckets {}
+set changed 0
+foreach group [dict keys $groups] {
+  foreach inst [dict get $groups $group] {
+    regexp {^spare_g\d+_(.+)$} [$inst getName] -> role
+    if {[odb::dbStringProperty_find $inst eco_gate] ne "NULL"} {
+      set changed 1
+      continue
+    }
+    if {![dict exists $role_kind $role] || [dict exists $faulty [$inst getName]]} {
+      continue
+    }
+    set kind [dict get $role_kind $role]
+    if {$kind eq "flop"} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set kind flop:[expr {$clock_net eq "NULL" ? "" : [clock_port $clock_net]}]
+    }
+    lassign [center $inst] x y
+    dict lappend kind_cells $kind [list $x $y [$inst getName]]
+    dict lappend kind_buckets $kind,[expr {int(floor($x / $bucket))}],[expr {int(floor($y / $bucket))}] [list $x $y [$inst getName]]
+  }
+}
+
+proc nearest_cell {kind x y} {
+  set best {1e9 -}
+  set span [expr {int(ceil($::reach / $::bucket))}]
+  set i [expr {int(floor($x / $::bucket))}]
+  set j [expr {int(floor($y / $::bucket))}]
+  for {set di -$span} {$di <= $span} {incr di} {
+    for {set dj -$span} {$dj <= $span} {incr dj} {
+      set key $kind,[expr {$i + $di}],[expr {$j + $dj}]
+      if {![dict exists $::kind_buckets $key]} {
+        continue
+      }
+      foreach cell [dict get $::kind_buckets $key] {
+        set distance [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
+        if {$distance < [lindex $best 0]} {
+          set best [list $distance [lindex $cell 2]]
+        }
+      }
+    }
+  }
+  if {[lindex $best 0] <= $::reach || ![dict exists $::kind_cells $kind]} {
+    return $best
+  }
+  foreach cell [dict get $::kind_cells $kind] {
+    set distance [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance [lindex $cell 2]]
+    }
+  }
+  return $best
+}
+
+# Reach
+# Every register must have a free spare of each kind within SPARE_REACH um,
+# centre to centre as the metal-only stage measures a leg, and a free flop
+# on its own clock. A layout that carries a change reports the registers
+# that its change left farther from some kind, without failing: the stage
+# checks the legs of what it used, and the spares left serve the next one.
+set kinds [lsort -unique [dict values $role_kind]]
 set registers 0
+set beyond 0
+set farthest {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDFH|DFF|DHL|DLL)} $master] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr registers
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  set nearest 1e9
-  foreach center $centers {
-    lassign $center group group_x group_y
-    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
+  lassign [center $inst] x y
+  set clock_iterm [$inst findITerm CLK]
+  set clock [expr {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" ? "" : [clock_port [$clock_iterm getNet]]}]
+  foreach kind $kinds {
+    set key [expr {$kind eq "flop" ? "flop:$clock" : $kind}]
+    lassign [nearest_cell $key $x $y] distance cell
+    if {![dict exists $farthest $key] || $distance > [lindex [dict get $farthest $key] 0]} {
+      dict set farthest $key [list $distance [$inst getName]]
     }
-  }
-  if {$nearest > $farthest} {
-    set farthest $nearest
-    set farthest_name [$inst getName]
+    if {$distance > $reach} {
+      incr beyond
+      set text [expr {$cell eq "-" ? "no free $key" : [format "nearest free %s %s at %.1f um" $key $cell $distance]}]
+      if {$changed} {
+        utl::warn FLW 1054 "register [$inst getName]: $text, beyond the reach of $reach um after the change"
+      } else {
+        utl::warn FLW 1055 "register [$inst getName]: $text, beyond the reach of $reach um"
+        incr faults
+      }
+    }
   }
 }
 
@@ -299,9 +464,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "figure spare_groups %d" [dict size $groups]]
 puts [format "figure spare_cells %d" [llength $rows]]
-puts [format "figure spare_share_pct %.2f (of %d cells)" [expr {100.0 * [llength $rows] / $cells}] $cells]
+set share [expr {100.0 * [llength $rows] / $cells}]
+if {$share < $::env(SPARE_SHARE_MIN) || $share > $::env(SPARE_SHARE_MAX)} {
+  utl::warn FLW 1056 [format "spare cells are %.2f%% of the level's cells, outside %s to %s%%" $share $::env(SPARE_SHARE_MIN) $::env(SPARE_SHARE_MAX)]
+  incr faults
+}
+puts [format "figure spare_share_pct %.2f (of %d cells)" $share $cells]
 puts [format "figure registers %d" $registers]
-puts [format "figure farthest_register_um %.1f (%s)" $farthest $farthest_name]
+foreach key [lsort [dict keys $farthest]] {
+  lassign [dict get $farthest $key] distance name
+  set value [expr {$distance < 1e9 ? [format %.1f $distance] : "none"}]
+  puts [format "figure farthest_register_%s_um %s (%s)" [string map {: _} $key] $value $name]
+}
+puts [format "figure registers_beyond_reach %d (kind and register pairs past %s um)" $beyond $reach]
+puts [format "figure tie_fanout_max %d (%s)" {*}$tie_fanout]
+puts [format "figure tie_input_um_max %.1f (%s)" {*}$tie_distance]
+puts [format "figure tie_wire_um_max %.1f (%s)" {*}$tie_wire]
 foreach kind [dict keys $kind_roles] {
   set used_count [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
   set free_count [expr {[dict exists $free $kind] ? [dict get $free $kind] : 0}]

@@ -6,10 +6,16 @@ spare gate, and through another wire of length L to the capturing register.
 Gate delays are read from the slow Liberty at 20 ps input slew, as intercept
 and slope over load; wires use the platform's mean signal RC with an Elmore
 term for the distributed part.
+
+Detours timed on routed layouts (flow/spare_detours.tcl) are fitted with a
+line over the distance from the register to the spare cell, the leg that the
+metal-only stage measures, or to the spare's group centre.
 """
 import argparse
+import csv
 import gzip
 import re
+import statistics
 import sys
 
 
@@ -73,6 +79,10 @@ parser.add_argument('--period', type=float, default=952.0)
 parser.add_argument('--uncertainty', type=float, default=30.0)
 parser.add_argument('--share', type=float, default=10.0, help='percent of the period for the detour')
 parser.add_argument('--at', type=float, nargs='*', default=[], help='distances in um to price')
+parser.add_argument('--measured', nargs='*', default=[], help='detour tables written by flow/spare_detours.tcl')
+parser.add_argument('--cell', help='fit only the detours of registers of this cell')
+parser.add_argument('--from', dest='origin', choices=('spare', 'group'), default='spare',
+                    help='distance to the spare cell or to its group centre')
 args = parser.parse_args()
 
 library = f'{args.platform}/lib/NLDM'
@@ -132,3 +142,36 @@ share = args.period * args.share / 100
 print(f'distance for a detour of {args.share:.0f}% of the period ({share:.0f} ps): {solve(share):.0f} um each way')
 for distance in args.at:
     print(f'detour at {distance:.1f} um each way: {detour(distance):.0f} ps')
+
+
+def fit_line(points):
+    """Least-squares intercept and slope."""
+    count = len(points)
+    mean_x = sum(x for x, _ in points) / count
+    mean_y = sum(y for _, y in points) / count
+    spread = sum((x - mean_x) ** 2 for x, _ in points)
+    slope = sum((x - mean_x) * (y - mean_y) for x, y in points) / spread
+    return mean_y - slope * mean_x, slope
+
+
+if args.measured:
+    points = []
+    for path in args.measured:
+        with open(path, newline='') as handle:
+            for row in csv.DictReader(handle):
+                if args.cell is None or row['cell'] == args.cell:
+                    points.append((float(row[f'{args.origin}_um']), float(row['detour_ps'])))
+    if len(points) < 3:
+        sys.exit(f'only {len(points)} measured detours')
+    intercept, slope = fit_line(points)
+    where = 'spare cell' if args.origin == 'spare' else 'group centre'
+    spread = statistics.pstdev([y - intercept - slope * x for x, y in points])
+    print(f'measured: {len(points)} detours{" of " + args.cell if args.cell else ""}, '
+          f'{intercept:.1f} ps + {slope:.2f} ps/um from the {where}, residual sd {spread:.1f} ps')
+    print(f'measured distance for a detour of {args.share:.0f}% of the period ({share:.0f} ps): '
+          f'{(share - intercept) / slope:.1f} um from the {where}')
+    for low in range(0, int(max(x for x, _ in points)) + 1, 5):
+        band = sorted(y for x, y in points if low <= x < low + 5)
+        if band:
+            print(f'measured {low:2d} to {low + 5:2d} um: {len(band):3d} detours, median {statistics.median(band):5.1f} ps, '
+                  f'largest {band[-1]:5.1f} ps')

@@ -2,7 +2,7 @@
 # untouched database the spare report must find it
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
-set spare [$block findInst spare_g002_buf_0]
+set spare [$block findInst spare_g003_buf_0]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 
 lassign [$spare getLocation] x y

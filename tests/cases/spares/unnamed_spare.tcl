@@ -2,7 +2,7 @@
 # net without an eco_gate property: the spare report must name it
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
-set spare [$block findInst spare_g001_nand2_0]
+set spare [$block findInst spare_g001_nand2_1]
 
 $spare setDoNotTouch 0
 [$spare findITerm Y] connect [odb::dbNet_create $block eco_case_nand]
