@@ -2,7 +2,8 @@
 # The change file names each new gate by kind and inputs, and which load pins
 # move onto it. Every gate goes on a free spare of its kind, and only the
 # wiring changes: no cell is added, removed, resized or moved, and fill, ties
-# and the clock tree stay as they are.
+# and the clock tree stay as they are. The start may carry earlier changes,
+# whose gates stay as they are.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
@@ -18,6 +19,7 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $lib
   }
 }
+source $::env(FLOW_DIR)/dont_use.tcl
 read_db $::env(METAL_ECO_START)
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -38,6 +40,45 @@ proc note {text} {
   puts $::report $text
   puts $text
 }
+
+proc slack_text {value} {
+  return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+}
+
+# Gate table: spare, distance and the slack of each changed path, as far as
+# the stage has measured them
+proc slack_table {} {
+  if {[dict size $::chosen] == 0} {
+    return
+  }
+  note ""
+  note [format "%-8s %-20s %6s | %-25s | %-25s | %-25s | %-25s" gate spare um "placed before setup/hold" "placed after" "routed before" "routed after"]
+  foreach name $::gate_order {
+    if {![dict exists $::chosen $name]} {
+      continue
+    }
+    set row [format "%-8s %-20s %6.1f" $name [[dict get $::chosen $name] getName] [dict get $::distances $name]]
+    foreach label {placed_before placed_after routed_before routed_after} {
+      set cell [format "%-25s" -]
+      if {[dict exists $::slacks $name $label]} {
+        set cell [format "%12s %12s" [slack_text [dict get $::slacks $name $label setup]] [slack_text [dict get $::slacks $name $label hold]]]
+      }
+      append row " | $cell"
+    }
+    note $row
+  }
+}
+
+# A failed run ends its report with the table so far and the failing step
+proc stop {id text} {
+  slack_table
+  note "stopped: FLW-$id $text"
+  close $::report
+  utl::error FLW $id $text
+}
+set chosen {}
+set distances {}
+set slacks {}
 
 # Change file
 # Each kind's inputs, all of which a gate must name once
@@ -61,28 +102,28 @@ foreach line [split [read $channel] "\n"] {
     gate {
       lassign $words - name kind
       if {![dict exists $kind_pins $kind]} {
-        utl::error FLW 1001 "line $line_number: unknown kind '$kind'"
+        stop 1001 "line $line_number: unknown kind '$kind'"
       }
       set inputs {}
       set named {}
       foreach word [lrange $words 3 end] {
         if {![regexp {^(\w+)=(reg|gate|pin):(.+)$} $word -> pin type value]} {
-          utl::error FLW 1001 "line $line_number: cannot read '$word'"
+          stop 1001 "line $line_number: cannot read '$word'"
         }
         if {$pin ni [dict get $kind_pins $kind] || $pin in $named} {
-          utl::error FLW 1001 "line $line_number: $kind takes [join [dict get $kind_pins $kind] {, }] once each, not '$pin'"
+          stop 1001 "line $line_number: $kind takes [join [dict get $kind_pins $kind] {, }] once each, not '$pin'"
         }
         if {$type eq "gate" && ![dict exists $gates $value]} {
-          utl::error FLW 1001 "line $line_number: gate $value is not defined above"
+          stop 1001 "line $line_number: gate $value is not defined above"
         }
         lappend named $pin
         lappend inputs $pin $type $value
       }
       if {[llength $named] != [llength [dict get $kind_pins $kind]]} {
-        utl::error FLW 1001 "line $line_number: $kind needs [join [dict get $kind_pins $kind] {, }]"
+        stop 1001 "line $line_number: $kind needs [join [dict get $kind_pins $kind] {, }]"
       }
       if {[dict exists $gates $name]} {
-        utl::error FLW 1001 "line $line_number: gate $name given twice"
+        stop 1001 "line $line_number: gate $name given twice"
       }
       dict set gates $name [dict create kind $kind inputs $inputs]
       lappend gate_order $name
@@ -90,19 +131,19 @@ foreach line [split [read $channel] "\n"] {
     move {
       lassign $words - from reach_pattern
       if {![regexp {^(reg|inst):(.+)$} $from -> from_type from_name]} {
-        utl::error FLW 1001 "line $line_number: cannot read '$from'"
+        stop 1001 "line $line_number: cannot read '$from'"
       }
       set targets {}
       foreach word [lrange $words 3 end] {
         if {![regexp {^(q|qn|same|inverse)=(\w+)$} $word -> polarity target]} {
-          utl::error FLW 1001 "line $line_number: cannot read '$word'"
+          stop 1001 "line $line_number: cannot read '$word'"
         }
         dict set targets $polarity $target
       }
       lappend moves [list $from_type $from_name $reach_pattern $targets $line_number]
     }
     default {
-      utl::error FLW 1001 "line $line_number: unknown edit '[lindex $words 0]'"
+      stop 1001 "line $line_number: unknown edit '[lindex $words 0]'"
     }
   }
 }
@@ -110,7 +151,7 @@ close $channel
 foreach move $moves {
   foreach target [dict values [lindex $move 3]] {
     if {![dict exists $gates $target]} {
-      utl::error FLW 1001 "line [lindex $move 4]: no gate $target"
+      stop 1001 "line [lindex $move 4]: no gate $target"
     }
   }
 }
@@ -153,39 +194,56 @@ foreach inst [$block getInsts] {
 
 proc register_output {name} {
   if {![dict exists $::registers $name] || [llength [dict get $::registers $name]] != 1} {
-    utl::error FLW 1002 "no single register $name"
+    error "no single register $name"
   }
   set inst [lindex [dict get $::registers $name] 0]
   set iterm [$inst findITerm QN]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 1002 "register $name has no QN net"
+    error "register $name has no QN net"
   }
   return $iterm
 }
 
-# A restart on a changed layout would move the pins again
+# Changes already made on the start
+# A gate name stands once in a layout, for the spare report and the nets
+# eco_NAME. A start that holds a gate of this file is therefore a second run
+# of the change, or an earlier change took the name.
+set earlier {}
 foreach inst [$block getInsts] {
-  if {[odb::dbStringProperty_find $inst eco_gate] ne "NULL"} {
-    utl::error FLW 1003 "[$inst getName] already carries a change: the start must be the base layout"
+  set property [odb::dbStringProperty_find $inst eco_gate]
+  if {$property ne "NULL"} {
+    dict set earlier [$property getValue] "on [$inst getName]"
   }
 }
-foreach net [$block getNets] {
-  if {[string match eco_* [$net getName]]} {
-    utl::error FLW 1003 "net [$net getName] is a change's: the start must be the base layout"
+set property [odb::dbStringProperty_find $block eco_gates_left_out]
+if {$property ne "NULL"} {
+  foreach name [$property getValue] {
+    dict set earlier $name "left out"
   }
+}
+foreach name $gate_order {
+  if {[dict exists $earlier $name]} {
+    stop 1003 "gate $name is already in the start layout ([dict get $earlier $name]): the change was made on it before, or an earlier change took the name"
+  }
+  if {[$block findNet eco_$name] ne "NULL"} {
+    stop 1003 "net eco_$name is already in the start layout"
+  }
+}
+if {[dict size $earlier] > 0} {
+  note "the start carries [dict size $earlier] gates of earlier changes"
 }
 
 # Every register the file names, with its line
 foreach name $gate_order {
   foreach {pin type value} [dict get $gates $name inputs] {
     if {$type eq "reg" && [catch {register_output $value} message]} {
-      utl::error FLW 1002 "gate $name: $message"
+      stop 1002 "gate $name: $message"
     }
   }
 }
 foreach move $moves {
   if {[lindex $move 0] eq "reg" && [catch {register_output [lindex $move 1]} message]} {
-    utl::error FLW 1002 "line [lindex $move 4]: $message"
+    stop 1002 "line [lindex $move 4]: $message"
   }
 }
 
@@ -193,6 +251,24 @@ foreach move $moves {
 # and counts as another register's load.
 proc is_scan_pin {iterm} {
   return [expr {[[$iterm getMTerm] getName] in {SI SE}}]
+}
+
+# Patterns have * as their only wildcard and are matched against names as the
+# RTL gives them, without the database's escapes, so that a bus bit
+# (u_combine.bucket[0]*) reads as written.
+proc matches {pattern inst} {
+  set glob [string map [list \\ \\\\ \[ \\\[ \] \\\] ? \\?] $pattern]
+  return [string match $glob [string map {\\ {}} [$inst getName]]]
+}
+
+# A cell named as the RTL gives it, or with the database's escapes
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $name]]
+  }
+  return $inst
 }
 
 # Fan-out classes
@@ -216,7 +292,7 @@ proc reaches {inst pattern} {
     foreach load [input_loads $net] {
       set load_inst [$load getInst]
       if {[is_register $load_inst]} {
-        if {[string match $pattern [$load_inst getName]] && ![is_scan_pin $load]} {
+        if {[matches $pattern $load_inst] && ![is_scan_pin $load]} {
           set matched 1
         } else {
           set other 1
@@ -237,9 +313,9 @@ proc select_loads {net pattern parity found_name} {
   upvar $found_name found
   foreach load [input_loads $net] {
     set inst [$load getInst]
-    set pin "[$inst getName]/[[$load getMTerm] getName]"
+    set pin "[string map {\\ {}} [$inst getName]]/[[$load getMTerm] getName]"
     if {[is_register $inst]} {
-      if {[string match $pattern [$inst getName]] && ![is_scan_pin $load]} {
+      if {[matches $pattern $inst] && ![is_scan_pin $load]} {
         lappend found(move) [list $load $parity]
       }
       continue
@@ -266,9 +342,9 @@ foreach move $moves {
     set net [[register_output $from_name] getNet]
     set names {0 qn 1 q}
   } else {
-    set inst [$block findInst $from_name]
+    set inst [find_cell $from_name]
     if {$inst eq "NULL" || [output_iterm $inst] eq "NULL" || [[output_iterm $inst] getNet] eq "NULL"} {
-      utl::error FLW 1002 "line $line_number: no driving cell $from_name"
+      stop 1002 "line $line_number: no driving cell $from_name"
     }
     set net [[output_iterm $inst] getNet]
     set names {0 same 1 inverse}
@@ -277,18 +353,19 @@ foreach move $moves {
   set found(move) {}
   set found(mixed) {}
   select_loads $net $pattern 0 found
-  if {[llength $found(move)] == 0} {
-    utl::error FLW 1004 "line $line_number: no load of $from_name reaches only $pattern"
+  # A pin that feeds both kinds is left to the check of copies below
+  if {[llength $found(move)] == 0 && [llength $found(mixed)] == 0} {
+    stop 1004 "line $line_number: no load of $from_name reaches only $pattern"
   }
   foreach item $found(move) {
     lassign $item iterm parity
     set polarity [dict get $names $parity]
     if {![dict exists $targets $polarity]} {
-      utl::error FLW 1004 "line $line_number: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads the $polarity polarity of $from_name, which the move gives no gate"
+      stop 1004 "line $line_number: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads the $polarity polarity of $from_name, which the move gives no gate"
     }
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[dict exists $planned_lines $pin_name]} {
-      utl::error FLW 1004 "line $line_number: $pin_name is moved by line [dict get $planned_lines $pin_name] already"
+      stop 1004 "line $line_number: $pin_name is moved by line [dict get $planned_lines $pin_name] already"
     }
     dict set planned_lines $pin_name $line_number
     lappend planned [list $iterm [dict get $targets $polarity] $line_number]
@@ -303,7 +380,7 @@ foreach move $moves {
 set handled {}
 foreach move $moves {
   if {[lindex $move 0] eq "inst"} {
-    lappend handled "[lindex $move 1] [lindex $move 2]"
+    lappend handled "[string map {\\ {}} [lindex $move 1]] [lindex $move 2]"
   }
 }
 foreach item $mixed_pins {
@@ -311,7 +388,7 @@ foreach item $mixed_pins {
   set inst_name [lindex [split $pin /] 0]
   set pattern [lindex [lindex $moves [lsearch -index 4 $moves $line_number]] 2]
   if {"$inst_name $pattern" ni $handled} {
-    utl::error FLW 1005 "line $line_number: $pin feeds both the moved and other registers, and the change does not copy it"
+    stop 1005 "line $line_number: $pin feeds both the moved and other registers, and the change does not copy it"
   }
   note "mixed $pin (line $line_number), handled by the change file"
 }
@@ -344,7 +421,12 @@ foreach name $gate_order {
 }
 set gate_order [lmap name $gate_order {expr {[dict exists $needed $name] ? $name : [continue]}}]
 if {[llength $left_out] > 0} {
-  odb::dbStringProperty_create $block eco_gates_left_out [join $left_out " "]
+  set property [odb::dbStringProperty_find $block eco_gates_left_out]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block eco_gates_left_out [join $left_out " "]
+  } else {
+    $property setValue [join [concat [$property getValue] $left_out] " "]
+  }
 }
 
 # Pins of the start layout on each changed path
@@ -360,7 +442,7 @@ proc worst_slack {pins corner delay} {
   foreach pin $pins {
     set sta_pin [get_pins -quiet $pin]
     if {[llength $sta_pin] == 0} {
-      utl::error FLW 1006 "no pin $pin in the timer"
+      stop 1006 "no pin $pin in the timer"
     }
     foreach path [find_timing_paths -through $sta_pin -path_delay $delay -corner $corner -group_path_count 1] {
       set slack [get_property $path slack]
@@ -389,7 +471,6 @@ proc path_slacks {label} {
   }
 }
 set gate_pins {}
-set slacks {}
 
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
@@ -445,23 +526,19 @@ proc is_free {inst group} {
   return 1
 }
 
-set group_centers {}
+set groups {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
-    dict lappend group_members $group [center $inst]
+    dict set groups $group 1
   }
 }
-dict for {group points} $group_members {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  dict set group_centers $group [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
+set groups [lsort [dict keys $groups]]
 
 # Anchors: the cells each gate joins, other than new gates
+proc anchor {inst} {
+  return [concat [center $inst] [list [string map {\\ {}} [$inst getName]]]]
+}
+
 proc source_net {type value} {
   switch -- $type {
     reg {
@@ -469,9 +546,9 @@ proc source_net {type value} {
     }
     pin {
       lassign [split $value /] inst_name pin
-      set inst [[ord::get_db_block] findInst $inst_name]
+      set inst [find_cell $inst_name]
       if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-        utl::error FLW 1002 "no net on pin $value"
+        stop 1002 "no net on pin $value"
       }
       return [[$inst findITerm $pin] getNet]
     }
@@ -498,21 +575,23 @@ foreach name $gate_order {
     }
     set driver [net_driver_inst [source_net $type $value]]
     if {$driver ne "NULL"} {
-      dict lappend anchors $name [center $driver]
+      dict lappend anchors $name [anchor $driver]
     }
   }
 }
 foreach item $planned {
   lassign $item iterm target
-  dict lappend anchors $target [center [$iterm getInst]]
+  dict lappend anchors $target [anchor [$iterm getInst]]
 }
 
 # Choice of spares
-# The nearest group with a free cell of the kind, measured from the mean of
-# the cells the gate joins. Gates choose from the loads back, move by move in
-# the file's order: a gate then counts the spares already chosen for the
-# gates it drives, and those of its own inputs where chosen, so that a chain
-# stays together.
+# Each gate takes the free spare of its kind whose longest leg, to any cell
+# the gate joins, is shortest, and that leg is its distance. A spare midway
+# between inputs far apart is then as far as the wire it adds, not as near
+# as their mean. Gates choose from the loads back, move by move in the
+# file's order: a gate then counts the spares already chosen for the gates
+# it drives, and those of its own inputs where chosen, so that a chain stays
+# together and each of its legs is measured.
 set choice_order {}
 foreach move $moves {
   set queue [lsort -unique [dict values [lindex $move 3]]]
@@ -536,60 +615,67 @@ foreach name $gate_order {
   }
 }
 
-set chosen {}
 set far {}
 set used_cells {}
 foreach name $choice_order {
   set kind [dict get $gates $name kind]
   if {![dict exists $roles $kind]} {
-    utl::error FLW 1001 "gate $name: unknown kind $kind"
+    stop 1001 "gate $name: unknown kind $kind"
   }
   set points [dict get $anchors $name]
   foreach {pin type value} [dict get $gates $name inputs] {
     if {$type eq "gate" && [dict exists $chosen $value]} {
-      lappend points [center [dict get $chosen $value]]
+      lappend points [anchor [dict get $chosen $value]]
     }
   }
   foreach other $gate_order {
     foreach {pin type value} [dict get $gates $other inputs] {
       if {$type eq "gate" && $value eq $name && [dict exists $chosen $other]} {
-        lappend points [center [dict get $chosen $other]]
+        lappend points [anchor [dict get $chosen $other]]
       }
     }
   }
   if {[llength $points] == 0} {
-    utl::error FLW 1007 "gate $name joins no placed cell"
+    stop 1007 "gate $name joins no placed cell"
   }
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  set x [expr {$x / [llength $points]}]
-  set y [expr {$y / [llength $points]}]
-  set candidates {}
-  dict for {group group_center} $group_centers {
-    lassign $group_center group_x group_y
+
+  # Longest leg, then the sum of legs
+  set best {}
+  foreach group $groups {
     foreach role [dict get $roles $kind] {
       set inst [$block findInst ${group}_$role]
-      if {$inst ne "NULL" && [$inst getName] ni $used_cells && [is_free $inst $group]} {
-        lappend candidates [list [expr {abs($group_x - $x) + abs($group_y - $y)}] $inst $group]
-        break
+      if {$inst eq "NULL" || [$inst getName] in $used_cells || ![is_free $inst $group]} {
+        continue
+      }
+      lassign [center $inst] x y
+      set longest 0.0
+      set total 0.0
+      set farthest ""
+      foreach point $points {
+        lassign $point point_x point_y point_name
+        set leg [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        set total [expr {$total + $leg}]
+        if {$leg >= $longest} {
+          set longest $leg
+          set farthest $point_name
+        }
+      }
+      if {[llength $best] == 0 || $longest < [lindex $best 0] || ($longest == [lindex $best 0] && $total < [lindex $best 1])} {
+        set best [list $longest $total $inst $farthest]
       }
     }
   }
-  if {[llength $candidates] == 0} {
-    utl::error FLW 1008 "gate $name: no free spare $kind left"
+  if {[llength $best] == 0} {
+    stop 1008 "gate $name: no free spare $kind left"
   }
-  lassign [lindex [lsort -real -index 0 $candidates] 0] distance inst group
+  lassign $best distance total inst farthest
   dict set chosen $name $inst
   dict set distances $name $distance
   lappend used_cells [$inst getName]
   if {$distance > $reach} {
     lappend far $name
   }
-  note [format "gate %-8s %-5s on %-20s %5.1f um from its cells at (%.1f, %.1f)" $name $kind [$inst getName] $distance $x $y]
+  note [format "gate %-8s %-5s on %-20s %5.1f um to its farthest cell, %s" $name $kind [$inst getName] $distance $farthest]
 }
 
 # Edits
@@ -614,7 +700,7 @@ foreach name $gate_order {
   foreach {pin type value} [dict get $gates $name inputs] {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} {
-      utl::error FLW 1001 "gate $name: [[$inst getMaster] getName] has no input $pin"
+      stop 1001 "gate $name: [[$inst getMaster] getName] has no input $pin"
     }
     if {$type eq "gate"} {
       set source [$block findNet eco_$value]
@@ -639,17 +725,23 @@ foreach item $planned {
 note "pins moved: [llength $planned]"
 
 # Placement wires
-# A spare beyond the reach stands only if its paths keep the margin.
+# A spare beyond the reach stands only if its paths keep the margin. Every
+# such gate is judged before the stage stops, so that its message names all.
 estimate_parasitics -placement
 path_slacks placed_after
+set short {}
 foreach name $far {
   report_checks -through [get_pins [dict get $gate_pins $name]] -path_delay max -corner slow -fields {slew cap fanout} -digits 1
   set setup [dict get $slacks $name placed_after setup]
   if {$setup eq "" || $setup < $far_margin} {
-    utl::error FLW 1009 [format "gate %s: no free spare %s within %.0f um (nearest %.1f um, slack %s ps on placement wires against %s)" \
-      $name [dict get $gates $name kind] $reach [dict get $distances $name] $setup $far_margin]
+    lappend short [format "%s (%s, %.1f um, %s ps)" $name [dict get $gates $name kind] [dict get $distances $name] [slack_text $setup]]
+  } else {
+    note [format "gate %s: %.1f um is beyond the reach, taken with %.1f ps on placement wires" $name [dict get $distances $name] $setup]
   }
-  note [format "gate %s: %.1f um is beyond the reach, taken with %.1f ps on placement wires" $name [dict get $distances $name] $setup]
+}
+if {[llength $short] > 0} {
+  stop 1009 [format "no free spare within %.0f um, and less than %s ps of setup on placement wires, for %s" \
+    $reach $far_margin [join $short ", "]]
 }
 
 # Routing
@@ -675,7 +767,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(L
 set overflow [overflow_edges $::env(LEVEL_DIR)/metal_eco_congestion.rpt]
 note "global route overflow: $overflow gcell edges"
 if {$overflow > 0} {
-  utl::error FLW 1010 "the change leaves $overflow gcell edges over capacity"
+  stop 1010 "the change leaves $overflow gcell edges over capacity"
 }
 
 set drc_report $::env(LEVEL_DIR)/metal_eco_drc.rpt
@@ -689,40 +781,32 @@ if {[file exists $drc_report]} {
 set antenna [check_antennas]
 note "router violations $violations, antenna violations $antenna"
 if {$violations > 0 || $antenna > 0} {
-  utl::error FLW 1010 "the change leaves $violations router and $antenna antenna violations"
+  stop 1010 "the change leaves $violations router and $antenna antenna violations"
 }
 
 # Nothing but wiring changed
 set faults [compare_states $start_state [design_state $block] {}]
 if {$faults > 0} {
-  utl::error FLW 1011 "$faults cells other than wiring changed"
+  stop 1011 "$faults cells other than wiring changed"
 }
 
 # Routed timing
 extract metal_eco
 path_slacks routed_after
 set negative 0
-note ""
-note [format "%-8s %-20s %6s | %-25s | %-25s | %-25s | %-25s" gate spare um "placed before setup/hold" "placed after" "routed before" "routed after"]
-foreach name $gate_order {
-  set row [format "%-8s %-20s %6.1f" $name [[dict get $chosen $name] getName] [dict get $distances $name]]
-  foreach label {placed_before placed_after routed_before routed_after} {
-    set cell [format "%-25s" -]
-    if {[dict exists $slacks $name $label]} {
-      set setup [dict get $slacks $name $label setup]
-      set hold [dict get $slacks $name $label hold]
-      set cell [format "%12s %12s" [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}]]
-      if {$label eq "routed_after" && (($setup ne "" && $setup < $::env(METAL_ECO_SETUP_MARGIN)) || ($hold ne "" && $hold < $::env(METAL_ECO_HOLD_MARGIN)))} {
-        incr negative
-      }
+dict for {name labels} $slacks {
+  if {[dict exists $labels routed_after]} {
+    set setup [dict get $labels routed_after setup]
+    set hold [dict get $labels routed_after hold]
+    if {($setup ne "" && $setup < $::env(METAL_ECO_SETUP_MARGIN)) || ($hold ne "" && $hold < $::env(METAL_ECO_HOLD_MARGIN))} {
+      incr negative
     }
-    append row " | $cell"
   }
-  note $row
 }
 if {$negative > 0} {
-  utl::error FLW 1012 "$negative changed paths have setup at SS under $::env(METAL_ECO_SETUP_MARGIN) ps or hold at FF under $::env(METAL_ECO_HOLD_MARGIN) ps"
+  stop 1012 "$negative changed paths have setup at SS under $::env(METAL_ECO_SETUP_MARGIN) ps or hold at FF under $::env(METAL_ECO_HOLD_MARGIN) ps"
 }
+slack_table
 
 # Result, as the flow's fill stage would leave it
 note "nets rerouted: [dict size $touched_nets]"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of a metal-only change: cells of an area in grey, the used spares
-in red, the cells whose pins moved in blue, and the wires of the new nets.
+"""Picture of a metal-only change: cells of an area in grey, the change's
+spares in red, the cells whose pins moved in blue, and the wires of its new
+nets. The area is the one they span, with a margin, unless it is given.
 
-usage: change_picture.py DEF SPARES_CSV X1 Y1 X2 Y2 PNG   (area in um)
+usage: change_picture.py DEF SPARES_CSV CHANGE_FILE PNG [X1 Y1 X2 Y2]   (area in um)
 
 Runs in a Python with the klayout module.
 """
@@ -38,13 +39,24 @@ def components(text, scale):
     return found
 
 
-def change_nets(text, scale):
-    """Wire segments and pins of every net named eco_*"""
+def change_gates(path):
+    gates = set()
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if len(words) >= 2 and words[0] == "gate":
+            gates.add(words[1])
+    if not gates:
+        sys.exit("change_picture: no gate in %s" % path)
+    return gates
+
+
+def change_nets(text, scale, gates):
+    """Wire segments and pins of the nets eco_GATE of the change's gates"""
     section = text[text.index("\nNETS"):text.index("\nEND NETS")]
     segments, pins = [], set()
     for block in re.split(r"\n\s*-\s+", section)[1:]:
         name = block.split()[0]
-        if not name.startswith("eco_"):
+        if not name.startswith("eco_") or name[4:] not in gates:
             continue
         head = block.split("+ ROUTED")[0]
         for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
@@ -62,20 +74,29 @@ def change_nets(text, scale):
 
 
 def main(arguments):
-    if len(arguments) != 7:
+    if len(arguments) not in (4, 8):
         print(__doc__)
         return 2
-    def_path, spares_path = arguments[0], arguments[1]
-    x1, y1, x2, y2 = (float(value) for value in arguments[2:6])
+    def_path, spares_path, change_path, png_path = arguments[:4]
+    gates = change_gates(change_path)
     text = open(def_path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     cells = components(text, scale)
     with open(spares_path) as handle:
-        used = {row["instance"] for row in csv.DictReader(handle) if row.get("use", "free") != "free"}
-    segments, pins = change_nets(text, scale)
+        used = {row["instance"] for row in csv.DictReader(handle) if row.get("use") in gates}
+    segments, pins = change_nets(text, scale, gates)
     if not used or not segments:
         print("change_picture: no used spare or no wire of a new net")
         return 1
+    if len(arguments) == 8:
+        x1, y1, x2, y2 = (float(value) for value in arguments[4:])
+    else:
+        xs = [cells[name][1] for name in used | pins if name in cells]
+        ys = [cells[name][2] for name in used | pins if name in cells]
+        for _, start, end in segments:
+            xs += [start[0], end[0]]
+            ys += [start[1], end[1]]
+        x1, y1, x2, y2 = min(xs) - 5, min(ys) - 5, max(xs) + 5, max(ys) + 5
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -111,8 +132,11 @@ def main(arguments):
     view.set_config("cell-box-visible", "false")
     view.max_hier()
     view.zoom_box(db.DBox(x1, y1, x2, y2))
-    view.save_image(arguments[6], 1200, int(1200 * (y2 - y1) / (x2 - x1)))
-    print("change_picture: %d used spares, %d moved-pin cells, %d wire segments" % (len(used), len(pins & set(cells)) , len(segments)))
+    # Longer side 1200 pixels
+    scale_px = 1200 / max(x2 - x1, y2 - y1)
+    view.save_image(png_path, int(scale_px * (x2 - x1)), int(scale_px * (y2 - y1)))
+    print("change_picture: %d used spares, %d moved-pin cells, %d wire segments, area %.1f %.1f %.1f %.1f um"
+          % (len(used), len(pins & set(cells)), len(segments), x1, y1, x2, y2))
     return 0
 
 

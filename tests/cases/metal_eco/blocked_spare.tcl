@@ -1,9 +1,27 @@
-# Base layout with M1 to M3 blocked over the spare XOR2 that the change takes first
+# Base layout with M1 to M3 blocked over each spare that the case change uses
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set box [[$block findInst spare_g035_xor2] getBBox]
-foreach layer {M1 M2 M3} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+
+set channel [open $::env(CASE_SPARES)]
+set header [split [gets $channel] ","]
+set used {}
+while {[gets $channel line] >= 0} {
+  set fields [split $line ","]
+  if {[lindex $fields [lsearch $header use]] ne "free"} {
+    lappend used [lindex $fields [lsearch $header instance]]
+  }
 }
+close $channel
+if {[llength $used] == 0} {
+  error "no used spare in $::env(CASE_SPARES)"
+}
+
+foreach name $used {
+  set box [[$block findInst $name] getBBox]
+  foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+puts "blocked [llength $used] spares"
 write_db $::env(CASE_OUT)

@@ -9,8 +9,27 @@ lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + [$site getWidth]}] $y
 
-set resized [$block findInst _058645_]
-$resized swapMaster [$db findMaster NOR2x2_ASAP7_75t_R]
+# The gate that drives the moved register, in another drive strength
+set resized [[[$moved findITerm D] getNet] getITerms]
+foreach iterm $resized {
+  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+    set resized [$iterm getInst]
+    break
+  }
+}
+set master [[$resized getMaster] getName]
+set other NULL
+foreach drive {1 2 3 4} {
+  set name [regsub {x[0-9]+(_ASAP7)} $master "x${drive}\\1"]
+  if {$name ne $master && [$db findMaster $name] ne "NULL"} {
+    set other [$db findMaster $name]
+    break
+  }
+}
+if {$other eq "NULL"} {
+  error "no other drive strength of $master"
+}
+$resized swapMaster $other
 
 set filler {}
 foreach inst [$block getInsts] {

@@ -1,2 +1,3 @@
-# Drop the copy of the bit-0 stage-4 load gate: its bucket loads stay on the old gate
-/^move inst:_058645_ /d
+# Narrow the move of bucket bit 0 to slot 0: the gate that forms bit 0 feeds
+# the buckets of every slot, and the file copies none of it
+s/^\(move reg:stage_block\[4\]\[4\] u_combine\.bucket\)\*/\1[0]*/
