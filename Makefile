@@ -110,7 +110,7 @@ $(1)_flow := $$(patsubst flow/%/config.mk,%,$$($(1)_config))
 $(1): $(1)-final $(1)-spares
 $(1)-synth: $$($(1)_dir)/synth.v
 
-$$($(1)_dir)/synth.sum: $$($(1)_rtl) $$($(1)_sdc) $$($(1)_box_libs) tools/synth.tcl tools/tools.mk FORCE
+$$($(1)_dir)/synth.sum: $$($(1)_rtl) $$($(1)_sdc) $$($(1)_box_libs) tools/synth.tcl tools/tools.mk flow/dont_use.txt FORCE
 	$$(call sum_file,$$($(1)_macros) $$($(1)_boxes) $$(DONT_USE) $$(SYNTH_VT))
 
 $(if $($(1)_synth_from),,$$($(1)_dir)/synth.v: $$($(1)_dir)/synth.sum
@@ -124,7 +124,7 @@ endef
 define stage_rules
 $(1)-$(2): $$($(1)_dir)/$(2).odb
 
-$$($(1)_dir)/$(2).sum: $$($(1)_dir)/$(previous_$(2)) $$($(1)_config) tools/tools.mk \
+$$($(1)_dir)/$(2).sum: $$($(1)_dir)/$(previous_$(2)) $$($(1)_config) tools/tools.mk flow/dont_use.txt flow/dont_use.tcl \
     $$($(1)_sdc) $$(call $(2)_scripts,$$($(1)_flow)) FORCE
 	$$(call sum_file,$$($(1)_vars) $(if $(filter final,$(2)),$$(GDS_TIME)))
 
@@ -176,7 +176,7 @@ ECO_SETTINGS := ECO_SETUP_MARGIN=15 ECO_SETUP_FLOOR=10 ECO_HOLD_MARGIN=10 ECO_HO
 define eco_rules
 $(1)-eco: $$($(1)_dir)/eco.odb
 
-$$($(1)_dir)/eco.sum: $$($(1)_dir)/route.odb flow/eco.tcl $$($(1)_sdc) tools/tools.mk FORCE
+$$($(1)_dir)/eco.sum: $$($(1)_dir)/route.odb flow/eco.tcl $$($(1)_sdc) tools/tools.mk flow/dont_use.txt flow/dont_use.tcl FORCE
 	$$(call sum_file,$$(ECO_SETTINGS))
 
 $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sum
@@ -191,38 +191,115 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sum
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
 
+# Congestion map of a global route: demand over capacity per gcell, with the
+# router's edges over capacity marked (flow/congestion_map.tcl writes the
+# CSV, scripts/congestion_map.py draws it)
+# congestion_rules: level
+define congestion_rules
+.PHONY: $(1)-congestion-map
+$(1)-congestion-map: $$($(1)_dir)/groute_congestion.png
+
+$$($(1)_dir)/groute_congestion.png $$($(1)_dir)/groute_congestion.csv &: $$($(1)_dir)/groute.odb \
+    flow/congestion_map.tcl scripts/congestion_map.py flow/$$($(1)_flow)/fastroute.tcl
+	STAGE_ODB=$$(abspath $$<) FASTROUTE_TCL=$$(CURDIR)/flow/$$($(1)_flow)/fastroute.tcl \
+	  CONGESTION_CSV=$$(abspath $$($(1)_dir)/groute_congestion.csv).new \
+	  $$(call pnr_script,$$($(1)_dir),flow/congestion_map.tcl,congestion_map)
+	mv $$($(1)_dir)/groute_congestion.csv.new $$($(1)_dir)/groute_congestion.csv
+	python3 scripts/congestion_map.py $$($(1)_dir)/groute_congestion.csv --def $$($(1)_dir)/groute.def \
+	  --lef $$(foreach macro,$$($(1)_macros),$$(PLATFORM_LEF)/$$(macro).lef) $$(if $$($(1)_boxes),$$(BUILD)/cluster/sc_cluster.lef) \
+	  --report $$($(1)_dir)/orfs/reports/asap7/$$($(1)_design)/base/congestion_final.rpt \
+	  --level $(1) --stage groute -o $$($(1)_dir)/groute_congestion.png > $$($(1)_dir)/groute_congestion.log
+	grep '^figure' $$($(1)_dir)/groute_congestion.log
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rules,$(level))))
+
 # Metal-only change on a base layout's spare cells (flow/metal_eco.tcl)
 # The changed database takes the place of the flow's fill result, and the
 # flow's final report and GDS merge go on from it. The reach is the detour of
-# a tenth of the period that the routed spares measured. A spare beyond it
-# stands only if its paths keep 50 ps on placement wires: routing moved a
-# changed path by up to 20 ps from that figure, and sign-off read paths of
-# long wires up to 27 ps below the flow's extraction. Routed, every changed
-# path must keep those 27 ps of setup, and the 3 ps of hold by which sign-off
-# read hold below the ECO stage.
+# a tenth of the period that the routed spares measured, taken along each
+# leg of a gate. A spare beyond it stands only if its paths keep 50 ps on
+# placement wires: routing moved a changed path by up to 20 ps from that
+# figure, and sign-off read paths of long wires up to 27 ps below the flow's
+# extraction. Routed, every changed path must keep those 27 ps of setup, and
+# the 3 ps of hold by which sign-off read hold below the ECO stage.
 METAL_SETTINGS := METAL_ECO_REACH=23 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
 
-# metal_eco_run: level, folder, start, result, other settings
+# Changes
+# A change is made in metal on the final layout of its base level, which may
+# carry earlier changes. NAME_patch changes rtl/, tb/, models/ and designs/
+# (patch -p1, from the repository's root), NAME_eco is the change file and
+# NAME_signoff the change's own sign-off configuration. A release keeps these
+# in eco/ and signoff/, a case in tests/cases/. The change of a second
+# outline may take the synthesis of the first (NAME_synth_from).
+metal_change_base := top_a
+metal_change_patch := tests/cases/metal_change/bucket_bits.patch
+metal_change_eco := tests/cases/metal_change/bucket_bits.eco
+metal_change_signoff := tests/cases/metal_change/sc_top.toml
+
+CHANGES := metal_change
+METAL_LEVELS := $(CHANGES)
+
+# change_settings: change
+# The base's settings, and the base's RTL files taken from the patched copy
+# of the sources, with those that the patch adds
+define change_settings
+$(1)_design := $$($$($(1)_base)_design)
+$(1)_config := $$($$($(1)_base)_config)
+$(1)_sdc := $$($$($(1)_base)_sdc)
+$(1)_macros := $$($$($(1)_base)_macros)
+$(1)_boxes := $$($$($(1)_base)_boxes)
+$(1)_box_views := $$($$($(1)_base)_box_views)
+$(1)_box_libs := $$(addsuffix _slow.lib,$$($(1)_box_views))
+$(1)_vars := $$($$($(1)_base)_vars)
+$(1)_src := $$(BUILD)/$(1)/src
+$(1)_added := $$(filter-out $$(wildcard rtl/*.sv),$$(filter rtl/%.sv,$$(patsubst b/%,%,$$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $$($(1)_patch)))))
+$(1)_rtl := $$(addprefix $$($(1)_src)/,$$($$($(1)_base)_rtl) $$($(1)_added))
+$(1)_change := $$(BUILD)/$(1)/change.eco
+endef
+
+# change_sources: change
+# The design file of the copy names the copied files, so that sign-off reads
+# the changed RTL and testbench. A hunk that does not apply exactly stops.
+define change_sources
+$$($(1)_src)/designs/$$($(1)_design).json: $$($(1)_patch) $$(wildcard rtl/* tb/* models/* designs/*)
+	rm -rf $$($(1)_src) && mkdir -p $$($(1)_src)
+	cp -r rtl tb models designs $$($(1)_src)/
+	patch -d $$($(1)_src) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$($(1)_patch) > $$(BUILD)/$(1)/patch.log
+	sed -i -E 's,"(rtl|tb|models)/,"$$($(1)_src)/\1/,' $$@
+
+$$($(1)_rtl): $$($(1)_src)/designs/$$($(1)_design).json ;
+endef
+
+# metal_eco_run: change, folder, start, result, other settings
 define metal_eco_run
 METAL_ECO_START=$(abspath $(3)) METAL_ECO_ODB=$(abspath $(4)) \
-	  METAL_ECO_CHANGE=$(abspath $($(1)_change)) METAL_ECO_REPORT=$(abspath $(2)/metal_eco.rpt) \
+	  METAL_ECO_CHANGE=$(abspath $($(1)_eco)) METAL_ECO_REPORT=$(abspath $(2)/metal_eco.rpt) \
 	  FLOW_SDC=$(abspath $($(1)_sdc)) FLOW_HOME=$(FLOW_HOME) FASTROUTE_TCL=$(abspath flow/$($(1)_flow)/fastroute.tcl) \
 	  METAL_ECO_SLOW_LIBS='$(foreach macro,$($(1)_macros),$(abspath $(PLATFORM_LIB)/$(macro).lib)) $(abspath $(addsuffix _slow.lib,$($(1)_box_views)))' \
 	  METAL_ECO_FAST_LIBS='$(foreach macro,$($(1)_macros),$(abspath $(PLATFORM_LIB)/$(macro).lib)) $(abspath $(addsuffix _fast.lib,$($(1)_box_views)))' \
 	  $(METAL_SETTINGS) $(5) $(call pnr_script,$(2),flow/metal_eco.tcl,metal_eco)
 endef
 
-# metal_rules: level
+# metal_rules: change
 define metal_rules
 $(1): $(1)-synth
 $(1)-final: $$($(1)_dir)/final.odb
 $(1)_base_results := $$(BUILD)/$$($(1)_base)/orfs/results/asap7/$$($(1)_design)/base
+$(if $($(1)_synth_from),
+$$($(1)_dir)/synth.v: $$(BUILD)/$$($(1)_synth_from)/synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+# The change files of the layout, earlier changes first, for the spare report
+$$($(1)_change): $$($$($(1)_base)_change) $$($(1)_eco)
+	@mkdir -p $$(@D)
+	cat $$^ > $$@
 
-$$($(1)_dir)/final.sum: $$(BUILD)/$$($(1)_base)/final.odb $$($(1)_change) flow/metal_eco.tcl flow/metal_eco_check.tcl \
+$$($(1)_dir)/final.sum: $$(BUILD)/$$($(1)_base)/final.odb $$($(1)_eco) flow/metal_eco.tcl flow/metal_eco_check.tcl \
     $$($(1)_sdc) flow/$$($(1)_flow)/fastroute.tcl $$($(1)_config) tools/tools.mk scripts/gds_stamp.py FORCE
 	$$(call sum_file,$$(METAL_SETTINGS) $$($(1)_vars) $$(GDS_TIME))
 
-$$($(1)_dir)/final.odb: $$($(1)_dir)/final.sum $$(cluster_views)
+$$($(1)_dir)/final.odb: $$($(1)_dir)/final.sum $$(foreach view,$$($(1)_box_views),$$(view).lef $$(view)_slow.lib $$(view)_fast.lib)
 	@mkdir -p $$($(1)_results)
 	for name in 5_route 6_1_fill 6_final; do cp $$($(1)_base_results)/6_final.sdc $$($(1)_results)/$$$$name.sdc; done
 	$$(call metal_eco_run,$(1),$$($(1)_dir),$$(BUILD)/$$($(1)_base)/final.odb,$$($(1)_results)/6_1_fill.odb)
@@ -231,67 +308,117 @@ $$($(1)_dir)/final.odb: $$($(1)_dir)/final.sum $$(cluster_views)
 	cp $$($(1)_results)/6_final.odb $$@
 	STAGE_ODB=$$(abspath $$@) STAGE_DEF=$$(abspath $$($(1)_dir)/final.def) \
 	  $$(call pnr_script,$$($(1)_dir),flow/save_def.tcl,final_def)
-	PICTURE_LEFS='$$(abspath $$(BUILD)/cluster/sc_cluster.lef)' \
+	PICTURE_LEFS='$$(abspath $$(addsuffix .lef,$$($(1)_box_views)))' \
 	  $$(call picture,$$($(1)_dir),$$($(1)_dir)/final.def,$$($(1)_dir)/final.png)
 endef
-$(foreach level,$(METAL_LEVELS),$(eval $(call metal_rules,$(level))))
 
-# Close view of the change: used spares, the cells whose pins moved and the
-# new nets' wires, over the combine's corner of the band (um)
-CHANGE_AREA := 0 275 50 335
-$(foreach level,$(METAL_LEVELS),$(BUILD)/$(level)/change.png): $(BUILD)/%/change.png: \
+$(foreach change,$(CHANGES),$(eval $(call change_settings,$(change))))
+$(foreach change,$(CHANGES),$(eval $(call level_rules,$(change))))
+$(foreach change,$(CHANGES),$(eval $(call change_sources,$(change))))
+$(foreach change,$(CHANGES),$(eval $(call metal_rules,$(change))))
+$(foreach change,$(CHANGES),$(eval $(call report_rules,$(change),final)))
+
+# Close view of each change: its used spares, the cells whose pins moved and
+# its new nets' wires, over the area they span
+$(foreach change,$(CHANGES),$(BUILD)/$(change)/change.png): $(BUILD)/%/change.png: \
     $(BUILD)/%/final.odb $(BUILD)/%/spares.csv scripts/change_picture.py
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/change_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/spares.csv $(CHANGE_AREA) $@
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/change_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/spares.csv $($*_eco) $@
 
-# The metal-only stage must stop on each fault of tests/cases/metal_eco: a
-# spare beyond the reach, a start that already carries the change, overflow,
-# a router violation, too little setup on a changed path, a gate that feeds
+# Sign-off of each change by its own configuration, on this build folder
+.PHONY: $(addsuffix -signoff,$(CHANGES))
+$(addsuffix -signoff,$(CHANGES)): %-signoff: % $(BUILD)/%/final.rpt $(BUILD)/cluster/sc_cluster_typical.lib
+	signoff run $($*_signoff) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+# The case change on outline A: made in metal alone, with the stage's checks,
+# the spare report and the final report, and the stitched netlist of its
+# layout equal to the patched RTL
+.PHONY: change-case
+change-case: metal_change $(BUILD)/metal_change/final.rpt $(BUILD)/metal_change/change.png equivalence-metal_change
+	@echo "change-case: the case change was made in metal on $(metal_change_base) and equals its patched RTL"
+
+# The metal-only stage must stop on each fault of tests/cases/metal_eco, made
+# on the case change's base layout or on its result: spares beyond the reach,
+# a gate whose inputs lie far apart, a second run of the change, overflow, a
+# router violation, too little setup on a changed path, a gate that feeds
 # both kinds of register left uncopied, a gate input left unnamed, and cells
-# that moved
+# that moved. A failed run's report ends with the failing step. A second
+# change on the result must pass, spare report included.
 metal_case_dir = $(BUILD)/cases/metal_eco
-metal_case_start = $(BUILD)/base_a/final.odb
+metal_case_start = $(BUILD)/$(metal_change_base)/final.odb
+metal_case_result = $(BUILD)/metal_change/final.odb
 
 .PHONY: metal-eco-case
-metal-eco-case: $(BUILD)/base_a/final.odb $(BUILD)/top_a/final.odb flow/metal_eco.tcl flow/metal_eco_check.tcl \
-    $(wildcard tests/cases/metal_eco/*)
-	rm -rf $(metal_case_dir) && mkdir -p $(addprefix $(metal_case_dir)/,far rerun overflow blocked slack copy input cells)
-	! $(call metal_eco_run,top_a,$(metal_case_dir)/far,$(metal_case_start),$(metal_case_dir)/far/result.odb,METAL_ECO_FAR_MARGIN=1000)
-	grep -q 'FLW-1009.*: no free spare [a-z0-9]* within 23 um (nearest' $(metal_case_dir)/far/metal_eco.log
-	! $(call metal_eco_run,top_a,$(metal_case_dir)/rerun,$(BUILD)/top_a/final.odb,$(metal_case_dir)/rerun/result.odb)
-	grep -q 'FLW-1003.*already carries a change' $(metal_case_dir)/rerun/metal_eco.log
-	! $(call metal_eco_run,top_a,$(metal_case_dir)/overflow,$(metal_case_start),$(metal_case_dir)/overflow/result.odb,\
+metal-eco-case: $(metal_case_start) $(metal_case_result) $(BUILD)/metal_change/spares.csv $(metal_change_change) \
+    flow/metal_eco.tcl flow/metal_eco_check.tcl $(wildcard tests/cases/metal_eco/*)
+	rm -rf $(metal_case_dir) && mkdir -p $(addprefix $(metal_case_dir)/,far spread rerun second overflow blocked slack copy input cells)
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/far,$(metal_case_start),$(metal_case_dir)/far/result.odb,METAL_ECO_FAR_MARGIN=1000)
+	grep -q 'FLW-1009 no free spare within 23 um, and less than 1000 ps of setup on placement wires, for ' $(metal_case_dir)/far/metal_eco.log
+	far=$$(awk '$$1 == "gate" && $$7 == "um" && $$6 > 23' $(metal_case_dir)/far/metal_eco.rpt | wc -l); \
+	  named=$$(grep '^stopped: FLW-1009 ' $(metal_case_dir)/far/metal_eco.rpt | grep -o ' ps)' | wc -l); \
+	  echo "far: $$far gates beyond the reach, $$named named"; test $$far -ge 2 -a $$named -eq $$far
+	grep -q '^gate  *spare  *um | placed before' $(metal_case_dir)/far/metal_eco.rpt
+	tail -n 1 $(metal_case_dir)/far/metal_eco.rpt | grep -q '^stopped: FLW-1009 '
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/spread,$(metal_case_start),$(metal_case_dir)/spread/result.odb,\
+	  METAL_ECO_FAR_MARGIN=1000 METAL_ECO_CHANGE=$(abspath tests/cases/metal_eco/far_inputs.eco))
+	grep -Eq 'FLW-1009 .*spread \(xor2, [1-9][0-9]{2}\.[0-9] um' $(metal_case_dir)/spread/metal_eco.log
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/rerun,$(metal_case_result),$(metal_case_dir)/rerun/result.odb)
+	grep -q 'FLW-1003 gate .* is already in the start layout' $(metal_case_dir)/rerun/metal_eco.log
+	$(call metal_eco_run,metal_change,$(metal_case_dir)/second,$(metal_case_result),$(metal_case_dir)/second/result.odb,\
+	  METAL_ECO_CHANGE=$(abspath tests/cases/metal_eco/second_change.eco))
+	grep -q '^the start carries [1-9][0-9]* gates of earlier changes' $(metal_case_dir)/second/metal_eco.rpt
+	cat $(metal_change_change) tests/cases/metal_eco/second_change.eco > $(metal_case_dir)/second/change.eco
+	STAGE_ODB=$(abspath $(metal_case_dir)/second/result.odb) SPARE_CSV=$(abspath $(metal_case_dir)/second/spares.csv) \
+	  $(call spare_settings,metal_change) SPARE_CHANGE_FILE=$(abspath $(metal_case_dir)/second/change.eco) \
+	  SPARE_BASE_CSV=$(abspath $(BUILD)/metal_change/spares.csv) \
+	  $(call pnr_script,$(metal_case_dir)/second,flow/spare_report.tcl,spare_report)
+	grep -q '^figure spare_faults 0$$' $(metal_case_dir)/second/spare_report.log
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/overflow,$(metal_case_start),$(metal_case_dir)/overflow/result.odb,\
 	  FASTROUTE_TCL=$(abspath tests/cases/metal_eco/no_capacity.tcl))
 	grep -q 'FLW-1010.*gcell edges over capacity' $(metal_case_dir)/overflow/metal_eco.log
 	CASE_IN=$(abspath $(metal_case_start)) CASE_OUT=$(abspath $(metal_case_dir)/blocked/start.odb) \
+	  CASE_SPARES=$(abspath $(BUILD)/metal_change/spares.csv) \
 	  $(call pnr_script,$(metal_case_dir)/blocked,tests/cases/metal_eco/blocked_spare.tcl,make_case)
-	! $(call metal_eco_run,top_a,$(metal_case_dir)/blocked,$(metal_case_dir)/blocked/start.odb,$(metal_case_dir)/blocked/result.odb)
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/blocked,$(metal_case_dir)/blocked/start.odb,$(metal_case_dir)/blocked/result.odb)
 	grep -q 'FLW-1010.*[1-9][0-9]* router and 0 antenna violations' $(metal_case_dir)/blocked/metal_eco.log
-	! $(call metal_eco_run,top_a,$(metal_case_dir)/slack,$(metal_case_start),$(metal_case_dir)/slack/result.odb,\
-	  FLOW_SDC='$(abspath $(top_a_sdc) tests/cases/metal_eco/tight_clock.sdc)' METAL_ECO_FAR_MARGIN=-1000)
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/slack,$(metal_case_start),$(metal_case_dir)/slack/result.odb,\
+	  FLOW_SDC='$(abspath $(metal_change_sdc) tests/cases/metal_eco/tight_clock.sdc)' METAL_ECO_FAR_MARGIN=-1000)
 	grep -q 'FLW-1012.*changed paths have setup at SS under 27 ps' $(metal_case_dir)/slack/metal_eco.log
-	sed -f tests/cases/metal_eco/no_copy.sed $(top_a_change) > $(metal_case_dir)/copy/change.eco
-	! cmp -s $(top_a_change) $(metal_case_dir)/copy/change.eco
-	! $(call metal_eco_run,top_a,$(metal_case_dir)/copy,$(metal_case_start),$(metal_case_dir)/copy/result.odb,\
+	sed -f tests/cases/metal_eco/no_copy.sed $(metal_change_eco) > $(metal_case_dir)/copy/change.eco
+	! cmp -s $(metal_change_eco) $(metal_case_dir)/copy/change.eco
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/copy,$(metal_case_start),$(metal_case_dir)/copy/result.odb,\
 	  METAL_ECO_CHANGE=$(abspath $(metal_case_dir)/copy/change.eco))
-	grep -q 'FLW-1005.*_058645_/A feeds both the moved and other registers' $(metal_case_dir)/copy/metal_eco.log
-	sed -f tests/cases/metal_eco/missing_input.sed $(top_a_change) > $(metal_case_dir)/input/change.eco
-	! cmp -s $(top_a_change) $(metal_case_dir)/input/change.eco
-	! $(call metal_eco_run,top_a,$(metal_case_dir)/input,$(metal_case_start),$(metal_case_dir)/input/result.odb,\
+	grep -q 'FLW-1005.* feeds both the moved and other registers' $(metal_case_dir)/copy/metal_eco.log
+	sed -f tests/cases/metal_eco/missing_input.sed $(metal_change_eco) > $(metal_case_dir)/input/change.eco
+	! cmp -s $(metal_change_eco) $(metal_case_dir)/input/change.eco
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/input,$(metal_case_start),$(metal_case_dir)/input/result.odb,\
 	  METAL_ECO_CHANGE=$(abspath $(metal_case_dir)/input/change.eco))
-	grep -q 'FLW-1001.*xor2 needs A, B' $(metal_case_dir)/input/metal_eco.log
-	CASE_IN=$(abspath $(BUILD)/top_a/final.odb) CASE_OUT=$(abspath $(metal_case_dir)/cells/changed.odb) \
+	grep -q 'FLW-1001.*buf needs A' $(metal_case_dir)/input/metal_eco.log
+	CASE_IN=$(abspath $(metal_case_result)) CASE_OUT=$(abspath $(metal_case_dir)/cells/changed.odb) \
 	  $(call pnr_script,$(metal_case_dir)/cells,tests/cases/metal_eco/disturbed_cells.tcl,make_case)
-	! STAGE_ODB=$(abspath $(metal_case_dir)/cells/changed.odb) METAL_ECO_STATE=$(abspath $(BUILD)/top_a/metal_eco_start.state) \
+	! STAGE_ODB=$(abspath $(metal_case_dir)/cells/changed.odb) METAL_ECO_STATE=$(abspath $(BUILD)/metal_change/metal_eco_start.state) \
 	  $(call pnr_script,$(metal_case_dir)/cells,flow/metal_eco_check.tcl,check)
 	grep -q '^figure cells_added 1$$' $(metal_case_dir)/cells/check.log
 	grep -q '^figure cells_removed 1$$' $(metal_case_dir)/cells/check.log
 	grep -q '^figure cells_resized 1$$' $(metal_case_dir)/cells/check.log
 	grep -q '^figure cells_moved 2$$' $(metal_case_dir)/cells/check.log
 	grep -q 'FLW-1011.*5 cells other than wiring changed' $(metal_case_dir)/cells/check.log
-	@echo "metal-eco-case: the stage stopped on each of the eight faults"
+	@echo "metal-eco-case: the stage stopped on each of the nine faults, and the second change passed"
 
-# Spare cells of each level: place list, share and reach
-SPARE_GROUP_CELLS := 17
+# Spare cells of each level: place list, share, ties and reach
+# A site holds two groups of nine cells, each on a tie cell of its own, and
+# a tie holds at most one group's 18 inputs, each within 5 um of it. Spares
+# are 1 to 2% of a level's cells. The reach is the one the level's spares
+# were placed for: SPARE_REACH of its configuration, or of the command line.
+SPARE_GROUP_CELLS := 9
+SPARE_TIE_FANOUT := 18
+SPARE_TIE_DISTANCE := 5
+SPARE_SHARE_MIN := 1
+SPARE_SHARE_MAX := 2
+
+# spare_settings: level
+spare_settings = SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) \
+  SPARE_TIE_DISTANCE=$(SPARE_TIE_DISTANCE) SPARE_SHARE_MIN=$(SPARE_SHARE_MIN) SPARE_SHARE_MAX=$(SPARE_SHARE_MAX) \
+  SPARE_REACH=$(or $(SPARE_REACH),$(shell sed -n 's/^export SPARE_REACH *= *//p' $($(1)_config)))
 
 # spare_rules: level
 # A level that carries a metal-only change names the change file and the
@@ -299,9 +426,9 @@ SPARE_GROUP_CELLS := 17
 define spare_rules
 $(1)-spares: $$($(1)_dir)/spares.csv
 
-$$($(1)_dir)/spares.csv: $$($(1)_dir)/final.odb flow/spare_report.tcl $$($(1)_change) \
+$$($(1)_dir)/spares.csv: $$($(1)_dir)/final.odb flow/spare_report.tcl $$($(1)_config) $$($(1)_change) \
     $$(if $$($(1)_base),$$(BUILD)/$$($(1)_base)/spares.csv)
-	STAGE_ODB=$$(abspath $$<) SPARE_CSV=$$(abspath $$@).new SPARE_GROUP_CELLS=$$(SPARE_GROUP_CELLS) \
+	STAGE_ODB=$$(abspath $$<) SPARE_CSV=$$(abspath $$@).new $$(call spare_settings,$(1)) \
 	  SPARE_CHANGE_FILE='$$(if $$($(1)_change),$$(abspath $$($(1)_change)))' \
 	  SPARE_BASE_CSV='$$(if $$($(1)_base),$$(abspath $$(BUILD)/$$($(1)_base)/spares.csv))' \
 	  $$(call pnr_script,$$($(1)_dir),flow/spare_report.tcl,spare_report)
@@ -311,22 +438,46 @@ $$($(1)_dir)/spares.csv: $$($(1)_dir)/final.odb flow/spare_report.tcl $$($(1)_ch
 endef
 $(foreach level,$(FLOW_LEVELS) $(METAL_LEVELS),$(eval $(call spare_rules,$(level))))
 
-# The spare report must fail on a cluster whose spares were disturbed, and
-# pass on one whose used spare carries a gate of the case's change file
+# Detours through spare NAND2s on a level's final layout, for the reach
+# (scripts/spare_reach.py --measured); nothing is written back
+SPARE_DETOUR_SETTINGS := SPARE_DETOUR_CLOCK=clk SPARE_DETOUR_KIND=nand2 SPARE_DETOUR_SEED=1 SPARE_DETOUR_SAMPLES=4 \
+  SPARE_DETOUR_DISTANCES='6 10 14 18 22 26 30 34 38 42'
+
+# detour_rules: level
+define detour_rules
+$(1)-spare-detours: $$($(1)_dir)/spare_detours.csv
+
+$$($(1)_dir)/spare_detours.csv: $$($(1)_dir)/final.odb flow/spare_detours.tcl
+	STAGE_ODB=$$(abspath $$<) SPARE_DETOUR_CSV=$$(abspath $$@) FLOW_SDC=$$(abspath $$($(1)_sdc)) FLOW_HOME=$$(FLOW_HOME) \
+	  SPARE_DETOUR_LIBS='$$(foreach macro,$$($(1)_macros),$$(abspath $$(PLATFORM_LIB)/$$(macro).lib)) $$(abspath $$(addsuffix _slow.lib,$$($(1)_box_views)))' \
+	  FASTROUTE_TCL=$$(abspath flow/$$($(1)_flow)/fastroute.tcl) $$(SPARE_DETOUR_SETTINGS) \
+	  MIN_ROUTING_LAYER=$$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $$($(1)_config)) \
+	  MAX_ROUTING_LAYER=$$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $$($(1)_config)) \
+	  $$(call pnr_script,$$($(1)_dir),flow/spare_detours.tcl,spare_detours)
+	python3 scripts/spare_reach.py --platform $$(ASAP7) --measured $$@ | grep '^measured'
+
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call detour_rules,$(level))))
+
+# The spare report must fail on a cluster whose spares were disturbed, whose
+# register lost every group within the reach, or whose ties hold too many
+# inputs or too far ones, and pass on one whose used spare carries a gate of
+# the case's change file
 spare_case_dir = $(BUILD)/cases/spares
 
 # spare_case: case script, database it starts from
 define spare_case
-CASE_IN=$(abspath $(2)) CASE_OUT=$(abspath $(spare_case_dir)/$(1).odb) \
+CASE_IN=$(abspath $(2)) CASE_OUT=$(abspath $(spare_case_dir)/$(1).odb) SPARE_REACH=$(SPARE_CASE_REACH) \
 	  $(call pnr_script,$(spare_case_dir),tests/cases/spares/$(1).tcl,$(1))
 endef
 
 # spare_case_report: case, report variables
 define spare_case_report
 STAGE_ODB=$(abspath $(spare_case_dir)/$(1).odb) SPARE_CSV=$(abspath $(spare_case_dir)/$(1).csv) \
-	  SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) $(2) \
+	  $(call spare_settings,cluster) $(2) \
 	  $(call pnr_script,$(spare_case_dir),flow/spare_report.tcl,$(1)_report)
 endef
+SPARE_CASE_REACH = $(or $(SPARE_REACH),$(shell sed -n 's/^export SPARE_REACH *= *//p' $(cluster_config)))
 
 .PHONY: spares-case
 spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/cases/spares/*)
@@ -339,17 +490,29 @@ spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/
 	$(call spare_case,used_spare,$(BUILD)/cluster/final.odb)
 	$(call spare_case_report,used_spare,SPARE_CHANGE_FILE=$(abspath tests/cases/spares/change.eco))
 	grep -q '^used case_inv  *spare_g000_inv_0  *INVx2_ASAP7_75t_L$$' $(spare_case_dir)/used_spare_report.log
-	grep -q '^figure spare_inv 1 used, 41 free$$' $(spare_case_dir)/used_spare_report.log
+	grep -q '^figure spare_inv 1 used, [1-9][0-9]* free$$' $(spare_case_dir)/used_spare_report.log
 	grep -q '^spare_g000_inv_0,INVx2_ASAP7_75t_L,.*,case_inv$$' $(spare_case_dir)/used_spare.csv
 	$(call spare_case,unnamed_spare,$(spare_case_dir)/used_spare.odb)
 	! $(call spare_case_report,unnamed_spare,SPARE_CHANGE_FILE=$(abspath tests/cases/spares/change.eco))
-	grep -q 'FLW-0984.*spare_g001_nand2_0/Y drives eco_case_nand, and .* carries no eco_gate property' $(spare_case_dir)/unnamed_spare_report.log
+	grep -q 'FLW-0984.*spare_g001_nand2_1/Y drives eco_case_nand, and .* carries no eco_gate property' $(spare_case_dir)/unnamed_spare_report.log
 	grep -q 'FLW-0987.*1 spare cell faults' $(spare_case_dir)/unnamed_spare_report.log
 	$(call spare_case,moved_spare,$(BUILD)/cluster/final.odb)
 	! $(call spare_case_report,moved_spare,SPARE_BASE_CSV=$(abspath $(BUILD)/cluster/spares.csv))
-	grep -q 'FLW-0997.*spare_g002_buf_0 moved' $(spare_case_dir)/moved_spare_report.log
+	grep -q 'FLW-0997.*spare_g003_buf_0 moved' $(spare_case_dir)/moved_spare_report.log
 	grep -q 'FLW-0987.*1 spare cell faults' $(spare_case_dir)/moved_spare_report.log
-	@echo "spares-case: the three faulty cases failed as expected and the used spare passed"
+	$(call spare_case,far_register,$(BUILD)/cluster/final.odb)
+	! $(call spare_case_report,far_register)
+	grep -qF "FLW-1055] register $$(cat $(spare_case_dir)/far_register.odb.register): " $(spare_case_dir)/far_register_report.log
+	grep -Eq 'FLW-1055\] register .* at [0-9.]+ um, beyond the reach of [0-9.]+ um$$' $(spare_case_dir)/far_register_report.log
+	grep -q '^figure registers_beyond_reach [1-9]' $(spare_case_dir)/far_register_report.log
+	$(call spare_case,tie_fanout,$(BUILD)/cluster/final.odb)
+	! $(call spare_case_report,tie_fanout)
+	grep -q 'FLW-1052.*spare_g000_tie_lo holds 36 inputs, more than $(SPARE_TIE_FANOUT)$$' $(spare_case_dir)/tie_fanout_report.log
+	grep -q '^figure tie_fanout_max 36 (spare_g000_zero)$$' $(spare_case_dir)/tie_fanout_report.log
+	$(call spare_case,tie_distance,$(BUILD)/cluster/final.odb)
+	! $(call spare_case_report,tie_distance)
+	grep -Eq 'FLW-1053.*spare_g002_.* is [0-9.]+ um from its tie spare_g002_tie_lo, more than $(SPARE_TIE_DISTANCE) um$$' $(spare_case_dir)/tie_distance_report.log
+	@echo "spares-case: the six faulty cases failed as expected and the used spare passed"
 
 # The stamp must make equal two GDS files that differ only in their time
 # stamps, and refuse a truncated or malformed stream

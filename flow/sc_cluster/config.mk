@@ -22,6 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The floorplan step's own timing repair sets no dont-use cells
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # Outline
 # Two rows of SRAMs against the east edge: two pairs of 64x256 in the north,
@@ -56,8 +58,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # Spare cells
-export SPARE_PITCH = 20
-export SPARE_REACH = 36
+export SPARE_REACH = 20
 export SPARE_CLOCK = clk
 export SPARE_KEEPOUT = $(FLOW_DIR)/sc_cluster/spare_keepout.txt
 

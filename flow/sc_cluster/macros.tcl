@@ -37,6 +37,9 @@ proc place_pair {names x y width channel} {
 }
 
 set edge_margin 1.0
+# Backs of facing pairs stand 1 um apart: abutted, the SRAMs' obstructions
+# broke the metal spacing rule between them on M1 to M4
+set back_gap 1.0
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set die_width [expr {[$die dx] / double($units)}]
@@ -52,9 +55,9 @@ if {[llength $weights] != 5} {
   utl::error FLW 931 "[llength $weights] weight SRAMs, 5 expected"
 }
 set y [expr {floor(($die_height - $edge_margin - 46.8) / 0.048) * 0.048}]
-set x [expr {$die_width - $edge_margin - 2 * (2 * 33.25 + 14.0)}]
+set x [expr {$die_width - $edge_margin - 2 * (2 * 33.25 + 14.0) - $back_gap}]
 foreach {west east} [lrange $weights 0 3] {
-  set x [place_pair [list $west $east] $x $y 33.25 14.0]
+  set x [expr {[place_pair [list $west $east] $x $y 33.25 14.0] + $back_gap}]
 }
 
 # The south row holds the three pairs of counter banks back to back, one
@@ -63,7 +66,7 @@ foreach {west east} [lrange $weights 0 3] {
 # of logic under the mouth of the first north channel: the traffic from
 # that channel turns down into it, and the 10 um between the fifth SRAM and
 # the north row carries only the west pins' wires.
-set x [expr {$die_width - $edge_margin - 3 * (2 * 16.72 + 6.0)}]
+set x [expr {$die_width - $edge_margin - 3 * (2 * 16.72 + 6.0) - 2 * $back_gap}]
 set single [lindex $weights 4]
 set single_x [expr {ceil($edge_margin / 0.054) * 0.054}]
 place_macro -macro_name $single -location [list $single_x $edge_margin] -orientation MY
@@ -75,5 +78,5 @@ foreach table {0 1 2} {
       lappend banks $name
     }
   }
-  set x [place_pair $banks $x $edge_margin 16.72 6.0]
+  set x [expr {[place_pair $banks $x $edge_margin 16.72 6.0] + $back_gap}]
 }

@@ -25,6 +25,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/sc_cluster_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLUSTER_DIR)/sc_cluster_fast.lib
+# The floorplan step's own timing repair sets no dont-use cells
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export ADDITIONAL_GDS = $(CLUSTER_DIR)/orfs/results/asap7/sc_cluster/base/6_final.gds
 
 # Outline
@@ -77,9 +79,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # Spare cells
-export SPARE_PITCH = 20
-export SPARE_REACH = 36
-export SPARE_CLOCK = clk
+export SPARE_REACH = 20
+export SPARE_CLOCK = clk ring_clk
 export SPARE_KEEPOUT = $(FLOW_DIR)/sc_top/spare_keepout.txt
 
 # Slew repair keeps 10% of each limit in hand. Without it, sign-off's
