@@ -139,7 +139,10 @@ if {$block eq "NULL"} {
     error "no design in $layout"
 }
 set die [$block getDieArea]
-set core [$block getCoreArea]
+# Both levels set the core to the die. A DEF carries no core, and its reader
+# takes the rows' extent, which a macro column against the die's edge with no
+# row beside it cuts short; the die is taken instead.
+set core [$block getDieArea]
 
 set macros {}
 set cells {}
