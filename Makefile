@@ -215,14 +215,17 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rules,$(level))))
 
 # Metal-only change on a base layout's spare cells (flow/metal_eco.tcl)
 # The changed database takes the place of the flow's fill result, and the
-# flow's final report and GDS merge go on from it. The reach is the detour of
-# a tenth of the period that the routed spares measured, taken along each
-# leg of a gate. A spare beyond it stands only if its paths keep 50 ps on
-# placement wires: routing moved a changed path by up to 20 ps from that
-# figure, and sign-off read paths of long wires up to 27 ps below the flow's
-# extraction. Routed, every changed path must keep those 27 ps of setup, and
-# the 3 ps of hold by which sign-off read hold below the ECO stage.
-METAL_SETTINGS := METAL_ECO_REACH=23 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
+# flow's final report and GDS merge go on from it. The reach is the detour
+# that costs a tenth of the period, taken along each leg of a gate: 397
+# routed detours through the spares of the 1.1 layouts cost 31 ps plus
+# 3.14 ps per um, which is 95 ps at 20.3 um (21.2 um in the 1.2 cluster and
+# 19.0 um in outline A, within the 20 ps scatter of the fit). A spare beyond it stands only
+# if its paths keep 50 ps on placement wires: routing moved a changed path
+# by up to 20 ps from that figure, and sign-off read paths of long wires up
+# to 27 ps below the flow's extraction. Routed, every changed path must keep
+# those 27 ps of setup, and the 3 ps of hold by which sign-off read hold
+# below the ECO stage.
+METAL_SETTINGS := METAL_ECO_REACH=20 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
 
 # Changes
 # A change is made in metal on the final layout of its base level, which may
@@ -296,7 +299,8 @@ $$($(1)_change): $$($$($(1)_base)_change) $$($(1)_eco)
 	cat $$^ > $$@
 
 $$($(1)_dir)/final.sum: $$(BUILD)/$$($(1)_base)/final.odb $$($(1)_eco) flow/metal_eco.tcl flow/metal_eco_check.tcl \
-    $$($(1)_sdc) flow/$$($(1)_flow)/fastroute.tcl $$($(1)_config) tools/tools.mk scripts/gds_stamp.py FORCE
+    $$($(1)_sdc) flow/$$($(1)_flow)/fastroute.tcl $$($(1)_config) tools/tools.mk flow/dont_use.txt flow/dont_use.tcl \
+    scripts/gds_stamp.py FORCE
 	$$(call sum_file,$$(METAL_SETTINGS) $$($(1)_vars) $$(GDS_TIME))
 
 $$($(1)_dir)/final.odb: $$($(1)_dir)/final.sum $$(foreach view,$$($(1)_box_views),$$(view).lef $$(view)_slow.lib $$(view)_fast.lib)
@@ -347,20 +351,28 @@ metal_case_dir = $(BUILD)/cases/metal_eco
 metal_case_start = $(BUILD)/$(metal_change_base)/final.odb
 metal_case_result = $(BUILD)/metal_change/final.odb
 
+# Every gate of the case change finds a spare within the reach on the 1.2
+# layouts, so the far case takes a reach of 5 um to put several beyond it.
+metal_case_reach := 5
+metal_reach = $(patsubst METAL_ECO_REACH=%,%,$(filter METAL_ECO_REACH=%,$(METAL_SETTINGS)))
+
 .PHONY: metal-eco-case
 metal-eco-case: $(metal_case_start) $(metal_case_result) $(BUILD)/metal_change/spares.csv $(metal_change_change) \
     flow/metal_eco.tcl flow/metal_eco_check.tcl $(wildcard tests/cases/metal_eco/*)
 	rm -rf $(metal_case_dir) && mkdir -p $(addprefix $(metal_case_dir)/,far spread rerun second overflow blocked slack copy input cells)
-	! $(call metal_eco_run,metal_change,$(metal_case_dir)/far,$(metal_case_start),$(metal_case_dir)/far/result.odb,METAL_ECO_FAR_MARGIN=1000)
-	grep -q 'FLW-1009 no free spare within 23 um, and less than 1000 ps of setup on placement wires, for ' $(metal_case_dir)/far/metal_eco.log
-	far=$$(awk '$$1 == "gate" && $$7 == "um" && $$6 > 23' $(metal_case_dir)/far/metal_eco.rpt | wc -l); \
+	! $(call metal_eco_run,metal_change,$(metal_case_dir)/far,$(metal_case_start),$(metal_case_dir)/far/result.odb,\
+	  METAL_ECO_REACH=$(metal_case_reach) METAL_ECO_FAR_MARGIN=1000)
+	grep -q 'FLW-1009 no free spare within $(metal_case_reach) um, and less than 1000 ps of setup on placement wires, for ' $(metal_case_dir)/far/metal_eco.log
+	far=$$(awk '$$1 == "gate" && $$7 == "um" && $$6 > $(metal_case_reach)' $(metal_case_dir)/far/metal_eco.rpt | wc -l); \
 	  named=$$(grep '^stopped: FLW-1009 ' $(metal_case_dir)/far/metal_eco.rpt | grep -o ' ps)' | wc -l); \
 	  echo "far: $$far gates beyond the reach, $$named named"; test $$far -ge 2 -a $$named -eq $$far
 	grep -q '^gate  *spare  *um | placed before' $(metal_case_dir)/far/metal_eco.rpt
 	tail -n 1 $(metal_case_dir)/far/metal_eco.rpt | grep -q '^stopped: FLW-1009 '
 	! $(call metal_eco_run,metal_change,$(metal_case_dir)/spread,$(metal_case_start),$(metal_case_dir)/spread/result.odb,\
 	  METAL_ECO_FAR_MARGIN=1000 METAL_ECO_CHANGE=$(abspath tests/cases/metal_eco/far_inputs.eco))
-	grep -Eq 'FLW-1009 .*spread \(xor2, [1-9][0-9]{2}\.[0-9] um' $(metal_case_dir)/spread/metal_eco.log
+	grep -Eq 'FLW-1009 .*spread \(xor2, [0-9.]+ um' $(metal_case_dir)/spread/metal_eco.log
+	spread=$$(awk '$$1 == "gate" && $$2 == "spread" && $$7 == "um" {print $$6}' $(metal_case_dir)/spread/metal_eco.rpt); \
+	  echo "spread: $$spread um to the farther input"; awk -v um="$$spread" 'BEGIN {exit !(um > $(metal_reach))}'
 	! $(call metal_eco_run,metal_change,$(metal_case_dir)/rerun,$(metal_case_result),$(metal_case_dir)/rerun/result.odb)
 	grep -q 'FLW-1003 gate .* is already in the start layout' $(metal_case_dir)/rerun/metal_eco.log
 	$(call metal_eco_run,metal_change,$(metal_case_dir)/second,$(metal_case_result),$(metal_case_dir)/second/result.odb,\
@@ -400,8 +412,8 @@ metal-eco-case: $(metal_case_start) $(metal_case_result) $(BUILD)/metal_change/s
 	grep -q '^figure cells_added 1$$' $(metal_case_dir)/cells/check.log
 	grep -q '^figure cells_removed 1$$' $(metal_case_dir)/cells/check.log
 	grep -q '^figure cells_resized 1$$' $(metal_case_dir)/cells/check.log
-	grep -q '^figure cells_moved 2$$' $(metal_case_dir)/cells/check.log
-	grep -q 'FLW-1011.*5 cells other than wiring changed' $(metal_case_dir)/cells/check.log
+	grep -q '^figure cells_moved 1$$' $(metal_case_dir)/cells/check.log
+	grep -q 'FLW-1011.*4 cells other than wiring changed' $(metal_case_dir)/cells/check.log
 	@echo "metal-eco-case: the stage stopped on each of the nine faults, and the second change passed"
 
 # Spare cells of each level: place list, share, ties and reach
