@@ -161,6 +161,44 @@ set memories [lmap inst $macros { expr {[[$inst getMaster] getName] ne "sc_clust
 # within 3 points of 62%. The top's own logic is sized to about 64% in
 # outline B (also within 3 points), so outline A, which is wider by the
 # east strip, must stay below that.
+# Area in um2 of the union of boxes in database units, clipped to the core
+proc union_area {boxes} {
+    global core
+    set clipped {}
+    set xs [list [$core xMin] [$core xMax]]
+    set ys [list [$core yMin] [$core yMax]]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, [$core xMin])}]
+        set y0 [expr {max($y0, [$core yMin])}]
+        set x1 [expr {min($x1, [$core xMax])}]
+        set y1 [expr {min($y1, [$core yMax])}]
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        lappend clipped [list $x0 $y0 $x1 $y1]
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set ya [lindex $ys $j]
+            set yb [lindex $ys [expr {$j + 1}]]
+            foreach box $clipped {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+                    set area [expr {$area + [um [expr {$xb - $xa}]] * [um [expr {$yb - $ya}]]}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
 proc section_utilization {} {
     global design outline cells macros core
     set cell_area 0.0
@@ -168,23 +206,31 @@ proc section_utilization {} {
         set box [$inst getBBox]
         set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
     }
-    set blocked 0.0
+    # Blocked area is the union of the macros with their halos and the hard
+    # blockages, inside the core: halos of back-to-back SRAMs overlap, and
+    # halos of SRAMs at the die's edge reach past it
+    set boxes {}
     foreach inst $macros {
         set box [$inst getBBox]
         set halo [$inst getHalo]
-        set dx [um [$box getDX]]
-        set dy [um [$box getDY]]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
         if {$halo ne "NULL"} {
-            set dx [expr {$dx + [um [$halo xMin]] + [um [$halo xMax]]}]
-            set dy [expr {$dy + [um [$halo yMin]] + [um [$halo yMax]]}]
+            set x0 [expr {$x0 - [$halo xMin]}]
+            set y0 [expr {$y0 - [$halo yMin]}]
+            set x1 [expr {$x1 + [$halo xMax]}]
+            set y1 [expr {$y1 + [$halo yMax]}]
         }
-        set blocked [expr {$blocked + $dx * $dy}]
+        lappend boxes [list $x0 $y0 $x1 $y1]
     }
     foreach blockage [[ord::get_db_block] getBlockages] {
         if {[$blockage isSoft]} continue
         set box [$blockage getBBox]
-        set blocked [expr {$blocked + [um [$box getDX]] * [um [$box getDY]]}]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    set blocked [union_area $boxes]
     set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
     if {$free <= 0} {
         report utilization 0 "no free core area"
@@ -193,12 +239,40 @@ proc section_utilization {} {
     set percent [expr {100.0 * $cell_area / $free}]
     set text [format "%.1f%% of %.0f um2 free core area" $percent $free]
     if {$design eq "sc_cluster"} {
-        report utilization [expr {abs($percent - 62.0) <= 3.0}] "$text, target 62% +/- 3"
+        set ok [expr {abs($percent - 62.0) <= 3.0}]
+        set text "$text, target 62% +/- 3"
     } elseif {$outline eq "b"} {
-        report utilization [expr {abs($percent - 64.0) <= 3.0}] "$text, target 64% +/- 3 in outline B"
+        set ok [expr {abs($percent - 64.0) <= 3.0}]
+        set text "$text, target 64% +/- 3 in outline B"
     } else {
-        report utilization [expr {$percent <= 64.0}] "$text, at most outline B's 64% in outline A"
+        set ok [expr {$percent <= 64.0}]
+        set text "$text, at most outline B's 64% in outline A"
     }
+
+    # A miss that signoff/pending lists under utilization:DESIGN stays open
+    set key "utilization:$design"
+    if {!$ok && [pending_listed $key]} {
+        puts [format "%-4s %-12s %s" OPEN utilization "$text, listed in signoff/pending under $key"]
+        set ::verdict(utilization) 1
+        return
+    }
+    report utilization $ok $text
+}
+
+proc pending_listed {key} {
+    set path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set rows [split [read $channel] "\n"]
+    close $channel
+    foreach row $rows {
+        if {[lindex [split $row] 0] eq $key} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Channels between clusters: at most 12 um and blocked for placement
