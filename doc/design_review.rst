@@ -421,18 +421,23 @@ found unchanged.
        stopped only by accident (a polarity error, a clash of net names). A
        later change on the 1.1 layout cannot use the stage.
      - low
-     - A start with any ``eco_*`` net is refused too (FLW-1003). A second
-       change on a changed layout is not supported; listed in the README.
-     - ``make metal-eco-case`` (rerun); the rest open
+     - Release 1.2: a start may carry earlier changes. Their gates, used or
+       left out, are counted, a gate or ``eco_NAME`` net whose name the
+       start already holds stops the stage (FLW-1003), and the spare report
+       reads the change files of the layout, earlier ones first.
+     - ``make metal-eco-case`` (rerun on the case change's result; second,
+       ``second_change.eco`` on that result, passes with its spare report)
    * - V5
      - The distance that the reach is measured against runs from the mean of
        a gate's cells, so a gate whose inputs lie far apart (one case added
        about 270 um of wire at a reported 58 um) and a gate fed only by
        other new gates both read short.
      - low
-     - Not changed. The slack test on placement wires and the routed
-       margin bound the harm; listed in the README.
-     - open
+     - Release 1.2: a gate's distance is its longest leg to any cell it
+       joins, spares already chosen for its loads and inputs included.
+     - ``make metal-eco-case`` (spread, ``far_inputs.eco``: an XOR2 reads
+       68.7 um to its farther input on outline A and stops with FLW-1009).
+       A gate fed only by new gates is not exercised on outline A
    * - V6
      - Two ``move`` lines that take the same pins: the second won, the first
        gate was left with no load, and the report's count was 110 for 109
@@ -453,14 +458,21 @@ found unchanged.
      - The pattern of a ``move`` is matched against the database's escaped
        names, so ``u_combine.threshold[*]*`` matched nothing.
      - low
-     - Not changed; the header gives the glob form used. Open.
-     - open
+     - Release 1.2: patterns are matched against names as the RTL gives
+       them, with the database's escapes removed; ``*`` is the only
+       wildcard.
+     - ``make metal-eco-case`` (copy, ``no_copy.sed``: the pattern
+       ``u_combine.bucket[0]*`` finds slot 0 and the stage stops on the
+       shared gate with FLW-1005)
    * - V9
      - On a failure the stage's report ends before the failing step, and
        FLW-1009 names only the first far gate.
      - low
-     - Not changed; the log carries the message. Open.
-     - open
+     - Release 1.2: a failed run's report ends with the gate table so far
+       and a ``stopped:`` line with the failing step, and FLW-1009 names
+       every far gate with its distance and slack.
+     - ``make metal-eco-case`` (far, at a reach of 5 um: all nine gates are
+       named and the report's last line is the stop)
    * - V10
      - The stage times only the changed paths; the remaining loads of a
        register that gained a pin are not timed there.
@@ -478,6 +490,111 @@ found unchanged.
 
 The reviewer also noted that the 1.0 netlists hold 12,983 cells of the
 ``*xp*`` sizes that synthesis is barred from (inverters and NOR2 gates that
-the flow's repair steps chose). That is outside this change and is listed
-in the README.
+the flow's repair steps chose). Release 1.2 bars them at every step
+(``flow/dont_use.txt``), and ``make check-dont-use`` finds none in its
+layouts.
 
+
+Release 1.2 base layers
+-----------------------
+
+Release 1.2 builds every level again with new floorplans, spare sites and
+one dont-use list. A reviewer with no part in the floorplan changes was given
+the requirements, the specification and the floorplan document, and the 1.2
+layouts, and worked five cases on them: the congestion map at the former hot
+spots, one long bus from the west pins to the far cluster with its
+repeaters, the farthest register from each spare kind, the dont-use list
+against a final netlist, and the pins. Every figure is the reviewer's own,
+from the DEF, the congestion CSV and timing sessions on the final databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - ``req_addr[6]`` to ``u_cluster3/a_row[16]``: the pin and the cluster
+       pin are 55 um apart in y, but the bit runs north to its band flop at
+       y = 372.6 um and back south over 353 um of wire. All 120 ``band_row``
+       and ``band_widx`` flops of the four clusters lie at y = 360 to 403 um,
+       beside the metadata copy they also feed, and at y = 200 um 178 of the
+       band's 1,404 vertical wires are such flop-to-cluster nets.
+     - medium
+     - Tried: each cluster's band flops held by a region beside the cluster
+       (attempt T4). Outline A fell from 23 to 5 edges over, outline B rose
+       from 17 to 27 with 42 ps less setup, so it is not used. The cause is
+       stated in the floorplan document and the pending row.
+     - ``runs/release_1_2.rst`` (T4); open
+   * - W2
+     - The documents placed the remaining overflow loosely: the cluster's
+       busiest stretch of the middle channel is now x = 70 to 114 um (logic
+       to logic), the block under the first channel runs at 0.25 to 0.35 of
+       capacity, and the tops' edges are on M3 in the strip against the
+       cluster column. Outline B had no congestion map.
+     - low
+     - The floorplan document and the run record give the counts, places
+       and layers; ``make LEVEL-congestion-map`` serves every level.
+     - ``runs/release_1_2.rst``, ``doc/floorplan.rst``
+   * - W3
+     - The floorplan check added up halos one by one: in the cluster 450 um2
+       past the core's edge and 421 um2 where back-to-back pairs overlap,
+       which read 62.7% where the union gives 52.5%.
+     - medium
+     - The check takes the union inside the core; the cluster's miss of the
+       62% target is listed with its cause (outline frozen).
+     - ``make -f tests/cases/floorplan/check_floorplan.mk
+       check-floorplan-case`` (overlapping blockages); ``signoff/pending``
+   * - W4
+     - In outline A the strip's rows level with the middle channel hold 265
+       registers (204 of the ring's 241) and about 1,100 other cells, where
+       the floorplan document said the strip holds no logic.
+     - medium
+     - Tried: decap in those rows but a 4.32 um column for the port
+       buffers; 54 registers stayed, and the band's middle took 52 edges
+       over (107 with T4). The document and the README now state the
+       placement as it is.
+     - ``runs/release_1_2.rst``; open
+   * - W5
+     - The reach is the NAND2's (20 um); an AOI22 or OAI22 reaches a tenth of
+       the period at 14 um, an AO22 at 16 um, and 657 registers of outline A
+       are farther than 14 um from a free AOI22.
+     - low
+     - Not changed: the metal-only stage's slack checks time every changed
+       path. Listed in the README.
+     - ``make metal-eco-case`` (slack); open
+   * - W6
+     - The buses use M3 for about a quarter of their vertical wire, while
+       the specification named M5 and M7.
+     - low
+     - The floorplan document names M3, M5 and M7.
+     - none (document)
+   * - W7
+     - No finding: the farthest register from each spare kind, recomputed
+       from the DEF, equals the spare report at every level; ring flops and
+       tie bounds hold.
+     - none
+     - none
+     - ``make LEVEL-spares``
+   * - W8
+     - No finding: no barred cell in outline B's final netlist or DEF but the
+       scan flops of the swap, the spare flops and the clock gates.
+     - none
+     - none
+     - ``make check-dont-use``
+   * - W9
+     - No finding: the abstracts' 344 pins equal the 1.1 place list, and the
+       cluster's pins are all on the west edge.
+     - none
+     - none
+     - ``make check-abstract-pins``
+   * - W10
+     - No finding on timing: ``req_addr[6]`` to ``u_cluster0/a_widx[0]``
+       keeps +173.7 ps setup and +81.5 ps hold or more on both legs in both
+       outlines.
+     - none
+     - none
+     - sign-off ``slack``

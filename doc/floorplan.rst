@@ -3,10 +3,12 @@ Floorplan
 
 Both outlines are derived from the first synthesis of each level, cluster
 first, and checked against the layouts. Utilization here is standard-cell
-area over the core area (the rows) less macros, their whole 2 um halos and
-placement blockages, which is how ``make check-floorplan-*`` counts it. Halos
-that reach past the core's edge are subtracted too, so the figure is about
-2.5 points above the plain ratio in the cluster. The sign-off command reports
+area over the core area (the die, at both levels) less the union of the
+macros with their 2 um halos and the hard placement blockages, inside the
+core, which is how ``make check-floorplan-*`` counts it. Before release 1.2
+the check added up the halos one by one, past the core's edge and where they
+overlap, which read the 1.1 cluster 4 points and the 1.2 cluster 10 points
+too high. The sign-off command reports
 its own figure (cells, taps and macros over the whole core), which is higher.
 
 Sizes from the first synthesis
@@ -44,18 +46,25 @@ Cluster
 
 The cluster's outline is set by its SRAMs. Each of the 64x256 weight SRAMs
 (33.25 x 46.8 um) has its 521 pins on one edge, so two of them face each
-other across a 12 um access channel. Each table's pair of 256x64 counter
+other across a 14 um access channel. Each table's pair of 256x64 counter
 banks (16.72 x 42.0 um) faces across a 6 um channel. Every SRAM is in R0 or
-MY because its M4 pins and supply bars are horizontal.
+MY because its M4 pins and supply bars are horizontal. Pairs stand back to
+back, 1 um apart: their backs carry no pins, the halos would leave no row
+between them anyway, and abutted SRAMs broke the metal spacing rule between
+their obstructions on M1 to M4.
 
-Both rows of SRAMs end at the east edge. The north row holds two pairs of
-weight SRAMs. The south row holds the three pairs of counter banks and, west
-of them, the fifth weight SRAM in R0 with its pins facing west. The strip
-that is left on the west side, 23.5 um wide in the north row and 20.9 um in
-the south row, holds the pin logic and the
-adder trees, which sit between the SRAM outputs and the ``partial`` pins on
-the west edge. The logic also fills the access channels and the channel
-between the rows.
+The north row holds the two pairs of weight SRAMs and ends at the east edge,
+which leaves a strip of 23.5 um on the west side for the pin logic and the
+adder trees. The south row holds the fifth weight SRAM at the west edge, in
+MY with its pins facing east, and the three pairs of counter banks at the
+east edge. Between them lies a block of logic about 30 um wide, right under
+the mouth of the first north channel. The fifth SRAM narrows the channel
+between the rows to 10 um wherever it stands. At the west edge that narrow
+part lies under the west strip, and the traffic between the north channels
+and the west strip crosses no narrow part. In release 1.1 the fifth SRAM
+stood next to the west strip with its pins facing west, and the edges over
+capacity lay where that traffic crossed the narrow part
+(``runs/release_1_2.rst`` has the attempts and the congestion maps).
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +97,18 @@ A first outline with 8.08 um between the rows (103.68 um high) left 9 gcell
 edges over capacity in global routing, all in the channel between the rows
 where the north pairs' access channels open into it. Two more micrometres
 there, paid for by a narrower outline, brought the first global route to 2
-edges.
+edges. The release 1.2 arrangement leaves 2 edges at the end of the global
+route stage, on M3 at the lower corners of the two north channels' pin
+edges. The block under the first channel runs well below capacity, and the
+busiest part of the channel between the rows is now east of the first
+channel (x = 70 to 114 um), where logic-to-logic traffic between the second
+channel and the counter banks crosses it.
 
-All 332 signal pins are on the west edge, on M4 and M6, about one track in
-ten of each layer along the 105.6 um edge, and the supply pins are on M6.
+All 332 signal pins are on the west edge, on M4 and M6, and the supply pins
+are on M6. The pin placer spreads them along the whole edge. In front of the
+fifth SRAM they reach the logic over it on M5 and M6, which the SRAM does not
+obstruct, so the arrangement of release 1.2 moved no pin off the west edge.
+Their places along the edge follow the placed logic, as in every release.
 
 Top
 ---
@@ -103,9 +120,30 @@ The cluster's height (550 steps of that grid) and the 11.904 um channels
 (62 steps) keep every channel the same and below the 12 um limit. Each
 channel is under a hard placement blockage. The band along the west edge
 holds the top's own logic, the two 64x256 metadata SRAMs at its north and
-south ends and the eight 256x32 local-history banks (8.36 x 42.0 um) between them as four
-facing pairs with 6 um access channels. The west pins are all on M6, which
-the band SRAMs do not obstruct.
+south ends and the eight 256x32 local-history banks (8.36 x 42.0 um) between
+them in one column against the west edge, in MY with their pins facing east.
+The west pins are all on M6, which the band SRAMs do not obstruct.
+
+The band is the top's narrow resource. Every bus to the clusters runs north
+and south in it, and M7 over a cluster cannot reach the cluster's pins,
+because no horizontal layer is free over the cluster to turn east. The
+congestion map of the global route shows the band's vertical layers near
+their capacity over most of its height, and the clusters' M7 nearly unused.
+As four facing pairs the banks took 25 um of the band's width. In one column
+they take 12.4 um with halos, and the logic column beside them, which
+carries the buses, widened from about 18 to 32 um. Over the column itself the
+vertical layers carry few wires, since no pin lies west of it. The buses run
+on M3 as well as M5 and M7 (about a quarter of their vertical wire is M3),
+and turn east into the clusters on M4 and M6.
+
+Global routing still ends with edges one track over: 23 in outline A and 17
+in B, on the vertical layers between y = 160 and 300 um, most of them M3 in
+the strip against the cluster column. Part of the demand is avoidable: the
+flops that launch every cluster's buses also feed the metadata copy at the
+north end, so the placer puts all of them there, and the buses of the
+southern clusters run the band's length twice. Holding them beside their
+clusters took outline A to 5 edges but outline B to 27, with 42 ps less
+setup margin, so it is not used (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +167,12 @@ the band SRAMs do not obstruct.
      - B's width / 0.92, on the site grid
      - 256.284 um
 
-In outline A the east strip, 8% of A's width, holds only the power grid,
-fixed decap and fill cells and the ring wires. In outline B the strip is
-gone. West, north and south pins are identical in both outlines; the ring
+In outline A the east strip, 8% of A's width, holds the power grid, fixed
+decap and fill cells and the ring wires, and its rows level with the middle
+channel, kept for the ring pins' port buffers, also take the ring stop: 265
+registers and about 1,100 other cells in the 1.2 layout. Keeping them out
+crowded the band's middle (``runs/release_1_2.rst``). In outline B the strip
+is gone and the ring stop sits in the band. West, north and south pins are identical in both outlines; the ring
 pins on the east edge, level with the middle channel, move with the edge in
 the same order. The pin order is committed in ``flow/sc_top.pins``, written
 by ``flow/sc_top/make_pins.py``, and ``make check-pins`` compares the pins of
@@ -159,73 +200,73 @@ scheduler's control and the combine's compare and threshold adaptation in
 the top, the ring's registers, and the cluster's update path. That logic is
 mostly two-input gates, inverters and AND-OR terms around registers, with
 XOR for compares. ASAP7 has no MUX2, so a multiplexer is an AO22 with one of
-the group's inverters on the select. Each group holds 17 cells:
+the group's inverters on the select. Spares stand in sites of two groups,
+named ``spare_gNNN`` with an even number and the next odd one, and each group
+has a tie cell of its own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell
-     - Count
-     - Use
-   * - ``NAND2x1``, ``NOR2x1`` (LVT)
-     - 2 each
-     - enables, qualifiers, decode terms
-   * - ``INVx2`` (LVT)
-     - 2
-     - polarity, mux select
-   * - ``AOI22x1``, ``OAI22x1`` (LVT)
-     - 1 each
-     - two-term conditions
-   * - ``AO22x1`` (LVT)
-     - 2
-     - 2:1 multiplexers
-   * - ``XOR2x1`` (LVT)
-     - 1
-     - compares, parity
-   * - ``BUFx4`` (LVT)
-     - 2
-     - driving a long ECO net
-   * - ``SDFHx1`` (RVT)
-     - 2
-     - state bits, pipeline fixes
-   * - ``TIELOx1``, ``TIEHIx1``
-     - 1 each
-     - tie for the group's inputs, and a spare tie
-
-Each ``TIELOx1`` holds the group's 36 inputs, about 30 fF of pins and wire.
-Neither the library nor the constraints limit a tie cell's load, so this is
-not checked.
+   * - Group
+     - Cells
+     - Inputs on its tie
+   * - even
+     - ``SDFHx1`` (RVT) x2, ``AO22x1`` x2, ``INVx2`` x2, ``NAND2x1``,
+       ``TIEHIx1``, ``TIELOx1``
+     - 18
+   * - odd
+     - ``NAND2x1``, ``NOR2x1`` x2, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+       ``BUFx4`` x2, ``TIELOx1``
+     - 18
 
 The gates are LVT because a late change usually lands on a path that was
 already closed. The flops are the same scan flop as the design's registers.
+The ``TIEHIx1`` is a spare tie for a change that needs a constant one.
 
-How far a spare can be from the logic it serves follows from the period.
-``scripts/spare_reach.py`` prices a path from a register's clock pin through
-a wire of length L to a spare NAND2 and through another wire of length L to
-the capturing register, with the slow Liberty's delays at 20 ps input slew
-and the platform's mean signal RC. With the whole cycle such a path reaches
-225 um each way. A detour that costs at most 10% of the period (95 ps),
-which a closed path can usually give up (only 6.6% of the cluster's
-register endpoints and 6.3% of outline A's have less slack than that), is
-29 um each way by the model. Timing real detours in the final layouts (a
-register wired through its nearest spare NAND2 to its load) gave 62, 90 and
-130 ps for legs of 15, 22 and 35 um, 10 to 20% more than the model, because
-a slow register output raises the gate's delay. Measured, 10% of the period
-allows about 23 um each way. The groups were placed with
-``SPARE_REACH`` = 36 um, taken from a first version of the model that left
-out the gate's own delay; the README lists this.
+Reach
+~~~~~
 
-The grid pitch must stay below the reach, and the count sets it: a 20 um
-grid gives about 1.5% of each level's cells, within the 1 to 2% that a
-block of this kind reserves. A group goes on every grid point with a free
-pair of rows within half a pitch, then more groups go next to any register
-that global placement left farther than ``SPARE_REACH`` from a group. Each
-group stands on two adjacent rows, about 5 um wide, so it also fits the
-access channels between SRAMs. Groups keep out of the gcells whose global
-routing was over capacity, grown by 3 um (``flow/*/spare_keepout.txt``,
-written by ``scripts/congestion_keepout.py`` from the congestion reports of
-the layouts before the spares). The edges over capacity moved with the
-spares, and a few groups now stand within 3 um of one.
+How far a spare can be from the logic it serves is measured on routed
+layouts by ``flow/spare_detours.tcl`` (``make LEVEL-spare-detours``). It feeds
+a register's D from its own QN, once directly and once through a free spare
+NAND2 at a chosen distance, routes and extracts both wirings as the metal-only
+stage does, and takes the slack lost between them as the detour. 397 detours
+on the release 1.1 layouts of the cluster and both outlines fit 31 ps plus
+3.1 ps per um of distance from the register to the spare cell
+(``scripts/spare_reach.py --measured``), with a scatter of 20 ps. A detour of
+10% of the period (95 ps), which a closed path can usually give up, is
+reached at 20.3 um, so the reach (``SPARE_REACH``) is 20 um. The 1.2 layouts
+gave 21.2 um (cluster) and 19.0 um (outline A). Complex gates cost more at the
+same distance: 10% of the period is reached at 16 um for an AO22 and 14 um for
+an AOI22, and the metal-only stage's slack checks cover such a change. The
+first estimate of releases 1.0 and 1.1, from the slow Liberty and the mean
+wire RC alone, gave 29 um, and the groups were placed at 36 um.
+
+Placement
+~~~~~~~~~
+
+Sites are placed after global placement and scan stitching, so no chain holds
+a spare flop, and fixed at once. Registers are taken where a trial
+legalization puts them, because global placement leaves some over macros that
+later stages move by up to 100 um. Candidate sites stand every 3 um along the
+free rows, with each group on one, two or three rows, so the narrowest fits the
+channels between counter banks. The candidate that brings the most registers
+within 18 um of a cell of every kind takes a site, until every register is
+covered, and a second pass does the same for 17 um while the spares stay
+within 2% of the level's cells. A checkerboard at the pitch that the reach
+allows reached the 2% bound on outline A with 200 to 1,700 registers still out
+of reach, so there is no grid. ``SPARE_KEEPOUT`` can keep sites off given
+boxes; no level has one in release 1.2.
+
+In ``sc_top`` the second flop of a site moves to ``ring_clk`` where that brings
+ring registers within reach (``SPARE_CLOCK = clk ring_clk``). Three flops in
+outline A and four in B serve all 241 ring registers.
+
+A tie cell holds at most 18 inputs, each within 5 um of its output pin. The
+library gives tie cells no load limit, so the bound is ours: it halves the 36
+inputs (about 31 fF) that one tie held in release 1.1, and it keeps each tie
+net inside its group, so the metal-only stage, which reroutes a group's tie
+net whenever it takes one of its cells, reroutes only that group's net.
 
 .. list-table::
    :header-rows: 1
@@ -234,34 +275,31 @@ spares, and a few groups now stand within 3 um of one.
      - Groups
      - Spare cells
      - Share of cells
-     - Farthest register from a group
+     - Farthest register from a free cell of a kind
+     - Largest tie fanout
    * - ``sc_cluster``
-     - 21
-     - 357
-     - 1.52% of 23,487
-     - 43.1 um (``s3_sel[16]``)
+     - 46
+     - 414
+     - 1.80% of 23,025
+     - 17.4 um (AOI22)
+     - 18
    * - ``sc_top`` A
-     - 58
-     - 986
-     - 1.62% of 60,760
-     - 22.4 um
+     - 118
+     - 1,062
+     - 1.81% of 58,760
+     - 17.6 um (AOI22)
+     - 18
    * - ``sc_top`` B
-     - 53
-     - 901
-     - 1.53% of 58,967
-     - 22.4 um
+     - 116
+     - 1,044
+     - 1.80% of 57,991
+     - 18.0 um (ring flop)
+     - 18
 
-The figures are those of ``make LEVEL-spares`` on the layouts signed off
-for release 1.0 (see the README). The cluster's farthest register sits in
-the one-micrometre rows along the south edge, under the counter banks,
-where no pair of rows has room for a group within 36 um; wiring it through
-its nearest group measured 132 ps of detour, 14% of the period. In the tops
-every register is within 22.4 um of a group, and the farthest one measured
-90 ps (9.5%).
+The figures are those of ``make LEVEL-spares`` on the release 1.2 layouts
+(commit ``77dd8bd``, 8 threads).
 
-The groups are placed after global placement, after the scan chains are
-stitched, so no chain holds a spare flop. They are fixed at once. The gates
-and ties are dont_touch, which keeps every repair and the threshold-voltage
+The gates and ties are dont_touch, which keeps every repair and the threshold-voltage
 recovery off them. Each group's inputs are held by its ``TIELOx1`` on the
 net ``spare_gNNN_zero``, and every output is open.
 
@@ -277,12 +315,9 @@ That costs one cut link and three connections (SI from the register ahead,
 QN to the next SI, SE onto ``scan_en``), and the scan description and the
 patterns are then generated again. The scan checks leave out only spare
 flops whose D, SI and SE are still on their tie, so a used flop outside the
-chains fails them. The spare flops are all on the core clock; a change to
-the ring's registers that needs a flop moves a spare's clock pin onto a
-``ring_clk`` leaf net, which leaves that flop unbalanced against the ring's
-tree, harmless at the ring's 8 ns period. The cost to the tree is one sink
-per flop: the cluster's tree has 1,284 sinks for its 1,242 registers, and
-the spare flops toggle only their clock pins. The alternative, a clock pin tied and
+chains fails them. The cost to the tree is one sink per flop: the cluster's tree has 1,288
+sinks for its 1,242 registers, and the spare flops toggle only their clock
+pins. The alternative, a clock pin tied and
 moved onto a leaf net in the change, leaves sign-off's ``constrained``
 check with registers that have no clock, and leaves the leaf unbalanced.
 
@@ -291,10 +326,12 @@ and open outputs as they are, ``equiv`` and ``rtl`` see registers that
 drive nothing, and ``lvs`` compares every pin that has a net. The placed
 list of each level (instance, cell, x, y, orientation and use) is
 ``build/LEVEL/spares.csv``, written by ``make LEVEL-spares`` from the final
-database together with the share, the farthest register and the count of
-used and free cells of each kind; the check there fails if a group lost a
-cell, a spare is not fixed, or a free spare has an input off its tie or
-clock or an output on a net. For a level made by a metal-only change it
+database together with the share, the farthest register from each kind, the
+tie figures and the count of used and free cells of each kind. The check there
+fails if a group lost a cell, a spare is not fixed, a free spare has an input
+off its tie or clock or an output on a net, a register has no free spare of
+some kind, or no free flop on its clock, within the reach, a tie is past its
+bounds, or the share is outside 1 to 2%. For a level made by a metal-only change it
 reads the change file and the base layout's list too, and fails on a wired
 spare that the file does not name, a gate of the file on no spare, and a
 spare that moved. The hand-off carries the list.

@@ -234,56 +234,103 @@ named ``spare_*``) are in no chain while their inputs are on their tie.
 Spare cells
 -----------
 
-Each level carries groups of spare gates and flops for metal-only changes
+Each level carries sites of spare gates and flops for changes made in metal
+alone. A site holds two groups of nine cells, each on a tie cell of its own,
+and every register lies within 18 um of a free spare of each kind
 (``NAME_spares.csv`` gives each cell's lower-left corner, orientation and
-use; the floorplan document gives the mix and spacing). A change is written
-as a change file and made by the metal-only stage, which keeps every cell
-where it is and touches only wires and vias. Release 1.1 is made so
-(``eco/release_1_1.eco``, ``make top_a top_b``), and ``runs/release_1_1.rst``
-records it.
+use; the floorplan document gives the mix and the reach). Release 1.2 itself
+carries no such change: every level is built whole from the RTL. Release 1.1
+made its bucket change so, on the 1.0 layouts, and stays buildable from its
+commit (``runs/release_1_1.rst``).
+
+A later change keeps the frozen RTL and scripts as they are, so that make
+still rebuilds the base layout, and is named in the Makefile by a few
+variables and an entry in ``CHANGES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Content
+   * - ``NAME_base``
+     - the level whose final database the change starts from (``top_a``,
+       ``top_b``, or an earlier change)
+   * - ``NAME_patch``
+     - the RTL change and, where behaviour changes, the testbench model and
+       runs, as a patch from the repository's root (``eco/NAME.patch``)
+   * - ``NAME_eco``
+     - the gate-level change file, written by hand (``eco/NAME.eco``)
+   * - ``NAME_signoff``
+     - the change's own sign-off configuration (``signoff/NAME.toml``)
+   * - ``NAME_synth_from``
+     - optional: the change whose synthesis a second outline takes
+
+make applies the patch to a copy of ``rtl/``, ``tb/``, ``models/`` and
+``designs/`` under ``build/NAME/src/`` (a hunk that does not apply exactly
+stops it), synthesizes the copy for the equivalence check and sign-off, runs
+the metal-only stage on the base's ``final.odb``, and then the flow's final
+report and GDS merge.
 
 The change file names each new gate by its kind (``nand2``, ``nor2``,
-``inv``, ``aoi22``, ``oai22``, ``mux``, ``xor2``, ``buf``) and the nets on
-its inputs, given as a register's output, another new gate or the net now on
-a named pin. A ``move`` line cuts the load pins of a register or gate whose
-fan-out reaches only the registers of a pattern, followed through buffers and
-inverters, and puts each on the new gate of its polarity. Pins are found in
-each layout, so one file serves both outlines although their repair buffers
-differ. A gate that no pin needs in a layout is left out there, and scan
-inputs never move. A pin that feeds the pattern's registers and others
-stops the stage unless the file copies its gate.
+``inv``, ``aoi22``, ``oai22``, ``mux``, ``xor2``, ``buf``) and the nets on its
+inputs, given as a register's output, another new gate or the net on a named
+pin. A ``move`` line cuts the load pins of a register or gate whose fan-out
+reaches only the registers of a pattern, followed through buffers and
+inverters, and puts each on the new gate of its polarity. Patterns are
+written with names as the RTL gives them (``u_combine.bucket[0]*``). A gate
+that no pin needs in a layout is left out there, and scan inputs never move.
+A pin that feeds the pattern's registers and others stops the stage unless
+the file copies its gate. There is no kind for a flop yet.
 
-The stage (``flow/metal_eco.tcl``) then:
+The stage (``flow/metal_eco.tcl``) chooses a spare for each gate, from the
+loads back, by its longest leg to any cell the gate joins. The reach is
+20 um, the detour that costs a tenth of the period by the routed detours of
+the floorplan document. A spare farther away stands only if its paths keep
+50 ps on placement wires. The stage then takes dont_touch off the chosen
+cells alone, connects the spares, routes every net that gained or lost a pin
+again, with antennas cured in metal, and extracts. There is no placement,
+sizing, buffering, repair or fill step, and the clock tree and ties stay. It
+stops on a spare beyond the reach without the slack for it, a gate or net
+name that the start already holds (a second run of the change), global-route
+overflow, a router or antenna violation, less than 27 ps of setup at SS or
+3 ps of hold at FF on a changed path, and any cell added, removed, resized or
+moved (``make metal-eco-case`` shows each). A failed run's report ends with
+the gate table so far and the failing step. The start may carry earlier
+changes, and the spare report of a later change reads their change files too
+and fails on a wired spare that no file names, a gate on no spare and a spare
+that moved.
 
-1. Chooses a spare for each gate, the loads' buffers first and then their
-   drivers: the nearest group with a free cell of the kind, measured from the
-   cells the gate joins. The reach is 23 um, the detour that costs a tenth
-   of the period by the measured spare routes. A spare farther away stands
-   only if its paths keep 50 ps on placement wires.
-2. Takes dont_touch off the chosen cells alone, cuts their inputs from the
-   group's tie net (``spare_gNNN_zero``) and connects the new nets, and
-   marks each with the gate's name (property ``eco_gate``).
-3. Routes every net that gained or lost a pin again, incrementally, with
-   antennas cured in metal. There is no placement, sizing, buffering, repair
-   or fill step, and the clock tree and ties stay.
-4. Extracts, and writes the database as the flow's fill result, from which
-   the flow's final report and GDS merge run as after a full flow.
+The change's sign-off configuration includes the same limits file, reads the
+design file of the patched copy, and has a ``[frozen]`` table with ``start``
+the base's ``final.def``, ``keep`` = ``base_layers``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree``, ``layers`` = V7, M8, V8, M9, V9 and Pad (the
+supply layers, which the change leaves as they were), and a reason, with
+goals of zero cells added, removed, resized and moved.
 
-It stops on a spare beyond the reach without the slack for it, a start
-database that already carries a change, global-route overflow, a router or
-antenna violation, negative setup at SS or hold at FF on a changed path, and
-any cell added, removed, resized or moved (``make metal-eco-case`` shows
-each). Its report (``NAME_change_report.txt`` in the hand-off) gives each
-gate's spare and distance and the slack of each changed path before and
-after, on placement wires and routed. The spare report then lists the used
-spares against the change file and the base layout's place list, and fails
-on a wired spare that the file does not name, a free spare off its tie and a
-spare that moved. Sign-off's ``frozen`` check compares the result with the
-base layout's DEF (``base_layers``, ``pins``, ``pin_order``, ``outline`` and
-``clock_tree``, and the supply layers V7 to Pad, which the change leaves as
-they were). A used spare flop keeps its clock pin on the core clock's tree;
-no change so far has used one, and one that does must also stitch it into a
-scan chain.
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it makes
+   * - ``make NAME``
+     - the changed layout, its synthesis, spare report and
+       ``build/NAME/change.png``
+   * - ``make -f Makefile -f tools/checks.mk equivalence-NAME``
+     - the changed layout's stitched netlist against the patched RTL
+   * - ``make NAME-signoff``
+     - sign-off by the change's own configuration
+   * - ``make change-case``
+     - the case change of ``tests/cases/metal_change`` on outline A
+   * - ``make metal-eco-case``
+     - the stage's failing cases (``tests/cases/metal_eco``)
+
+The case change moves the threshold bucket from block bits [7:4] to [11:8].
+On the 1.2 layout of outline A it takes six buffers and three inverters,
+moves 9 pins and reroutes 31 nets with no violation. Its worst changed path
+keeps +126.0 ps of setup and +105.8 ps of hold routed, its layout equals the
+patched RTL while the base does not, and ``frozen`` passes. A used spare flop
+keeps its clock pin on its clock's tree and must be stitched into a scan
+chain by the change.
 
 Power
 -----

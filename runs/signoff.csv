@@ -1,18 +1,18 @@
 name,figure,value
 sc_cluster,bench_drop_rate_pct,0
-sc_cluster,bench_throughput_pct,100.22
-sc_cluster,cell_area_um2,2768.25
+sc_cluster,bench_throughput_pct,100.62
+sc_cluster,cell_area_um2,2828.78
 sc_cluster,core_area_um2,19690.5
 sc_cluster,die_area_um2,19696.1
 sc_cluster,excepted_endpoints,0
 sc_cluster,exceptions,4
-sc_cluster,hold_slack_ns,0.010923
+sc_cluster,hold_slack_ns,0.014677
 sc_cluster,period_ns,0.952
-sc_cluster,power_mw,55.1242
-sc_cluster,setup_slack_ns,0.037683
+sc_cluster,power_mw,54.8762
+sc_cluster,setup_slack_ns,0.035074
 sc_cluster,synth_cells,18997
 sc_cluster,timed_endpoints,8722
-sc_cluster,wire_length_um,271041
+sc_cluster,wire_length_um,245948
 sc_top-a,bench_drop_rate_pct,0
 sc_top-a,bench_throughput_pct,100.62
 sc_top-a,cell_area_um2,8416.01
