@@ -139,11 +139,16 @@ lacks all fail. Three kinds of difference are known:
   layout of outline B showed 28.2 ps at SS; the release layouts stay under
   the limit.
 - In outline B each ring input drives about 190 um of wire to its buffer,
-  and the model lumps that wire at the pin (25 fF), which loads the port's
-  driver more than the shielded wire of the layout does. The setup arcs of
-  ``ring_in_data[24]`` at SS are pessimistic by 19.2 and 19.6 ps. The check
-  lists such a difference for a pin over 10 fF when the model is the
-  pessimistic side by at most twice the limit.
+  and the model lumps that wire at the pin (22 to 25 fF), which loads the
+  port's driver more than the shielded wire of the layout does, so the
+  model's data arrives late: setup arcs are pessimistic and hold arcs
+  optimistic. In the 1.2 layout of B the hold arc of ``ring_in_data[13]`` at
+  SS reads 68.75 ps of slack in the model and 48.20 ps in the layout, 20.55
+  ps apart against the 19.04 ps limit. The check lists such a difference for
+  a pin over 10 fF when the model errs that way by at most twice the limit
+  and, for hold, the layout's own slack is positive. Integration should read
+  a hold margin on these inputs as up to 38 ps smaller than the model
+  gives.
 
 The worst differences other than these, on the release layouts
 (``runs/release_1_0.rst``):

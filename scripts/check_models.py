@@ -267,9 +267,10 @@ PULSE_CAUSE = 'no reconvergence credit in the model'
 # A long wire behind an input port (outline B's ring inputs cross 190 um of
 # blocked channel) reaches the model as a lumped pin capacitance, which loads
 # the port's driver more than the layout's wire, shielded by its resistance,
-# does. Such an input's setup and hold arcs are pessimistic: the difference
-# is listed when the pin's capacitance exceeds LONG_WIRE_FF and the model's
-# slack is lower by at most twice the limit.
+# does, so the model's data arrives late. Its setup arcs are then
+# pessimistic and its hold arcs optimistic. The difference is listed when
+# the pin's capacitance exceeds LONG_WIRE_FF, the model errs that way by at
+# most twice the limit, and for hold the layout's own slack is positive.
 LONG_WIRE_FF = 10.0
 WIRE_CAUSE = 'lumped port wire in the model'
 EDGES = {'rise_constraint': 'rise', 'fall_constraint': 'fall', 'cell_rise': 'rise', 'cell_fall': 'fall',
@@ -339,8 +340,9 @@ def compare(args):
         if arc.startswith('min_pulse_width'):
             cause = PULSE_CAUSE
         if quantity == 'slack' and abs(difference) > limit and pin_capacitance.get(port, 0.0) > LONG_WIRE_FF:
-            if -2 * limit <= difference < 0:
-                known.append((-difference, f'{text}, {pin_capacitance[port]:.1f} fF at the pin ({WIRE_CAUSE})'))
+            hold = arc.startswith('hold')
+            if (not hold and -2 * limit <= difference < 0) or (hold and 0 < difference <= 2 * limit and layout_value > 0):
+                known.append((abs(difference), f'{text}, {pin_capacitance[port]:.1f} fF at the pin ({WIRE_CAUSE})'))
                 return
         if cause and abs(difference) > limit:
             latency = clock_latency(clock)
