@@ -288,18 +288,20 @@ activity-case:
 
 # Every level from this checkout to GDS, then the sign-off command under the
 # release bars and the project's own checks. Run it alone: a whole sign-off
-# run takes much memory. The tops run side by side, after the cluster, whose
-# run their levels check reads.
+# run of a top takes up to 25 GB, and two side by side with other work ran
+# the machine out of memory. The tops run one after the other, after the
+# cluster, whose run their levels check reads.
 SIGNOFF_FLAGS ?= --release
 signoff: cluster top_a top_b $(cluster_typical_view) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.rpt)
 	signoff run signoff/sc_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_cluster
-	signoff run signoff/sc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-a & top_a=$$!; \
-	  signoff run signoff/sc_top.toml -D outline=b $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-b & top_b=$$!; \
-	  status=0; wait $$top_a || status=1; wait $$top_b || status=1; exit $$status
+	status=0; \
+	  signoff run signoff/sc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-a || status=1; \
+	  signoff run signoff/sc_top.toml -D outline=b $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-b || status=1; \
+	  exit $$status
 	$(MAKE) checks check-targets check-pins flat-timing-top_a flat-timing-top_b activity
 	$(MAKE) check-flow cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) $(level)_check_stage=final &&) true
-	$(MAKE) spares-case check-models check-models-case handoff
+	$(MAKE) spares-case check-models check-models-case check-dont-use check-abstract-pins change-case handoff
 
 # A variable's value, for scripts
 print-%:
