@@ -334,6 +334,13 @@ prediction from the stage-4 address before the bucket flops of the combine,
 and that of a resolve from the address in the resolve stage before the
 threshold adaptation, each with one XOR of two 4-bit fields. ``sc_combine``,
 ``sc_update_sched``, the cluster and every other RTL file are as in release
-1.0, and the release 1.0 top is kept as ``rtl/release_1_0/sc_top.sv``, from
-which ``make base_a base_b`` builds the 1.0 layouts. Release 1.1 makes the
-change in metal alone on those layouts, as the integration guide describes.
+1.0. Release 1.1 made the change in metal alone on the 1.0 layouts, and is
+built from its own commit (``0f956f4``), which keeps the 1.0 top. Release 1.2
+builds every level from this RTL.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function. The RTL is that of release 1.1, and every
+level's layout is built from it again with new floorplans and spare cells
+(floorplan document; release notes, section Release 1.2).

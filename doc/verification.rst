@@ -72,8 +72,9 @@ Runs
        predictions itself and checks them at the falling edge of ``a+7``,
        ahead of the model's check
 
-The ``bucket_hash`` run was also made with the release 1.0 top
-(``rtl/release_1_0/sc_top.sv``) in place of ``rtl/sc_top.sv`` and with the
+The ``bucket_hash`` run was also made with the release 1.0 top (kept at
+commit ``0f956f4`` as ``rtl/release_1_0/sc_top.sv``) in place of
+``rtl/sc_top.sv`` and with the
 release 1.1 bench and model. It fails at the last prediction of the first
 pair::
 
