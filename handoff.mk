@@ -108,7 +108,7 @@ handoff_views := $(cluster_views) $(cluster_typical_view) \
 
 .PHONY: handoff
 handoff: $(handoff_views) $(foreach level,$(LEVELS),$(BUILD)/$(level)/spares.csv $(call handoff_clock_reports,$(level))) \
-    scripts/scan_chains.py tests/scan/chains.py eco/release_1_1.eco
+    scripts/scan_chains.py tests/scan/chains.py
 	@for report in $(filter %.rpt,$^); do \
 	  case $$report in */clock_*) grep -q '^pass ' $$report && grep -q '^exit 0$$' $$report || { echo "$$report did not pass"; exit 1; };; esac; \
 	done
