@@ -1,6 +1,146 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 builds every level again from the RTL at the freeze of
+``f30dd85``: the cluster and both outlines of ``sc_top``, whose 1.1 layouts
+were the 1.0 layouts changed in metal. The function is release 1.1's. The
+outlines, the pin order and every pin of the tops are as in 1.1
+(``make check-abstract-pins`` compares the new abstracts with 1.1's places,
+``flow/sc_top.pin_places``). The base layers change at the causes that 1.0
+and 1.1 left open (``runs/release_1_2.rst``):
+
+- One dont-use list (``flow/dont_use.txt``), applied in synthesis and in
+  every layout session that chooses or sizes cells. The 1.1 layouts held
+  4,778 (cluster) and 12,986 (A) fractional-drive cells chosen by a repair
+  step that ran without the list; the 1.2 layouts hold none
+  (``make check-dont-use``).
+- The cluster's fifth weight SRAM stands at the west edge with a block of
+  logic under the first north channel, the SRAM pairs stand back to back and
+  the north channels are 14 um wide. Global route ends with 2 gcell edges
+  over instead of 6, and setup at global route rose from -6.6 to +23.2 ps.
+- The top's eight local-history banks stand in one column against the west
+  edge, which widens the band's logic column from about 18 to 32 um. Outline
+  A ends global route with 23 edges over, B with 17 (the 1.1 arrangement
+  gives A 33 in the same flow).
+- Spare sites within the reach that 397 routed detours measured (20 um),
+  with every register within 18 um of a free cell of each kind, a spare flop
+  on ``ring_clk`` near the ring's registers, and tie cells of at most 18
+  inputs within 5 um. The spare report fails past these bounds.
+- The metal-only stage takes a later change as a patch of the RTL and
+  testbench, a change file and a sign-off configuration with its own
+  ``[frozen]`` table (``doc/integration.rst``). The case change of
+  ``tests/cases/metal_change`` is made on outline A with 9 spares, equals
+  its patched RTL, and ``frozen`` passes (11 of 11 items). Review findings
+  V4, V5, V8 and V9 of the stage are fixed with cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ps)
+     - Static drop (worst rail)
+     - Overflow (edges)
+   * - ``sc_cluster``
+     - SIGNOFF PASS, 29 passed
+     - +35.1 / +14.7
+     - 0.41%
+     - 2
+   * - ``sc_top`` outline A
+     - SIGNOFF PASS, 30 passed
+     - +29.2 / +15.4
+     - 1.33%
+     - 23
+   * - ``sc_top`` outline B
+     - SIGNOFF PASS, 30 passed
+     - +54.0 / +16.4
+     - 1.35%
+     - 17
+
+The record runs (``--record``) on the layouts of commit ``22754ea``, built at
+8 threads, wrote ``runs/signoff.csv``: the cluster and outline B passed, and
+outline A's routing check was killed when the machine ran out of memory and
+passed alone (``runs/release_1_2.rst``). The verdicts above are those of the
+release run. A clean clone of commit ``06616e7`` with an empty ``build/`` built every
+level with ``make`` at 8 threads, and every final database and GDS came out
+byte-identical to those of the record runs. The clone was brought to commit
+``fb31fab``, which adds the record and changes no input of a layout, and
+``make signoff`` ran there under the release bars, ``record`` compared with
+``runs/signoff.csv``: ``sc_cluster`` SIGNOFF PASS (29 passed), ``sc_top`` A
+SIGNOFF PASS (30 passed), ``sc_top`` B SIGNOFF PASS (30 passed). Before its
+last step the clone was brought to ``50dfe2b``, which drops release 1.1's
+change file from the hand-off's inputs. Every other step passed: X after
+reset, equivalence of every level and layout, scan shift of every level, the
+SLVT, IR split (at most 1.76% per rail, cluster and top together) and
+latency targets, pins, flat timing of both outlines (all eight sessions
+each; worst +27.9 ps setup and +15.1 ps hold), SRAM activity, flow results,
+floorplans (the cluster's utilization open as listed), the spare cases, the
+timing-model check and its case, the dont-use check, the abstract pins, the
+case change and ``make handoff``, in 3,020 s.
+
+Open: zero global-route overflow (``groute_overflow:sc_cluster`` and
+``groute_overflow:sc_top`` in ``signoff/pending``, with four floorplan
+attempts at each level in the run record), the cluster's utilization of
+52.5% against the 62% target by the corrected count
+(``utilization:sc_cluster``; the outline stays frozen), outline A's ring
+stop in the east strip's middle rows, the spare reach of complex gates, and
+the weaknesses the README lists. Release 1.1 is built from its own commit:
+``git checkout 0f956f4 && make``.
+
+The hand-off of release 1.2 (``make handoff``) holds each level's GDS, LEF,
+Liberty at three corners, netlist, SPEF, SDC, spare list, scan description,
+clock figures, sign-off figures and a ``RELEASE`` file, and the pin order.
+Its sums, made in the release clone at ``50dfe2b``::
+
+   58023f39d5597b9683bc95775c8401c6a8a6eadcff748435f9aba754707476fc  ./sc_cluster/RELEASE
+   729eb1ee95dbe072b6b68704698b3803e963d1fcda8bbefcae109270e524bd6e  ./sc_cluster/sc_cluster.gds
+   0b994c54715bd742848068a8028eb99b3863c3b1f9a94189433e7d1d2fe2cb53  ./sc_cluster/sc_cluster.lef
+   3d5b2a098fbcd9b7d600bc1dab76babea808e20e018ba7cea22226e752b39dc1  ./sc_cluster/sc_cluster.sdc
+   974c36278cbb136163d0e1ba92c86c9ad3ebf18173fe685d0f3a4520f122d327  ./sc_cluster/sc_cluster.spef
+   7cc2c792bac063787b019891667bcafa2cf30ab4ee147135950f8076baba92c4  ./sc_cluster/sc_cluster.v
+   34f045d8dbb6a6ac3c0cb73b4aeb3fa30c85d4255190c4b020ef676abd9991bc  ./sc_cluster/sc_cluster_clocks.txt
+   95c98a283d170618d011d12d32e5edc4bcf618d2c066d54f428621ae6f940387  ./sc_cluster/sc_cluster_fast.lib
+   1798642c240e161f4f045c07344a7c7da07a8433fc9f7e595df5ca06d95bd910  ./sc_cluster/sc_cluster_scan.txt
+   93985a50c4989c0fe57d2d73d20088cdae9c14caa5b1d0b22a08de6abc97869f  ./sc_cluster/sc_cluster_signoff.txt
+   1f88504a173fbbc7fa4286d8f07250fb816ea277bc6ec790edcda14818f5be01  ./sc_cluster/sc_cluster_slow.lib
+   9d5e998577015cc5d9bba41541eef9399b1c3b807cdce169d766c47ddb6db2ad  ./sc_cluster/sc_cluster_spares.csv
+   d43b0d9fad9aa68ca4c3b16ce7ea07fe2741203bf250e0126274f6ea6dfe1071  ./sc_cluster/sc_cluster_typical.lib
+   00f1694b5a23cca0210ecd1f66d2eca5f90ae1262410acbf28ae6d1bebec327b  ./sc_top.pins
+   cf0a86567b9afee799674ac4fba04367f372006258ac8e67579e9cf142cf3425  ./sc_top_a/RELEASE
+   dc1b2d067d232ceded72f8ae93c28000bd5c467a568fd2bb86d256ae42b57b83  ./sc_top_a/sc_top.gds
+   12ce6fcb13528558d834e894298c60a2316da8f1e9147b853cbe6d9e9ebe91ca  ./sc_top_a/sc_top.lef
+   0643f425e0ba8ae0e4edf94aab111a7beabff8c7a1152abba536cecc10d495a5  ./sc_top_a/sc_top.sdc
+   0ad503e3921d6cf9644d856dd537640deb74da2a695f9e52c98adba3b73ffeab  ./sc_top_a/sc_top.spef
+   ed2ff57a550a12f0b80576f5a3109b8591230d487ce74b33ce3c1e8c554367c9  ./sc_top_a/sc_top.v
+   bb7550928fa7b7cd7db9b1b9fd685cbb00e980278c3b895b963df23aead0e37a  ./sc_top_a/sc_top_clocks.txt
+   259c386229238c9307c7291ccf1145a3cf4769de53e96e6b63323178d6dc56b7  ./sc_top_a/sc_top_fast.lib
+   af0c04ffb9ee52fa90b27cc08643bef829951c3949602c20f02ca56b0af11f3d  ./sc_top_a/sc_top_scan.txt
+   8c50a226808fd2761b1fc7eea5e5427190fd2f37ec90f579e2b624fca6c9493b  ./sc_top_a/sc_top_signoff.txt
+   48410b40ce37880238d5abefa76cbba85032fdac80d267e130c027c581feb039  ./sc_top_a/sc_top_slow.lib
+   1252eb8ee583f1d71d9e66612551374268265a2f00ba437b5a572adfaf22ecc9  ./sc_top_a/sc_top_spares.csv
+   2d1fcad97a6b318a4d0cfd1f004f7e271917bf5f16be1d4f50ba39de617d77b3  ./sc_top_a/sc_top_typical.lib
+   e90f868f3e831e1db6c14a5829481208114d5dec62949ad29a9904038de32164  ./sc_top_b/RELEASE
+   042ce402acbbfcc422ee4b2e60d0967280f7ea784d9e22c19ce58e7ec7bc54bb  ./sc_top_b/sc_top.gds
+   6338e30b0f083928d92d0448449d66582e08d90810d1919bd54fec3f52537703  ./sc_top_b/sc_top.lef
+   ed67851d80cdab560180b9f82451114de60d5f3ba947341416dfeb7f3712b707  ./sc_top_b/sc_top.sdc
+   561e1f7e27926132d8ce83dfd8271c457994866256f1d7a4b71b2fdeccd297ff  ./sc_top_b/sc_top.spef
+   9cb25fd93d23b7ba9d5daf8f6def3f5cb64fcc4575dc02216d51a0eceab4c3ed  ./sc_top_b/sc_top.v
+   0880644cd09a11253e840d0b0cdea7bcbd36846b2042db39faa67189a2328e72  ./sc_top_b/sc_top_clocks.txt
+   68c356795fa638964a6658ca00f07dd68845e6a65e4cf41f903fc45566087888  ./sc_top_b/sc_top_fast.lib
+   3039605590767ae0982c5b716712ca307640ae09818e9d61c35fdd3d96d984c0  ./sc_top_b/sc_top_scan.txt
+   63cd451bc9e97d51044f568c935c49b7b6adee11374938509651f5b426a71bf2  ./sc_top_b/sc_top_signoff.txt
+   7483c1262bb3f756972315b7d43edf103f39de360245765749ea25ea0b0d9286  ./sc_top_b/sc_top_slow.lib
+   6efab014b6ee505de8233b9a6c6774826f3528b8d135c63c6b1fca4e79c5dc14  ./sc_top_b/sc_top_spares.csv
+   ba914845e9b750fc18cedc77844e1d257d39d68ba9bf58ff45893794777a8ee3  ./sc_top_b/sc_top_typical.lib
+
+The hand-off made from the record layouts in the working tree gave the same
+sums for every file it wrote (the cluster's folder and outline A's views,
+netlist, GDS, SPEF, scan description and spare list) except the files that
+name the commit or the run (``NAME_clocks.txt``, ``NAME_signoff.txt``).
+
 Release 1.1
 -----------
 

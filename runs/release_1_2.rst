@@ -239,3 +239,249 @@ registers within 18 um of a cell of every kind.
      - 22.4 um
      - 18.0 um (``ring_clk`` flop)
      - 36 / 18
+
+Metal-only change on the new base
+---------------------------------
+
+The case change of ``tests/cases/metal_change`` moves the threshold bucket
+from block bits [7:4] to [11:8], as a patch of the RTL and the testbench
+model, a change file and a sign-off configuration with a ``[frozen]`` table
+against the 1.2 layout of outline A. ``make change-case`` applies the patch
+to a copy, synthesizes it, makes the change in metal and proves the changed
+layout equal to the patched RTL; ``equivalence-change-case`` shows the base
+layout not equal to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Spares used
+     - 6 ``BUFx4``, 3 ``INVx2`` (7 gates left out: outline A needs one
+       polarity of them)
+   * - Farthest gate from its loads and inputs
+     - 18.1 um
+   * - Worst changed path, routed
+     - setup +126.0 ps at SS, hold +105.8 ps at FF
+   * - Nets routed again, router and antenna violations
+     - 31, 0 and 0
+   * - ``frozen`` (``signoff run tests/cases/metal_change/sc_top.toml
+       --only frozen``)
+     - PASS, 11 of 11 items; cells added, removed, resized, moved 0
+   * - Final report of the changed layout
+     - setup +26.3 ps, hold +15.1 ps, as the base
+
+``runs/top_a_1_2_change_case.png`` shows the used spares (red), the cells
+whose pins moved (blue) and the new wires. ``make metal-eco-case`` shows the
+stage stopping on each of its nine faults on the 1.2 base, among them V5 (an
+XOR2 whose inputs lie 68.7 um apart) and V9 (a failed run's report ends with
+the failing step), and a second change on the case's result passing with its
+spare report (V4). The changed layout's spare report lists 372 register and
+kind pairs farther than 20 um from a free spare after the change (the
+change used the buffers near the R1 registers); it warns and does not fail
+on a changed layout.
+
+Sign-off
+--------
+
+Whole runs with ``--record`` on the layouts of commit ``22754ea`` (8
+threads), which wrote the levels' rows of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ps)
+     - Static drop, worst rail
+   * - ``sc_cluster``
+     - SIGNOFF PASS, 28 passed
+     - +35.1 / +14.7
+     - 0.41%
+   * - ``sc_top`` A
+     - SIGNOFF FAIL: 28 passed, ``routing`` ended in an error (see below)
+     - +29.2 / +15.4
+     - 1.33%
+   * - ``sc_top`` B
+     - SIGNOFF PASS, 29 passed
+     - +54.0 / +16.4
+     - 1.35%
+
+Outline A's record run ended with its routing rules check killed by the
+machine running out of memory (``openroad exited with -9``) while outline
+B's run stood beside it; B's run was stopped and started again alone.
+``--only routing`` on the same layout of A then passed (6 of 6 items, 637 s), and
+the release run below judged every check of A.
+
+Release run
+~~~~~~~~~~~
+
+A clean clone of commit ``06616e7`` with an empty ``build/`` built every
+level with ``make`` at 8 threads, and every final database and GDS came out
+byte-identical to those of the record runs. The clone was brought to commit
+``fb31fab``, which adds the record and changes no input of a layout, and
+``make signoff`` ran there under the release bars, ``record`` compared with
+``runs/signoff.csv``: ``sc_cluster`` SIGNOFF PASS (29 passed), ``sc_top`` A
+SIGNOFF PASS (30 passed), ``sc_top`` B SIGNOFF PASS (30 passed). Before its
+last step the clone was brought to ``50dfe2b``, which drops release 1.1's
+change file from the hand-off's inputs. Every other step passed: X after
+reset, equivalence of every level and layout, scan shift of every level, the
+SLVT, IR split (at most 1.76% per rail, cluster and top together) and
+latency targets, pins, flat timing of both outlines (all eight sessions
+each; worst +27.9 ps setup and +15.1 ps hold), SRAM activity, flow results,
+floorplans (the cluster's utilization open as listed), the spare cases, the
+timing-model check and its case, the dont-use check, the abstract pins, the
+case change and ``make handoff``, in 3,020 s.
+
+Before and after
+----------------
+
+Release 1.1's figures are those of its record runs (layouts of commit
+``6e717af``); the overflow, the fractional-drive cells and the spare figures
+of 1.1 are those of its layouts as ``runs/release_1_1.rst`` and the review
+give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster 1.1
+     - cluster 1.2
+     - A 1.1
+     - A 1.2
+     - B 1.1
+     - B 1.2
+   * - Global-route edges over
+     - 6
+     - 2
+     - 21
+     - 23
+     - 23
+     - 17
+   * - Setup SS / FF (ps)
+     - +37.7 / +272.2
+     - +35.1 / +299.0
+     - +39.6 / +226.9
+     - +29.2 / +224.7
+     - +54.6 / +250.1
+     - +54.0 / +233.7
+   * - Hold SS / FF (ps)
+     - +38.4 / +10.9
+     - +38.2 / +14.7
+     - +35.6 / +16.0
+     - +38.0 / +15.4
+     - +41.8 / +15.4
+     - +40.4 / +16.4
+   * - Flat timing, setup / hold (ps)
+     - n/a
+     - n/a
+     - +31.2 / +12.0
+     - +27.9 / +15.1
+     - +31.2 / +12.0
+     - +34.3 / +16.3
+   * - Placed cells
+     - 23,487
+     - 23,025
+     - 60,760
+     - 58,760
+     - 58,967
+     - 57,991
+   * - Fractional-drive cells
+     - 4,778
+     - 0
+     - 12,986
+     - 0
+     - 11,933
+     - 0
+   * - Spare share
+     - 1.52%
+     - 1.80%
+     - 1.62%
+     - 1.81%
+     - 1.53%
+     - 1.80%
+   * - Farthest register from a spare kind
+     - 43.1 um (a group)
+     - 17.4 um (AOI22)
+     - 22.4 um (a group)
+     - 17.6 um (AOI22)
+     - 22.4 um (a group)
+     - 18.0 um (ring flop)
+   * - Largest tie fanout
+     - 36
+     - 18
+     - 36
+     - 18
+     - 36
+     - 18
+   * - Wire length (mm)
+     - 271.0
+     - 245.9
+     - 653.8
+     - 633.3
+     - 632.8
+     - 626.8
+   * - Static drop, worst rail
+     - 0.71%
+     - 0.41%
+     - 1.34%
+     - 1.33%
+     - 1.36%
+     - 1.35%
+   * - Power on the workload (mW)
+     - 55.12
+     - 54.88
+     - 283.71
+     - 283.02
+     - 283.53
+     - 282.45
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW, TT, workload)
+     - cluster
+     - top A
+     - top B
+   * - internal
+     - 33.76
+     - 42.98
+     - 42.56
+   * - switching
+     - 2.41
+     - 8.78
+     - 8.64
+   * - leakage
+     - 1.50
+     - 1.36
+     - 1.34
+   * - clock
+     - 1.10
+     - 5.05
+     - 4.79
+   * - sequential
+     - 1.46
+     - 11.32
+     - 11.28
+   * - combinational
+     - 2.34
+     - 6.78
+     - 6.46
+   * - macro
+     - 49.98
+     - 259.88
+     - 259.91
+   * - total
+     - 54.88
+     - 283.02
+     - 282.45
+
+The first table's timing is sign-off's (functional mode; the shift mode's
+hold is the same and its setup larger); flat timing is
+``make flat-timing-top_a flat-timing-top_b`` on the same layouts. The
+fractional-drive cells of 1.1 were counted by ``make check-dont-use`` on the
+1.1 layouts. Power is sign-off's at TT on the workload, the tops' with their
+four clusters, and the SRAMs' power rests on their typical-only views. In the
+second table clock, sequential, combinational and macro add up to the total;
+internal, switching and leakage are sign-off's other split and add up to
+less (37.7 mW of the cluster's 54.9 mW).

@@ -70,3 +70,17 @@ spares_eco,top_b,final,18.5,,20.0,9,0,,60454,spares; hold margin 20; sign-off ri
 spares_eco,cluster,final,31.2,,10.8,6,0,,23487,release layout; hold margin 10; 1 ECO hold cell
 spares_eco,top_a,final,34.8,,15.4,11,0,,60760,release layout; 0 ECO hold cells
 spares_eco,top_b,final,62.2,,14.1,15,0,,58967,release layout; ring inputs double-spaced; 0 ECO hold cells
+release_1_2,cluster,groute,-6.6,,17.5,6,,2759.3,23470,1.1 layout (reference)
+release_1_2,cluster,groute,-17.7,,17.5,16,,2781.2,24005,C1 fifth weight SRAM at the east end (not kept)
+release_1_2,cluster,groute,15.6,,12.7,8,,,23057,C2 back-to-back pairs and 14 um north channels (not kept)
+release_1_2,cluster,groute,25.2,,18.5,2,,,22777,C3 fifth weight SRAM at the west edge (kept; 6 spacing violations until 1 um between backs)
+release_1_2,cluster,groute,18.2,,12.0,3,,,22717,C4 15 um north channels (not kept)
+release_1_2,cluster,final,34.3,,14.8,2,0,2828.8,23025,release layout; dont-use list at every step; 0 ECO hold cells
+release_1_2,top_a,groute,3.0,,-4.7,33,,8602.1,61098,T0 1.1 band arrangement in the 1.2 flow (reference)
+release_1_2,top_a,groute,11.0,,13.6,58,,,58827,T1 bus column beside the clusters; 5 threads (not kept)
+release_1_2,top_a,groute,-63.2,,-37.4,12,,8523.6,60187,T3 bank column in the middle at x=14 um (not kept)
+release_1_2,top_a,groute,-43.5,,14.9,99,,8338.4,57925,T3 bank column at x=22 um (not kept)
+release_1_2,top_a,groute,-19.4,,5.4,5,,,58250,T4 band flops by region beside each cluster; final +23.7/+17.0 (not kept)
+release_1_2,top_b,final,17.3,,16.5,27,0,,,T4 in outline B (not kept)
+release_1_2,top_a,final,26.3,,15.1,23,0,8427.0,58760,T2 release layout (banks in one column); 0 ECO hold cells
+release_1_2,top_b,final,59.3,,16.3,17,0,8327.7,57991,T2 release layout; 0 ECO hold cells
