@@ -596,6 +596,16 @@ $(BUILD)/top_b/synth.v: $(BUILD)/top_a/synth.v
 $(BUILD)/top_a/floorplan.odb $(BUILD)/top_b/floorplan.odb: $(cluster_views)
 
 # Pictures
+# The README's picture of outline A's final layout, and the final layouts of
+# every level for runs/
+.PHONY: run-pictures
+run-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) flow/picture.tcl
+	PICTURE_WIDTH=240 PICTURE_LEFS='$(abspath $(BUILD)/cluster/sc_cluster.lef)' \
+	  $(call picture,$(BUILD)/top_a,$(BUILD)/top_a/final.def,runs/readme_top_a.png)
+	$(foreach level,$(LEVELS),PICTURE_WIDTH=700 \
+	  PICTURE_LEFS='$(if $(filter top_%,$(level)),$(abspath $(BUILD)/cluster/sc_cluster.lef))' \
+	  $(call picture,$(BUILD)/$(level),$(BUILD)/$(level)/final.def,runs/$(level)_final.png) &&) true
+
 %.png: %.def
 	PICTURE_LEFS='$(if $(findstring /cluster,$(@D)),,$(abspath $(BUILD)/cluster/sc_cluster.lef))' \
 	  $(call picture,$(@D),$<,$@)

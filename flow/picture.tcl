@@ -19,5 +19,6 @@ gui::set_display_controls "Instances/Physical/*" visible false
 if {[info exists ::env(PICTURE_AREA)]} {
   save_image -area $::env(PICTURE_AREA) -width 1200 $::env(PICTURE_PNG)
 } else {
-  save_image -width 2000 $::env(PICTURE_PNG)
+  set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+  save_image -width $width $::env(PICTURE_PNG)
 }
