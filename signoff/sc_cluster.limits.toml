@@ -32,7 +32,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Outline of the partition, frozen with the RTL at 80 inputs: 186.516 x 105.6 um
+# Outline of the partition at the specification's 62% utilization. Release 1.2
+# counts the free area as the core less the union of the SRAMs' halos and the
+# hard blockages: 2,828.8 um2 of cells over 5,387 um2 free, 52.5%, in a
+# 19,696 um2 outline whose SRAMs and halos block 14,309 um2. 62% of the same
+# cells needs 4,563 um2 free, an outline of about 18,870 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 19700.0
+max = 18900.0

@@ -89,8 +89,10 @@ load_ff = 5.0
 figure = "bench_throughput_pct"
 min = 100.0
 
-# Outline A, frozen with the RTL at 80 inputs: 256.284 x 462.336 um. It bounds
-# outline B as well, which is narrower by the east strip.
+# Outline A with four clusters at 62% utilization: release 1.2's 256.284 x
+# 462.336 um, narrower by the 7.5 um that the cluster's outline gives up at its
+# release 1.2 height. It bounds outline B as well, which is narrower by the
+# east strip.
 [[goal]]
 figure = "die_area_um2"
-max = 118500.0
+max = 115100.0
