@@ -74,10 +74,10 @@ synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/orfs/results/asap7/sc_cluster/base/6_final.gds"
 
-# Outline, held as a goal from RTL freeze
+# Outline of release 2.0: 62% of the free area at the cells of release 1.2
 [[goal]]
 figure = "die_width_um"
-max = 186.516
+max = 178.956
 
 [[goal]]
 figure = "die_height_um"

@@ -1,7 +1,7 @@
-# Outline B of sc_top, held as a goal from RTL freeze
+# Outline B of sc_top in release 2.0, narrower by the cluster's 7.56 um
 [[goal]]
 figure = "die_width_um"
-max = 235.764
+max = 228.204
 
 [[goal]]
 figure = "die_height_um"

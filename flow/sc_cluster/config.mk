@@ -28,9 +28,11 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 # Outline
 # Two rows of SRAMs against the east edge: two pairs of 64x256 in the north,
 # the fifth 64x256 and the 256x64 pairs in the south, and a strip of logic
-# of about 25 um on the west side for the pins and the adder trees.
-export DIE_AREA = 0 0 186.516 105.6
-export CORE_AREA = 0 0 186.516 105.6
+# of about 16 um on the west side for the pins and the adder trees. The
+# width gives 62% of the free area to the cells of release 1.2
+# (doc/floorplan.rst) and stays within the locked die area.
+export DIE_AREA = 0 0 178.956 105.6
+export CORE_AREA = 0 0 178.956 105.6
 export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -61,12 +61,17 @@ foreach {west east} [lrange $weights 0 3] {
 }
 
 # The south row holds the three pairs of counter banks back to back, one
-# pair for each table with a 6 um channel, and the fifth weight SRAM at the
+# pair for each table with a 4.5 um channel, and the fifth weight SRAM at the
 # west edge, mirrored so that its pins face east. Between them lies a block
 # of logic under the mouth of the first north channel: the traffic from
 # that channel turns down into it, and the 10 um between the fifth SRAM and
 # the north row carries only the west pins' wires.
-set x [expr {$die_width - $edge_margin - 3 * (2 * 16.72 + 6.0) - 2 * $back_gap}]
+# The counter channels carry 141 pins a side on M4. At 4.5 um, against 6 um
+# in release 1.2, they leave the logic block under the first north channel
+# most of its width in the narrower outline; at global route their vertical
+# layers came within a track of capacity at the mouths (runs/release_2_0.rst).
+set counter_channel 4.5
+set x [expr {$die_width - $edge_margin - 3 * (2 * 16.72 + $counter_channel) - 2 * $back_gap}]
 set single [lindex $weights 4]
 set single_x [expr {ceil($edge_margin / 0.054) * 0.054}]
 place_macro -macro_name $single -location [list $single_x $edge_margin] -orientation MY
@@ -78,5 +83,5 @@ foreach table {0 1 2} {
       lappend banks $name
     }
   }
-  set x [expr {[place_pair $banks $x $edge_margin 16.72 6.0] + $back_gap}]
+  set x [expr {[place_pair $banks $x $edge_margin 16.72 $counter_channel] + $back_gap}]
 }

@@ -36,7 +36,7 @@ export ADDITIONAL_GDS = $(CLUSTER_DIR)/orfs/results/asap7/sc_cluster/base/6_fina
 # B is the band and the column with a 2.16 um east margin. A is B's width
 # / 0.92, and the extra east strip holds only the grid, decap and the ring
 # wires.
-export CLUSTER_WIDTH = 186.516
+export CLUSTER_WIDTH = 178.956
 export CLUSTER_HEIGHT = 105.6
 export CLUSTER_CHANNEL = 11.904
 export OUTLINE_HEIGHT = 462.336
