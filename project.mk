@@ -341,9 +341,10 @@ check-pins-case:
 	@echo "check-pins-case: the pair passed and every case failed as expected"
 
 # Pins of the tops' abstracts against the pin order and the place list of
-# release 1.1, which the chip's integration reads. check-abstract-pins-case
-# passes only when the check fails on a copy of A's abstract with one pin
-# moved by a track.
+# release 1.2, which the chip's integration reads. East pins may follow the
+# east edge along x. check-abstract-pins-case passes only when the check
+# fails on copies of A's abstract with a west pin moved by a track and with
+# an east pin moved along the edge by a track.
 abstract_pins = $(foreach outline,a b,$(outline)=$(BUILD)/top_$(outline)/sc_top.lef:signoff/sc_top.outline_$(outline).toml)
 
 .PHONY: check-abstract-pins check-abstract-pins-case
@@ -360,7 +361,17 @@ check-abstract-pins-case: $(BUILD)/top_a/sc_top.lef
 	grep -qxF 'FAIL abstract pins a: req_valid: M6 (0 108.544 0.032 108.576), M6 (0 108.48 0.032 108.512) in the place list' \
 	  $(PINS_DIR)/abstract/check.log
 	test $$(grep -c '^FAIL abstract pins a:' $(PINS_DIR)/abstract/check.log) -eq 1
-	@echo "check-abstract-pins-case: the moved pin failed as expected"
+	sed -f tests/cases/pins/abstract_east_pin_y.sed $< > $(PINS_DIR)/abstract/east_y.lef
+	! cmp -s $< $(PINS_DIR)/abstract/east_y.lef
+	! python3 scripts/check_abstract_pins.py --order flow/sc_top.pins --places flow/sc_top.pin_places \
+	  a=$(PINS_DIR)/abstract/east_y.lef:signoff/sc_top.outline_a.toml > $(PINS_DIR)/abstract/east_y.log
+	grep '^FAIL\|^figure' $(PINS_DIR)/abstract/east_y.log
+	grep -q '^FAIL abstract pins a: ring_in_valid: M4 ([0-9.]* 227.232 [0-9.]* 227.256), M4 (256.26 227.184 256.284 227.208) in the place list$$' \
+	  $(PINS_DIR)/abstract/east_y.log
+	grep -qxF 'FAIL abstract pins a: ring_in_valid: at 227.232 um along the east edge, 227.184 in the pin order' \
+	  $(PINS_DIR)/abstract/east_y.log
+	test $$(grep -c '^FAIL abstract pins a:' $(PINS_DIR)/abstract/east_y.log) -eq 2
+	@echo "check-abstract-pins-case: the moved pins failed as expected"
 
 # Clock arrival and skew of the tops, flat, by register group
 #

@@ -3,7 +3,11 @@
 
 The pin order gives each pin's edge, layer and requested offset, which pin
 placement moves onto the layer's nearest tracks. The place list holds the
-placed shapes of release 1.1, which every later abstract must repeat exactly.
+placed shapes of the release that the chip's integration last took. A later
+abstract repeats every west, north and south pin exactly. An east pin follows
+the east edge when the outline's width changes, so it may move along x only:
+its layer, its y extent and its shape must stay, and it must end on the new
+edge.
 """
 
 import argparse
@@ -107,6 +111,7 @@ def edge_of(rect, width, height):
 
 def check(name, lef, outline, order, places):
     faults = []
+    shifts = []
     (width, height), pins = read_abstract(lef)
     die_width, die_height = read_outline(outline)
     print("figure abstract_pins %s %d" % (name, len(pins)))
@@ -131,20 +136,30 @@ def check(name, lef, outline, order, places):
         place = places.get((name, pin))
         if place is None:
             faults.append("%s: not in the place list" % pin)
-        elif place[0] != layer or any(abs(a - b) > EPSILON for a, b in zip(place[1], rect)):
+            continue
+        placed = place[1]
+        if edge == "east" and want_edge == "east":
+            shift = rect[0] - placed[0]
+            shifts.append(shift)
+            expected = (placed[0] + shift, placed[1], placed[2] + shift, placed[3])
+        else:
+            expected = placed
+        if place[0] != layer or any(abs(a - b) > EPSILON for a, b in zip(expected, rect)):
             faults.append("%s: %s (%s), %s (%s) in the place list" % (
                 pin, layer, " ".join("%g" % value for value in rect),
-                place[0], " ".join("%g" % value for value in place[1])))
+                place[0], " ".join("%g" % value for value in placed)))
+    if shifts:
+        print("figure abstract_east_shift_um %s %g %g" % (name, min(shifts), max(shifts)))
     for fault in faults:
         print("FAIL abstract pins %s: %s" % (name, fault))
     print("figure abstract_pin_faults %s %d" % (name, len(faults)))
     return not faults
 
 
-def write_places(path, abstracts):
+def write_places(path, abstracts, release):
     lines = ["# Pin places of sc_top in each outline, written by",
              "# scripts/check_abstract_pins.py --write-places from the abstracts of",
-             "# release 1.1. outline name layer x_low y_low x_high y_high in um"]
+             "# release %s. outline name layer x_low y_low x_high y_high in um" % release]
     for item in abstracts:
         name = item.partition("=")[0]
         lef = item.partition("=")[2].partition(":")[0]
@@ -162,13 +177,16 @@ def main():
     parser.add_argument("--places", required=True, help="place list of the outline's pins")
     parser.add_argument("--write-places", action="store_true",
                         help="write the place list from the one abstract given, and check nothing")
+    parser.add_argument("--release", default="", help="release of the abstracts, for --write-places")
     parser.add_argument("abstracts", nargs="+", metavar="NAME=LEF:OUTLINE_TOML")
     args = parser.parse_args()
     passed = True
     try:
         order = read_order(args.order)
         if args.write_places:
-            return write_places(args.places, args.abstracts)
+            if not args.release:
+                raise ParseError("--write-places needs --release")
+            return write_places(args.places, args.abstracts, args.release)
         places = read_places(args.places)
         for item in args.abstracts:
             name, _, paths = item.partition("=")
