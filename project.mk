@@ -340,16 +340,18 @@ check-pins-case:
 	grep -qxF 'FAIL pins scan_en: layer M5 in A, M4 in B' $(PINS_DIR)/case/south_pin_layer.log
 	@echo "check-pins-case: the pair passed and every case failed as expected"
 
-# Pins of the tops' abstracts against the pin order and the place list of
-# release 1.2, which the chip's integration reads. East pins may follow the
+# Pins of the tops' and the cluster's abstracts against their pin orders and
+# the place lists of release 1.2, which the chip's integration reads. East pins may follow the
 # east edge along x. check-abstract-pins-case passes only when the check
 # fails on copies of A's abstract with a west pin moved by a track and with
 # an east pin moved along the edge by a track.
 abstract_pins = $(foreach outline,a b,$(outline)=$(BUILD)/top_$(outline)/sc_top.lef:signoff/sc_top.outline_$(outline).toml)
 
 .PHONY: check-abstract-pins check-abstract-pins-case
-check-abstract-pins: $(BUILD)/top_a/sc_top.lef $(BUILD)/top_b/sc_top.lef
+check-abstract-pins: $(BUILD)/top_a/sc_top.lef $(BUILD)/top_b/sc_top.lef $(BUILD)/cluster/sc_cluster.lef
 	python3 scripts/check_abstract_pins.py --order flow/sc_top.pins --places flow/sc_top.pin_places $(abstract_pins)
+	python3 scripts/check_abstract_pins.py --order flow/sc_cluster.pins --places flow/sc_cluster.pin_places \
+	  cluster=$(BUILD)/cluster/sc_cluster.lef:signoff/sc_cluster.toml
 
 check-abstract-pins-case: $(BUILD)/top_a/sc_top.lef
 	rm -rf $(PINS_DIR)/abstract && mkdir -p $(PINS_DIR)/abstract

@@ -375,8 +375,8 @@ apply {{} {
 
   # Reach while placing
   # Registers still move by a micrometre or two in the later stages, so the
-  # sites are placed for 3 um less than the reach.
-  variable reach [expr {round(($::env(SPARE_REACH) - 3.0) * $units)}]
+  # sites are placed for 4 um less than the reach.
+  variable reach [expr {round(($::env(SPARE_REACH) - 4.0) * $units)}]
   variable bucket [expr {10 * $units}]
   variable buckets {}
   set index 0

@@ -39,6 +39,7 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sc_cluster/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/sc_cluster/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/sc_cluster.pins
 export PDN_TCL = $(FLOW_DIR)/sc_cluster/pdn.tcl
 
 # Routing
