@@ -51,7 +51,10 @@ export FASTROUTE_TCL = $(FLOW_DIR)/sc_cluster/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/groute_post.tcl
 
 # Placement
-export PLACE_DENSITY = 0.66
+# The placer's own utilization is 55% in the narrower outline. At a target
+# of 0.66 it packed the logic beside the channels' mouths, which left 7 gcell
+# edges over at global route; 0.60 spreads it over the free rows (1 edge).
+export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 0
 
 # Scan
