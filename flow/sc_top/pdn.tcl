@@ -26,7 +26,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -off
 # M7 at a quarter of the pitch of M8 and M9: the clusters draw 50 mW each
 # through the M6 pins under these straps, and the M6 between two straps took
 # most of the drop
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 1.0
+# A pair starts 1 um from the west edge, unless the east edge would cut the
+# last pair within half a micrometre of its end: in outline B of release 2.0
+# a VDD strap cut there broke the spacing rule beside the ring pins on M6.
+set m7_offset 1.0
+if {fmod($::env(OUTLINE_WIDTH) - $m7_offset, 5.4) < 0.544 + 0.32 + 0.544 + 0.5} {
+  set m7_offset 2.0
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
