@@ -47,17 +47,17 @@ Cluster
 The cluster's outline is set by its SRAMs. Each of the 64x256 weight SRAMs
 (33.25 x 46.8 um) has its 521 pins on one edge, so two of them face each
 other across a 14 um access channel. Each table's pair of 256x64 counter
-banks (16.72 x 42.0 um) faces across a 6 um channel. Every SRAM is in R0 or
+banks (16.72 x 42.0 um) faces across a 4.5 um channel. Every SRAM is in R0 or
 MY because its M4 pins and supply bars are horizontal. Pairs stand back to
 back, 1 um apart: their backs carry no pins, the halos would leave no row
 between them anyway, and abutted SRAMs broke the metal spacing rule between
 their obstructions on M1 to M4.
 
 The north row holds the two pairs of weight SRAMs and ends at the east edge,
-which leaves a strip of 23.5 um on the west side for the pin logic and the
+which leaves a strip of 16 um on the west side for the pin logic and the
 adder trees. The south row holds the fifth weight SRAM at the west edge, in
 MY with its pins facing east, and the three pairs of counter banks at the
-east edge. Between them lies a block of logic about 30 um wide, right under
+east edge. Between them lies a block of logic about 24 um wide, right under
 the mouth of the first north channel. The fifth SRAM narrows the channel
 between the rows to 10 um wherever it stands. At the west edge that narrow
 part lies under the west strip, and the traffic between the north channels
@@ -77,38 +77,76 @@ capacity lay where that traffic crossed the narrow part
        whole number of the 0.192 um pin grid
      - 105.6 um
    * - Width
-     - the free area that gives 62% for the expected final cell area
-       (the synthesized 2,063 um2 grown by the 32% seen at 64 inputs, about
-       2,720 um2), first over 103.68 um; kept when the height grew, since the
-       final layouts came out lower than expected
-     - 186.516 um
+     - the free area that gives 62% to the cells of the release 1.2 layout
+       (2,828.8 um2 needs 4,563 um2), within the limit of 18,900 um2 of die
+       area, on the site grid
+     - 178.956 um
    * - SRAMs and halos
      - five 64x256 (37.25 x 50.8 um with halos) and six 256x64 (20.72 x
-       46.0 um)
-     - 15,180 um2
+       46.0 um), as their union inside the die
+     - 14,310 um2
    * - Free area
-     - 19,690.5 um2 of rows less the SRAMs and halos
-     - 4,510 um2
+     - 18,897.8 um2 of die less the SRAMs and halos
+     - 4,588 um2
    * - Utilization
      - cells at the final layout, by ``make check-floorplan-cluster``
      - see the README's targets (target 62% +/- 3)
 
-A first outline with 8.08 um between the rows (103.68 um high) left 9 gcell
-edges over capacity in global routing, all in the channel between the rows
-where the north pairs' access channels open into it. Two more micrometres
-there, paid for by a narrower outline, brought the first global route to 2
-edges. The release 1.2 arrangement leaves 2 edges at the end of the global
-route stage, on M3 at the lower corners of the two north channels' pin
-edges. The block under the first channel runs well below capacity, and the
-busiest part of the channel between the rows is now east of the first
-channel (x = 70 to 114 um), where logic-to-logic traffic between the second
-channel and the counter banks crosses it.
+Release 2.0 took the cluster from 186.516 to 178.956 um. Because the SRAMs
+and halos block the same area wherever they stand, every micrometre off the
+width takes 105.6 um2 of free area, and the only choice is where. The north
+row stays anchored at the east edge, so the whole 7.56 um comes out of the
+west strip there. In the south row the counter channels gave 4.5 um of it
+and the logic block 3 um, which keeps the block under the mouth of the first
+north channel. The free area went as follows (``scripts/free_area.py`` on
+the floorplan DEFs of releases 1.2 and 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 1.2 (um2)
+     - 2.0 (um2)
+   * - West strip
+     - 1,070.4
+     - 693.8
+   * - Logic block under the first north channel
+     - 1,210.8
+     - 1,074.7
+   * - Counter channels (three)
+     - 271.8
+     - 67.8
+   * - Channel between the rows
+     - 1,837.3
+     - 1,755.7
+   * - North access channels (two)
+     - 996.2
+     - 996.2
+   * - Total
+     - 5,386.5
+     - 4,588.2
+
+No halo and no north channel is narrower than in 1.2. Between the counter
+banks' halos 0.5 um is left, so those channels carry wires and hardly any
+cells. Their 141 pins a side are on M4, and at global route the channels'
+vertical layers stay within a track of capacity at their mouths.
+
+The placer counts its own utilization at 55% in this outline. At the
+placement density of release 1.2 (0.66) it packed the logic beside the
+channels' mouths and left 7 gcell edges over at global route. At 0.60 it
+spreads the cells over the free rows and leaves one edge, in the channel
+between the rows. The candidates and their maps are in
+``runs/release_2_0.rst``.
 
 All 332 signal pins are on the west edge, on M4 and M6, and the supply pins
-are on M6. The pin placer spreads them along the whole edge. In front of the
-fifth SRAM they reach the logic over it on M5 and M6, which the SRAM does not
-obstruct, so the arrangement of release 1.2 moved no pin off the west edge.
-Their places along the edge follow the placed logic, as in every release.
+are on M6. Up to release 1.2 the pin placer put them where the placed logic
+drew them, so each new floorplan came with new places. From release 2.0 the
+pins keep the layer, shape and place of release 1.2: ``flow/sc_cluster.pins``
+was written from the 1.2 abstract by ``scripts/pin_order_from_lef.py``, the
+floorplan step draws every pin from it, and ``make check-abstract-pins``
+compares the cluster's abstract with the place list ``flow/sc_cluster.pin_places``.
+In front of the fifth SRAM the pins reach the logic over it on M5 and M6,
+which the SRAM does not obstruct.
 
 Top
 ---
@@ -136,14 +174,18 @@ vertical layers carry few wires, since no pin lies west of it. The buses run
 on M3 as well as M5 and M7 (about a quarter of their vertical wire is M3),
 and turn east into the clusters on M4 and M6.
 
-Global routing still ends with edges one track over: 23 in outline A and 17
-in B, on the vertical layers between y = 160 and 300 um, most of them M3 in
-the strip against the cluster column. Part of the demand is avoidable: the
-flops that launch every cluster's buses also feed the metadata copy at the
-north end, so the placer puts all of them there, and the buses of the
-southern clusters run the band's length twice. Holding them beside their
-clusters took outline A to 5 edges but outline B to 27, with 42 ps less
-setup margin, so it is not used (``runs/release_1_2.rst``).
+Global routing still ends with edges one track over: 24 in outline A and 8
+in B in release 2.0 (23 and 17 in 1.2), on the vertical layers of the band
+beside the cluster column. In outline A ten of them lie where the middle
+channel meets the band (y = 237 um), where the ring stop's wires from the
+east strip turn north and south. The count moves by ten edges or more with
+small changes elsewhere: the same floorplan gave 13 to 28 edges in A as the
+cluster's timing views or the M7 grid changed (``runs/release_2_0.rst``).
+Part of the demand is avoidable: the flops that launch every cluster's buses
+also feed the metadata copy at the north end, so the placer puts all of them
+there, and the buses of the southern clusters run the band's length twice.
+Holding them beside their clusters took outline A to 5 edges but outline B to
+27, with 42 ps less setup margin, so it is not used (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -161,18 +203,26 @@ setup margin, so it is not used (``runs/release_1_2.rst``).
        layout (48.816 um gave 57.9% at placement)
      - 47.088 um
    * - Outline B width
-     - band + cluster column + 2.16 um east margin
-     - 235.764 um
+     - band + cluster column (178.956 um) + 2.16 um east margin
+     - 228.204 um
    * - Outline A width
      - B's width / 0.92, on the site grid
-     - 256.284 um
+     - 248.076 um
 
 In outline A the east strip, 8% of A's width, holds the power grid, fixed
-decap and fill cells and the ring wires, and its rows level with the middle
-channel, kept for the ring pins' port buffers, also take the ring stop: 265
-registers and about 1,100 other cells in the 1.2 layout. Keeping them out
-crowded the band's middle (``runs/release_1_2.rst``). In outline B the strip
-is gone and the ring stop sits in the band. West, north and south pins are identical in both outlines; the ring
+decap and fill cells and the ring wires. Its rows level with the middle
+channel are kept for the ring pins' port buffers, and the placer puts the
+ring stop there as well: 274 registers (220 of the ring, 32 of the ring link,
+16 of the scheduler's ring side, 2 of the ring reset and 4 spare flops) and
+about 600 other cells in the 2.0 layout. The plan gives the strip no logic,
+and the ring stop stays there for three reasons. The ring stop sits beside the
+ring pins, so the wires from those pins stay inside the strip. Filling those rows
+with decap in release 1.2 pushed the ring stop into the band's middle and
+took global routing from 23 to 52 edges (``runs/release_1_2.rst``), because
+the band's vertical tracks are its narrow resource. Outline B, which has no
+strip, holds the ring stop in the band. The strip's ring stop is therefore the planned
+arrangement of outline A, and the specification says so. In outline B the
+ring stop sits in the band. West, north and south pins are identical in both outlines; the ring
 pins on the east edge, level with the middle channel, move with the edge in
 the same order. The pin order is committed in ``flow/sc_top.pins``, written
 by ``flow/sc_top/make_pins.py``, and ``make check-pins`` compares the pins of

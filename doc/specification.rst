@@ -255,7 +255,8 @@ on M4 and M6. M7 over a cluster cannot reach its pins, so the band is sized for
 its vertical tracks as well as its cells. Channels between clusters are just
 wide enough for what crosses them, at most 12 um, and are blocked for
 placement. The ring pins sit on the east edge level with the middle channel.
-Test pins sit on the south edge within the band.
+Test pins sit on the south edge within the band. In outline A the ring stop
+stands in the east strip beside the ring pins, and in outline B in the band.
 
 The floorplan document derives both outlines from the first synthesis.
 
@@ -313,11 +314,17 @@ the floorplan document:
    * - Level
      - Outline (um)
    * - ``sc_cluster``
-     - 186.516 x 105.6
+     - 178.956 x 105.6
    * - ``sc_top``, outline A
-     - 256.284 x 462.336
+     - 248.076 x 462.336
    * - ``sc_top``, outline B
-     - 235.764 x 462.336
+     - 228.204 x 462.336
+
+Release 2.0 narrowed the cluster from 186.516 um, the width of releases 1.0
+to 1.2, so that its cells reach 62% of its free area, and both outlines of
+the top by the same 7.56 um (256.284 and 235.764 um before). The height, the
+pin order and every pin's edge, layer and place at both levels stay, except
+that the top's east pins move with the east edge.
 
 Release 1.1
 -----------
