@@ -126,7 +126,7 @@ $(1)-$(2): $$($(1)_dir)/$(2).odb
 
 $$($(1)_dir)/$(2).sum: $$($(1)_dir)/$(previous_$(2)) $$($(1)_config) tools/tools.mk flow/dont_use.txt flow/dont_use.tcl \
     $$($(1)_sdc) $$(call $(2)_scripts,$$($(1)_flow)) FORCE
-	$$(call sum_file,$$($(1)_vars) $(if $(filter final,$(2)),$$(GDS_TIME)))
+	$$(call sum_file,$$($(1)_vars) $(if $(filter final,$(2)),$$(GDS_TIME)) $(if $(filter place,$(2)),$$(SPARE_KIND_REACH)))
 
 $$($(1)_dir)/$(2).odb: $$($(1)_dir)/$(2).sum
 	@mkdir -p $$($(1)_results)
@@ -427,10 +427,19 @@ SPARE_TIE_DISTANCE := 5
 SPARE_SHARE_MIN := 1
 SPARE_SHARE_MAX := 2
 
+# Own reach of each gate kind, in um: the distance at which a routed detour
+# through one input of the kind costs a tenth of the period, the least of
+# the figures of make LEVEL-spare-reach at the three levels of release 1.2
+# and of release 2.0, rounded down. The flops take SPARE_REACH. Every kind
+# reaches at least SPARE_REACH, so the sites stay where SPARE_REACH puts
+# them. The placement reads this line as well, and its stage redoes when
+# the line changes.
+export SPARE_KIND_REACH := nand2=20 nor2=23 inv=28 aoi22=22 oai22=22 mux=21 xor2=20 buf=27
+
 # spare_settings: level
 spare_settings = SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) \
   SPARE_TIE_DISTANCE=$(SPARE_TIE_DISTANCE) SPARE_SHARE_MIN=$(SPARE_SHARE_MIN) SPARE_SHARE_MAX=$(SPARE_SHARE_MAX) \
-  SPARE_REACH=$(or $(SPARE_REACH),$(shell sed -n 's/^export SPARE_REACH *= *//p' $($(1)_config)))
+  SPARE_KIND_REACH='$(SPARE_KIND_REACH)' SPARE_REACH=$(or $(SPARE_REACH),$(shell sed -n 's/^export SPARE_REACH *= *//p' $($(1)_config)))
 
 # spare_rules: level
 # A level that carries a metal-only change names the change file and the
@@ -450,31 +459,53 @@ $$($(1)_dir)/spares.csv: $$($(1)_dir)/final.odb flow/spare_report.tcl $$($(1)_co
 endef
 $(foreach level,$(FLOW_LEVELS) $(METAL_LEVELS),$(eval $(call spare_rules,$(level))))
 
-# Detours through spare NAND2s on a level's final layout, for the reach
-# (scripts/spare_reach.py --measured); nothing is written back
-SPARE_DETOUR_SETTINGS := SPARE_DETOUR_CLOCK=clk SPARE_DETOUR_KIND=nand2 SPARE_DETOUR_SEED=1 SPARE_DETOUR_SAMPLES=4 \
+# Detours through free spares on a level's final layout, for the reach
+# (scripts/spare_reach.py --measured); nothing is written back.
+# LEVEL-spare-detours times NAND2s with both inputs on the register, as
+# SPARE_REACH was measured. LEVEL-spare-reach times every gate kind with one
+# input on the register and the others open, and writes each kind's reach
+# to spare_reach.csv. The flops take no detour.
+SPARE_DETOUR_KINDS := nand2 nor2 inv aoi22 oai22 mux xor2 buf
+SPARE_DETOUR_SETTINGS := SPARE_DETOUR_CLOCK=clk SPARE_DETOUR_SEED=1 SPARE_DETOUR_SAMPLES=4 \
   SPARE_DETOUR_DISTANCES='6 10 14 18 22 26 30 34 38 42'
+
+# detour_run: level, kind, inputs, CSV, log name
+define detour_run
+STAGE_ODB=$(abspath $($(1)_dir)/final.odb) SPARE_DETOUR_CSV=$(abspath $(4)) FLOW_SDC=$(abspath $($(1)_sdc)) FLOW_HOME=$(FLOW_HOME) \
+	  SPARE_DETOUR_LIBS='$(foreach macro,$($(1)_macros),$(abspath $(PLATFORM_LIB)/$(macro).lib)) $(abspath $(addsuffix _slow.lib,$($(1)_box_views)))' \
+	  FASTROUTE_TCL=$(abspath flow/$($(1)_flow)/fastroute.tcl) $(SPARE_DETOUR_SETTINGS) SPARE_DETOUR_KIND=$(2) SPARE_DETOUR_INPUTS=$(3) \
+	  MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $($(1)_config)) \
+	  MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $($(1)_config)) \
+	  $(call pnr_script,$($(1)_dir),flow/spare_detours.tcl,$(5))
+endef
 
 # detour_rules: level
 define detour_rules
+.PHONY: $(1)-spare-detours $(1)-spare-reach
 $(1)-spare-detours: $$($(1)_dir)/spare_detours.csv
+$(1)-spare-reach: $$($(1)_dir)/spare_reach.csv
 
 $$($(1)_dir)/spare_detours.csv: $$($(1)_dir)/final.odb flow/spare_detours.tcl
-	STAGE_ODB=$$(abspath $$<) SPARE_DETOUR_CSV=$$(abspath $$@) FLOW_SDC=$$(abspath $$($(1)_sdc)) FLOW_HOME=$$(FLOW_HOME) \
-	  SPARE_DETOUR_LIBS='$$(foreach macro,$$($(1)_macros),$$(abspath $$(PLATFORM_LIB)/$$(macro).lib)) $$(abspath $$(addsuffix _slow.lib,$$($(1)_box_views)))' \
-	  FASTROUTE_TCL=$$(abspath flow/$$($(1)_flow)/fastroute.tcl) $$(SPARE_DETOUR_SETTINGS) \
-	  MIN_ROUTING_LAYER=$$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $$($(1)_config)) \
-	  MAX_ROUTING_LAYER=$$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $$($(1)_config)) \
-	  $$(call pnr_script,$$($(1)_dir),flow/spare_detours.tcl,spare_detours)
+	$$(call detour_run,$(1),nand2,all,$$@,spare_detours)
 	python3 scripts/spare_reach.py --platform $$(ASAP7) --measured $$@ | grep '^measured'
+
+$$($(1)_dir)/spare_detours_%.csv: $$($(1)_dir)/final.odb flow/spare_detours.tcl
+	$$(call detour_run,$(1),$$*,one,$$@,spare_detours_$$*)
+
+$$($(1)_dir)/spare_reach.csv: $$(foreach kind,$$(SPARE_DETOUR_KINDS),$$($(1)_dir)/spare_detours_$$(kind).csv) scripts/spare_reach.py
+	python3 scripts/spare_reach.py --platform $$(ASAP7) --by-kind --reach-csv $$@.new \
+	  --measured $$(filter %.csv,$$^) > $$($(1)_dir)/spare_reach.log
+	grep '^figure' $$($(1)_dir)/spare_reach.log
+	mv $$@.new $$@
 
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call detour_rules,$(level))))
 
 # The spare report must fail on a cluster whose spares were disturbed, whose
-# register lost every group within the reach, or whose ties hold too many
-# inputs or too far ones, and pass on one whose used spare carries a gate of
-# the case's change file
+# register lost every group within the reach, whose ties hold too many
+# inputs or too far ones, or whose registers lie past a kind's own reach,
+# stop on an own reach list that leaves out a kind, and pass on one whose
+# used spare carries a gate of the case's change file
 spare_case_dir = $(BUILD)/cases/spares
 
 # spare_case: case script, database it starts from
@@ -490,6 +521,14 @@ STAGE_ODB=$(abspath $(spare_case_dir)/$(1).odb) SPARE_CSV=$(abspath $(spare_case
 	  $(call pnr_script,$(spare_case_dir),flow/spare_report.tcl,$(1)_report)
 endef
 SPARE_CASE_REACH = $(or $(SPARE_REACH),$(shell sed -n 's/^export SPARE_REACH *= *//p' $(cluster_config)))
+
+# spare_reach_case: case, on the cluster's final layout with the own reach
+# list of tests/cases/spares/CASE.txt
+define spare_reach_case
+STAGE_ODB=$(abspath $(BUILD)/cluster/final.odb) SPARE_CSV=$(abspath $(spare_case_dir)/$(1).csv) \
+	  $(call spare_settings,cluster) SPARE_KIND_REACH='$(shell sed 's/#.*//' tests/cases/spares/$(1).txt)' \
+	  $(call pnr_script,$(spare_case_dir),flow/spare_report.tcl,$(1)_report)
+endef
 
 .PHONY: spares-case
 spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/cases/spares/*)
@@ -517,6 +556,7 @@ spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/
 	grep -qF "FLW-1055] register $$(cat $(spare_case_dir)/far_register.odb.register): " $(spare_case_dir)/far_register_report.log
 	grep -Eq 'FLW-1055\] register .* at [0-9.]+ um, beyond the reach of [0-9.]+ um$$' $(spare_case_dir)/far_register_report.log
 	grep -q '^figure registers_beyond_reach [1-9]' $(spare_case_dir)/far_register_report.log
+	grep -q '^figure registers_beyond_own_reach_any [1-9]' $(spare_case_dir)/far_register_report.log
 	$(call spare_case,tie_fanout,$(BUILD)/cluster/final.odb)
 	! $(call spare_case_report,tie_fanout)
 	grep -q 'FLW-1052.*spare_g000_tie_lo holds 36 inputs, more than $(SPARE_TIE_FANOUT)$$' $(spare_case_dir)/tie_fanout_report.log
@@ -524,7 +564,14 @@ spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/
 	$(call spare_case,tie_distance,$(BUILD)/cluster/final.odb)
 	! $(call spare_case_report,tie_distance)
 	grep -Eq 'FLW-1053.*spare_g002_.* is [0-9.]+ um from its tie spare_g002_tie_lo, more than $(SPARE_TIE_DISTANCE) um$$' $(spare_case_dir)/tie_distance_report.log
-	@echo "spares-case: the six faulty cases failed as expected and the used spare passed"
+	! $(call spare_reach_case,short_kind_reach)
+	grep -Eq 'FLW-1058\] register .*: nearest free aoi22 .* at [0-9.]+ um, beyond the aoi22 reach of 14 um$$' $(spare_case_dir)/short_kind_reach_report.log
+	grep -q '^figure registers_beyond_own_reach_aoi22 [1-9][0-9]* (past 14 um)$$' $(spare_case_dir)/short_kind_reach_report.log
+	grep -q '^figure registers_beyond_own_reach_nand2 0 (past 20 um)$$' $(spare_case_dir)/short_kind_reach_report.log
+	grep -q '^figure registers_beyond_reach 0 ' $(spare_case_dir)/short_kind_reach_report.log
+	! $(call spare_reach_case,missing_kind_reach)
+	grep -q 'FLW-1057.*SPARE_KIND_REACH gives no reach for xor2$$' $(spare_case_dir)/missing_kind_reach_report.log
+	@echo "spares-case: the eight faulty cases failed as expected and the used spare passed"
 
 # The stamp must make equal two GDS files that differ only in their time
 # stamps, and refuse a truncated or malformed stream

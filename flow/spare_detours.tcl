@@ -1,9 +1,9 @@
 # Detours through free spare gates, timed on a routed layout
 # Each sample register feeds its own D twice over: first straight from its
 # QN, then through a free spare of SPARE_DETOUR_KIND in a group at a chosen
-# distance, with every input of the spare on QN. Both are routed and
-# extracted as the metal-only stage does it, and the detour is the slack
-# that the spare and its two wires cost. Nothing is written back.
+# distance, with one input or every input of the spare on QN. Both are
+# routed and extracted as the metal-only stage does it, and the detour is
+# the slack that the spare and its two wires cost. Nothing is written back.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
@@ -28,10 +28,22 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set kind $::env(SPARE_DETOUR_KIND)
 set clock_name $::env(SPARE_DETOUR_CLOCK)
 set period [get_property [get_clocks $clock_name] period]
-set roles [dict get {
+
+# Spare roles of each gate kind
+# A spare flop has no detour: a change that uses one ends a path at its D
+# and starts another at its Q, so it is measured by no kind here.
+set kind_roles {
   nand2 {nand2_0 nand2_1} nor2 {nor2_0 nor2_1} inv {inv_0 inv_1} aoi22 aoi22 oai22 oai22
   mux {mux_0 mux_1} xor2 xor2 buf {buf_0 buf_1}
-} $kind]
+}
+if {![dict exists $kind_roles $kind]} {
+  utl::error FLW 1043 "no detour for spare kind $kind; the gate kinds are [join [dict keys $kind_roles] {, }]"
+}
+set roles [dict get $kind_roles $kind]
+set inputs_mode $::env(SPARE_DETOUR_INPUTS)
+if {$inputs_mode ni {all one}} {
+  utl::error FLW 1044 "SPARE_DETOUR_INPUTS is $inputs_mode, not all or one"
+}
 
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
@@ -145,9 +157,10 @@ foreach inst [$block getInsts] {
 }
 
 # Samples
-# For each distance, registers are drawn at random and each takes a spare
-# whose group centre lies within a micrometre of it. Every register and
-# spare serves one sample.
+# Registers are drawn at random, and each takes a spare whose group centre
+# lies within a micrometre of the distance. Every register and spare serves
+# one sample. The distances take turns, one sample each a round, so that a
+# kind with one cell a group still reaches the far ones.
 expr {srand($::env(SPARE_DETOUR_SEED))}
 proc shuffled {items} {
   set keyed [lmap item $items { list [expr {rand()}] $item }]
@@ -155,37 +168,41 @@ proc shuffled {items} {
 }
 set samples {}
 set taken {}
-foreach distance $::env(SPARE_DETOUR_DISTANCES) {
-  set found 0
-  foreach register [shuffled $registers] {
-    if {$found == $::env(SPARE_DETOUR_SAMPLES)} {
+set found {}
+for {set round 0} {$round < $::env(SPARE_DETOUR_SAMPLES)} {incr round} {
+  foreach distance $::env(SPARE_DETOUR_DISTANCES) {
+    dict incr found $distance 0
+    foreach register [shuffled $registers] {
+      if {[dict exists $taken [$register getName]]} {
+        continue
+      }
+      lassign [center $register] register_x register_y
+      set near {}
+      foreach spare $spares {
+        lassign $spare inst group group_center
+        lassign $group_center group_x group_y
+        set metric [expr {abs($register_x - $group_x) + abs($register_y - $group_y)}]
+        if {abs($metric - $distance) <= 1.0 && ![dict exists $taken [$inst getName]]} {
+          lappend near [list $inst $group $metric]
+        }
+      }
+      if {[llength $near] == 0} {
+        continue
+      }
+      lassign [lindex [shuffled $near] 0] inst group metric
+      dict set taken [$register getName] 1
+      dict set taken [$inst getName] 1
+      lassign [center $inst] spare_x spare_y
+      lappend samples [list $register $inst $group $distance $metric [expr {abs($register_x - $spare_x) + abs($register_y - $spare_y)}]]
+      dict incr found $distance
       break
     }
-    if {[dict exists $taken [$register getName]]} {
-      continue
-    }
-    lassign [center $register] register_x register_y
-    set near {}
-    foreach spare $spares {
-      lassign $spare inst group group_center
-      lassign $group_center group_x group_y
-      set metric [expr {abs($register_x - $group_x) + abs($register_y - $group_y)}]
-      if {abs($metric - $distance) <= 1.0 && ![dict exists $taken [$inst getName]]} {
-        lappend near [list $inst $group $metric]
-      }
-    }
-    if {[llength $near] == 0} {
-      continue
-    }
-    lassign [lindex [shuffled $near] 0] inst group metric
-    dict set taken [$register getName] 1
-    dict set taken [$inst getName] 1
-    lassign [center $inst] spare_x spare_y
-    lappend samples [list $register $inst $group $distance $metric [expr {abs($register_x - $spare_x) + abs($register_y - $spare_y)}]]
-    incr found
   }
-  if {$found < $::env(SPARE_DETOUR_SAMPLES)} {
-    utl::warn FLW 1041 "only $found samples at $distance um"
+}
+set samples [lsort -real -index 3 $samples]
+dict for {distance count} $found {
+  if {$count < $::env(SPARE_DETOUR_SAMPLES)} {
+    utl::warn FLW 1041 "only $count samples at $distance um"
   }
 }
 
@@ -210,7 +227,9 @@ proc route_pass {name edits} {
       }
     }
     $iterm disconnect
-    $iterm connect $net
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
   }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
@@ -236,7 +255,7 @@ foreach sample $samples {
   set register [lindex $sample 0]
   lappend edits [$register findITerm D] [[$register findITerm QN] getNet]
 }
-route_pass spare_detours_reference $edits
+route_pass spare_detours_${kind}_${inputs_mode}_reference $edits
 set reference {}
 foreach sample $samples {
   set register [lindex $sample 0]
@@ -245,28 +264,43 @@ foreach sample $samples {
 }
 
 # Detours: QN through the spare into D
+# With SPARE_DETOUR_INPUTS=one, QN drives a single input, the next one for
+# each sample, as a change wires each input from a net of its own. The
+# other inputs are taken off the tie and left open, because a low tie holds
+# the output of a NAND2, AOI22, OAI22 or AO22 constant and the timer then
+# does not time through it. With all, every input is on QN.
 set edits {}
 set index 0
+set sample_inputs {}
 foreach sample $samples {
   lassign $sample register inst group
   [$block findNet ${group}_zero] setDoNotTouch 0
   $inst setDoNotTouch 0
   set source [[$register findITerm QN] getNet]
   set net [odb::dbNet_create $block spare_detour_$index]
+  set inputs {}
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-      lappend edits $iterm $source
+      lappend inputs $iterm
     }
   }
+  set inputs [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $inputs]
+  set driven [expr {$inputs_mode eq "all" ? -1 : $index % [llength $inputs]}]
+  set position 0
+  foreach iterm $inputs {
+    lappend edits $iterm [expr {$driven < 0 || $position == $driven ? $source : "NULL"}]
+    incr position
+  }
+  lappend sample_inputs [expr {$driven < 0 ? "all" : [[[lindex $inputs $driven] getMTerm] getName]}]
   lappend edits [output_iterm $inst] $net [$register findITerm D] $net
   incr index
 }
-route_pass spare_detours $edits
+route_pass spare_detours_${kind}_$inputs_mode $edits
 
 set channel [open $::env(SPARE_DETOUR_CSV) w]
-puts $channel "register,cell,spare,distance_um,group_um,spare_um,routed_um,detour_ps,slack_ps"
-foreach sample $samples {
+puts $channel "register,cell,spare,kind,input,distance_um,group_um,spare_um,routed_um,detour_ps,slack_ps"
+foreach sample $samples input $sample_inputs {
   lassign $sample register inst group distance metric leg
   set name [$register getName]
   lassign [dict get $reference $name] reference_slack reference_length
@@ -274,9 +308,9 @@ foreach sample $samples {
   set routed [expr {([[[[$register findITerm QN] getNet] getWire] getLength] - $reference_length \
     + [[[[$register findITerm D] getNet] getWire] getLength]) / $units}]
   set detour [expr {$reference_slack - $slack}]
-  puts $channel [format "%s,%s,%s,%g,%.2f,%.2f,%.2f,%.1f,%.1f" $name [[$register getMaster] getName] [$inst getName] \
-    $distance $metric $leg $routed $detour $slack]
-  puts [format "detour %-48s %-22s %5.1f um %6.1f um routed %6.1f ps" $name [$inst getName] $metric $routed $detour]
+  puts $channel [format "%s,%s,%s,%s,%s,%g,%.2f,%.2f,%.2f,%.1f,%.1f" $name [[$register getMaster] getName] [$inst getName] \
+    $kind $input $distance $metric $leg $routed $detour $slack]
+  puts [format "detour %-48s %-22s %-3s %5.1f um %6.1f um routed %6.1f ps" $name [$inst getName] $input $metric $routed $detour]
 }
 close $channel
 puts [format "figure detour_budget_ps %.1f (10%% of %.0f ps)" [expr {$period / 10.0}] $period]

@@ -30,6 +30,27 @@ dict for {kind roles} $kind_roles {
   }
 }
 
+# Own reach of each gate kind, from routed detours through it; the flops
+# take SPARE_REACH
+set kind_reach [list flop $reach]
+if {![info exists ::env(SPARE_KIND_REACH)]} {
+  utl::error FLW 1057 "SPARE_KIND_REACH is not set"
+}
+foreach item $::env(SPARE_KIND_REACH) {
+  if {![regexp {^([a-z0-9]+)=(.+)$} $item -> kind value] || ![string is double -strict $value] || $value <= 0} {
+    utl::error FLW 1057 "unreadable reach $item in SPARE_KIND_REACH"
+  }
+  if {$kind eq "flop" || ![dict exists $kind_roles $kind]} {
+    utl::error FLW 1057 "SPARE_KIND_REACH gives a reach for $kind, which is no gate kind of the spares"
+  }
+  dict set kind_reach $kind $value
+}
+foreach kind [dict keys $kind_roles] {
+  if {![dict exists $kind_reach $kind]} {
+    utl::error FLW 1057 "SPARE_KIND_REACH gives no reach for $kind"
+  }
+}
+
 # Gates of the change file
 set change_gates {}
 if {[info exists ::env(SPARE_CHANGE_FILE)] && $::env(SPARE_CHANGE_FILE) ne ""} {
@@ -401,10 +422,14 @@ proc nearest_cell {kind x y} {
 # on its own clock. A layout that carries a change reports the registers
 # that its change left farther from some kind, without failing: the stage
 # checks the legs of what it used, and the spares left serve the next one.
+# The same holds for each gate kind's own reach (SPARE_KIND_REACH) where
+# that is shorter.
 set kinds [lsort -unique [dict values $role_kind]]
 set registers 0
 set beyond 0
 set farthest {}
+set beyond_own {}
+set beyond_any 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDFH|DFF|DHL|DLL)} $master] || [string match spare_* [$inst getName]]} {
@@ -414,23 +439,38 @@ foreach inst [$block getInsts] {
   lassign [center $inst] x y
   set clock_iterm [$inst findITerm CLK]
   set clock [expr {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" ? "" : [clock_port [$clock_iterm getNet]]}]
+  set past_own 0
   foreach kind $kinds {
     set key [expr {$kind eq "flop" ? "flop:$clock" : $kind}]
     lassign [nearest_cell $key $x $y] distance cell
     if {![dict exists $farthest $key] || $distance > [lindex [dict get $farthest $key] 0]} {
       dict set farthest $key [list $distance [$inst getName]]
     }
+    set own [dict get $kind_reach $kind]
+    dict incr beyond_own $key 0
+    if {$distance > $own} {
+      dict incr beyond_own $key
+      set past_own 1
+    }
+    set text [expr {$cell eq "-" ? "no free $key" : [format "nearest free %s %s at %.1f um" $key $cell $distance]}]
     if {$distance > $reach} {
       incr beyond
-      set text [expr {$cell eq "-" ? "no free $key" : [format "nearest free %s %s at %.1f um" $key $cell $distance]}]
       if {$changed} {
         utl::warn FLW 1054 "register [$inst getName]: $text, beyond the reach of $reach um after the change"
       } else {
         utl::warn FLW 1055 "register [$inst getName]: $text, beyond the reach of $reach um"
         incr faults
       }
+    } elseif {$distance > $own} {
+      if {$changed} {
+        utl::warn FLW 1059 "register [$inst getName]: $text, beyond the $key reach of $own um after the change"
+      } else {
+        utl::warn FLW 1058 "register [$inst getName]: $text, beyond the $key reach of $own um"
+        incr faults
+      }
     }
   }
+  incr beyond_any $past_own
 }
 
 set rows [lsort -index 0 $rows]
@@ -477,6 +517,11 @@ foreach key [lsort [dict keys $farthest]] {
   puts [format "figure farthest_register_%s_um %s (%s)" [string map {: _} $key] $value $name]
 }
 puts [format "figure registers_beyond_reach %d (kind and register pairs past %s um)" $beyond $reach]
+foreach key [lsort [dict keys $beyond_own]] {
+  set own [dict get $kind_reach [lindex [split $key :] 0]]
+  puts [format "figure registers_beyond_own_reach_%s %d (past %s um)" [string map {: _} $key] [dict get $beyond_own $key] $own]
+}
+puts [format "figure registers_beyond_own_reach_any %d (of %d registers)" $beyond_any $registers]
 puts [format "figure tie_fanout_max %d (%s)" {*}$tie_fanout]
 puts [format "figure tie_input_um_max %.1f (%s)" {*}$tie_distance]
 puts [format "figure tie_wire_um_max %.1f (%s)" {*}$tie_wire]

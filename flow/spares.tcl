@@ -5,14 +5,16 @@ source [file join [file dirname [info script]] dont_use.tcl]
 # standard-cell area. A site holds two groups, each with its own tie cell:
 # the even group carries the flops, multiplexers, inverters, a NAND2 and a
 # spare tie-high, the odd one the other gates. Sites go where they bring the
-# most registers within SPARE_REACH um of a cell of every kind, until every
-# register is, or the sites reach 2% of the level's cells. They are placed
-# after global placement, so the scan chains never see them, and fixed
-# before the clock tree. Gates and ties are dont_touch, which keeps every
-# repair off them. The flops' clock pins are on a clock of SPARE_CLOCK, so
-# that the tree balances them with the registers and a change needs no clock
-# wiring; they are left free because the tree builder refuses a dont_touch
-# sink. The mix, reach and tie bounds are derived in the floorplan document.
+# most registers within SPARE_REACH um of a cell of every kind, and within
+# the kind's own reach of SPARE_KIND_REACH where that is shorter, until
+# every register is, or the sites reach 2% of the level's cells. They are
+# placed after global placement, so the scan chains never see them, and
+# fixed before the clock tree. Gates and ties are dont_touch, which keeps
+# every repair off them. The flops' clock pins are on a clock of
+# SPARE_CLOCK, so that the tree balances them with the registers and a
+# change needs no clock wiring; they are left free because the tree builder
+# refuses a dont_touch sink. The mix, reach and tie bounds are derived in
+# the floorplan document.
 
 # The flow sources its hooks within procs of its own. The placement runs as
 # a procedure body in a namespace of its own, whose variables its procs share.
@@ -42,6 +44,33 @@ apply {{} {
     aoi22 aoi22 oai22 oai22 mux_0 mux mux_1 mux xor2 xor2 buf_0 buf buf_1 buf
   }
   variable kinds [lsort -unique [dict values $role_kinds]]
+
+  # Own reach of each gate kind
+  # A kind whose own reach is shorter than SPARE_REACH counts its distances
+  # longer by the difference, so that one bound serves every kind. The
+  # flops take SPARE_REACH.
+  variable reach_offsets {}
+  if {![info exists ::env(SPARE_KIND_REACH)]} {
+    utl::error FLW 978 "SPARE_KIND_REACH is not set"
+  }
+  foreach item $::env(SPARE_KIND_REACH) {
+    if {![regexp {^([a-z0-9]+)=(.+)$} $item -> kind value] || ![string is double -strict $value] || $value <= 0} {
+      utl::error FLW 978 "unreadable reach $item in SPARE_KIND_REACH"
+    }
+    if {$kind ni $kinds} {
+      utl::error FLW 978 "SPARE_KIND_REACH gives a reach for $kind, which is no gate kind of the spares"
+    }
+    dict set reach_offsets $kind [expr {round(max(0.0, $::env(SPARE_REACH) - $value) * $units)}]
+  }
+  foreach kind $kinds {
+    if {![dict exists $reach_offsets $kind]} {
+      utl::error FLW 978 "SPARE_KIND_REACH gives no reach for $kind"
+    }
+  }
+  proc reach_offset {kind} {
+    variable reach_offsets
+    return [expr {[dict exists $reach_offsets $kind] ? [dict get $reach_offsets $kind] : 0}]
+  }
 
   proc master {name} {
     variable db
@@ -127,7 +156,7 @@ apply {{} {
   }
 
   # Shapes: rows, width, cells, and the farthest that the nearest cell of a
-  # kind lies from the middle
+  # kind lies from the middle, with the kind's reach offset
   variable shapes {}
   foreach rows {1 2 3} {
     lassign [pack [lindex $group_cells 0] $rows] even_width even_layout
@@ -151,7 +180,7 @@ apply {{} {
       } else {
         continue
       }
-      set offset [expr {abs($x + [[master $name] getWidth] / 2 - $width / 2) + abs(($row - $rows) * $row_height + $row_height / 2)}]
+      set offset [expr {abs($x + [[master $name] getWidth] / 2 - $width / 2) + abs(($row - $rows) * $row_height + $row_height / 2) + [reach_offset $kind]}]
       if {![dict exists $offsets $kind] || $offset < [dict get $offsets $kind]} {
         dict set offsets $kind $offset
       }
@@ -446,7 +475,7 @@ apply {{} {
       if {![info exists nearest($index,$kind)]} {
         return 1e18
       }
-      set worst [expr {max($worst, $nearest($index,$kind))}]
+      set worst [expr {max($worst, $nearest($index,$kind) + [reach_offset $kind])}]
     }
     return $worst
   }
@@ -722,6 +751,13 @@ apply {{} {
   dict for {clock count} $clock_flops {
     utl::info FLW 974 "$count spare flops on $clock"
   }
+  set shorter {}
+  dict for {kind offset} $reach_offsets {
+    if {$offset > 0} {
+      lappend shorter [format "%s %.1f um" $kind [expr {($reach - $offset) / double($units)}]]
+    }
+  }
+  utl::info FLW 979 "placed for [format %.1f [expr {$reach / double($units)}]] um[expr {[llength $shorter] ? ", [join $shorter {, }]" : " for every kind"}]"
   set far [far_registers ""]
   if {[llength $far] > 0} {
     set names [lmap index [lrange $far 0 9] { lindex $registers $index 3 }]

@@ -9,7 +9,8 @@ term for the distributed part.
 
 Detours timed on routed layouts (flow/spare_detours.tcl) are fitted with a
 line over the distance from the register to the spare cell, the leg that the
-metal-only stage measures, or to the spare's group centre.
+metal-only stage measures, or to the spare's group centre. With --by-kind
+each spare kind of the tables gets a fit and a reach of its own.
 """
 import argparse
 import csv
@@ -83,6 +84,8 @@ parser.add_argument('--measured', nargs='*', default=[], help='detour tables wri
 parser.add_argument('--cell', help='fit only the detours of registers of this cell')
 parser.add_argument('--from', dest='origin', choices=('spare', 'group'), default='spare',
                     help='distance to the spare cell or to its group centre')
+parser.add_argument('--by-kind', action='store_true', help='fit each spare kind on its own')
+parser.add_argument('--reach-csv', help='with --by-kind, write the reach of each kind to this file')
 args = parser.parse_args()
 
 library = f'{args.platform}/lib/NLDM'
@@ -154,24 +157,52 @@ def fit_line(points):
     return mean_y - slope * mean_x, slope
 
 
-if args.measured:
-    points = []
-    for path in args.measured:
+def read_points(paths):
+    """Distance and detour of every sample, by spare kind."""
+    points = {}
+    for path in paths:
         with open(path, newline='') as handle:
             for row in csv.DictReader(handle):
-                if args.cell is None or row['cell'] == args.cell:
-                    points.append((float(row[f'{args.origin}_um']), float(row['detour_ps'])))
-    if len(points) < 3:
-        sys.exit(f'only {len(points)} measured detours')
-    intercept, slope = fit_line(points)
+                if args.cell is not None and row['cell'] != args.cell:
+                    continue
+                if args.by_kind and not row.get('kind'):
+                    sys.exit(f'{path} has no kind column')
+                kind = row['kind'] if args.by_kind else ''
+                points.setdefault(kind, []).append((float(row[f'{args.origin}_um']), float(row['detour_ps'])))
+    return points
+
+
+if args.reach_csv and not args.by_kind:
+    sys.exit('--reach-csv needs --by-kind')
+if args.measured:
     where = 'spare cell' if args.origin == 'spare' else 'group centre'
-    spread = statistics.pstdev([y - intercept - slope * x for x, y in points])
-    print(f'measured: {len(points)} detours{" of " + args.cell if args.cell else ""}, '
-          f'{intercept:.1f} ps + {slope:.2f} ps/um from the {where}, residual sd {spread:.1f} ps')
-    print(f'measured distance for a detour of {args.share:.0f}% of the period ({share:.0f} ps): '
-          f'{(share - intercept) / slope:.1f} um from the {where}')
-    for low in range(0, int(max(x for x, _ in points)) + 1, 5):
-        band = sorted(y for x, y in points if low <= x < low + 5)
-        if band:
-            print(f'measured {low:2d} to {low + 5:2d} um: {len(band):3d} detours, median {statistics.median(band):5.1f} ps, '
-                  f'largest {band[-1]:5.1f} ps')
+    reaches = []
+    for kind, points in sorted(read_points(args.measured).items()):
+        label = f' {kind}' if kind else ''
+        if len(points) < 3:
+            sys.exit(f'only {len(points)} measured detours{label}')
+        intercept, slope = fit_line(points)
+        if slope <= 0:
+            sys.exit(f'measured detours{label} do not grow with distance ({slope:.2f} ps/um)')
+        spread = statistics.pstdev([y - intercept - slope * x for x, y in points])
+        reach = (share - intercept) / slope
+        reaches.append((kind, len(points), intercept, slope, spread, reach))
+        print(f'measured{label}: {len(points)} detours{" of " + args.cell if args.cell else ""}, '
+              f'{intercept:.1f} ps + {slope:.2f} ps/um from the {where}, residual sd {spread:.1f} ps')
+        print(f'measured{label} distance for a detour of {args.share:.0f}% of the period ({share:.0f} ps): '
+              f'{reach:.1f} um from the {where}')
+        for low in range(0, int(max(x for x, _ in points)) + 1, 5):
+            band = sorted(y for x, y in points if low <= x < low + 5)
+            if band:
+                print(f'measured{label} {low:2d} to {low + 5:2d} um: {len(band):3d} detours, '
+                      f'median {statistics.median(band):5.1f} ps, largest {band[-1]:5.1f} ps')
+    if args.by_kind:
+        for kind, count, intercept, slope, spread, reach in reaches:
+            print(f'figure spare_reach_{kind}_um {reach:.1f} ({count} detours, '
+                  f'{intercept:.1f} ps + {slope:.2f} ps/um, sd {spread:.1f} ps)')
+    if args.reach_csv:
+        with open(args.reach_csv, 'w', newline='') as handle:
+            writer = csv.writer(handle)
+            writer.writerow(['kind', 'detours', 'intercept_ps', 'slope_ps_per_um', 'residual_sd_ps', 'reach_um'])
+            for kind, count, intercept, slope, spread, reach in reaches:
+                writer.writerow([kind, count, f'{intercept:.1f}', f'{slope:.3f}', f'{spread:.1f}', f'{reach:.1f}'])
