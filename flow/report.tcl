@@ -117,16 +117,59 @@ foreach inst [$block getInsts] {
     dict incr counts $vt
   }
 }
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
-
-# Free area: core less the macros with their halos
-set halo $::env(MACRO_HALO)
-set blocked 0.0
+# Free area: the die less the union of the macros with their halos and the
+# hard blockages, the floorplan check's count
+set die [$block getDieArea]
+set core_area [expr {[$die dx] * [$die dy] / double($units * $units)}]
+set halo [expr {round($::env(MACRO_HALO) * $units)}]
+set boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set blocked [expr {$blocked + ([$box dx] / double($units) + 2 * $halo) * ([$box dy] / double($units) + 2 * $halo)}]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set margins [list $halo $halo $halo $halo]
+  if {[$inst getHalo] ne "NULL"} {
+    set keepout [$inst getHalo]
+    set margins [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+  }
+  lassign $margins west south east north
+  lappend boxes [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
+    [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set clipped {}
+set xs [list [$die xMin] [$die xMax]]
+set ys [list [$die yMin] [$die yMax]]
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {max($x0, [$die xMin])}]
+  set y0 [expr {max($y0, [$die yMin])}]
+  set x1 [expr {min($x1, [$die xMax])}]
+  set y1 [expr {min($y1, [$die yMax])}]
+  if {$x1 > $x0 && $y1 > $y0} {
+    lappend clipped [list $x0 $y0 $x1 $y1]
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+}
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+set blocked 0.0
+foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+  foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+    foreach box $clipped {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+        set blocked [expr {$blocked + ($xb - $xa) * ($yb - $ya) / double($units * $units)}]
+        break
+      }
+    }
   }
 }
 set free_area [expr {$core_area - $blocked}]
