@@ -64,11 +64,14 @@ for {set index 3} {$index >= 0} {incr index -1} {
 set cluster_east [expr {$cluster_x + $cluster_width}]
 
 # Halos of the clusters: 2 um towards the band, the margins at the die's
-# edges, nothing towards the channels, which are blocked as a whole
+# edges, nothing towards the channels, which are blocked as a whole. A halo
+# is kept as a box, which is normalized, so a south margin larger than the
+# north one turned into a north halo and left rows under u_cluster3. Its
+# north side, towards a blocked channel, takes the same margin.
 foreach entry $clusters {
   lassign $entry name y
   set south [expr {$name eq "u_cluster3" ? $y : 0.0}]
-  set north [expr {$name eq "u_cluster0" ? $height - $y - $cluster_height : 0.0}]
+  set north [expr {$name eq "u_cluster0" ? $height - $y - $cluster_height : $south}]
   set east [expr {min($width - $cluster_east, $::env(CLUSTER_EAST_MARGIN))}]
   set_halo $name $halo $south $east $north
 }
