@@ -134,8 +134,11 @@ vertical layers stay within a track of capacity at their mouths.
 The placer counts its own utilization at 55% in this outline. At the
 placement density of release 1.2 (0.66) it packed the logic beside the
 channels' mouths and left 7 gcell edges over at global route. At 0.60 it
-spreads the cells over the free rows and leaves one edge, in the channel
-between the rows. The candidates and their maps are in
+spreads the cells over the free rows and leaves one edge, on a horizontal
+layer at the north mouth of the first counter channel, one track over. The
+19 nets across it run east and west along the top of the counter row
+between the logic block and the eastern banks, two of them the SRAM clocks
+of the third table's banks, whose buffers stand near x = 73 um. The candidates and their maps are in
 ``runs/release_2_0.rst``.
 
 All 332 signal pins are on the west edge, on M4 and M6, and the supply pins
@@ -182,8 +185,10 @@ east strip turn north and south. The count moves by ten edges or more with
 small changes elsewhere: the same floorplan gave 13 to 28 edges in A as the
 cluster's timing views or the M7 grid changed (``runs/release_2_0.rst``).
 Part of the demand is avoidable: the flops that launch every cluster's buses
-also feed the metadata copy at the north end, so the placer puts all of them
-there, and the buses of the southern clusters run the band's length twice.
+also feed the metadata copy at the north end, which draws some of them
+there (in outline A of release 2.0, 28 of the 146 registers that feed
+``u_cluster3``'s pins stand at y = 350 to 400 um), and their buses run the
+band's length twice.
 Holding them beside their clusters took outline A to 5 edges but outline B to
 27, with 42 ps less setup margin, so it is not used (``runs/release_1_2.rst``).
 
@@ -226,7 +231,11 @@ ring stop sits in the band. West, north and south pins are identical in both out
 pins on the east edge, level with the middle channel, move with the edge in
 the same order. The pin order is committed in ``flow/sc_top.pins``, written
 by ``flow/sc_top/make_pins.py``, and ``make check-pins`` compares the pins of
-both final layouts with each other and with that file.
+both final layouts with each other and with that file. Its offsets are the
+requested ones, which pin placement moves onto the layer's tracks (the east
+M6 pins by 0.016 um, the south M5 pins by up to 0.034 um). The exact shapes
+are in ``flow/sc_top.pin_places``, written from the 1.2 abstracts, and
+``make check-abstract-pins`` holds every abstract to them.
 
 Outlines as goals
 -----------------
@@ -277,20 +286,82 @@ Reach
 ~~~~~
 
 How far a spare can be from the logic it serves is measured on routed
-layouts by ``flow/spare_detours.tcl`` (``make LEVEL-spare-detours``). It feeds
-a register's D from its own QN, once directly and once through a free spare
-NAND2 at a chosen distance, routes and extracts both wirings as the metal-only
-stage does, and takes the slack lost between them as the detour. 397 detours
-on the release 1.1 layouts of the cluster and both outlines fit 31 ps plus
-3.1 ps per um of distance from the register to the spare cell
-(``scripts/spare_reach.py --measured``), with a scatter of 20 ps. A detour of
-10% of the period (95 ps), which a closed path can usually give up, is
-reached at 20.3 um, so the reach (``SPARE_REACH``) is 20 um. The 1.2 layouts
-gave 21.2 um (cluster) and 19.0 um (outline A). Complex gates cost more at the
-same distance: 10% of the period is reached at 16 um for an AO22 and 14 um for
-an AOI22, and the metal-only stage's slack checks cover such a change. The
-first estimate of releases 1.0 and 1.1, from the slow Liberty and the mean
-wire RC alone, gave 29 um, and the groups were placed at 36 um.
+layouts by ``flow/spare_detours.tcl``. It feeds a register's D from its own
+QN, once directly and once through a free spare at a chosen distance, routes
+and extracts both wirings as the metal-only stage does, and takes the slack
+lost between them as the detour. The distance at which a detour costs 10% of
+the period (95 ps), which a closed path can usually give up, is the reach.
+
+Each gate kind has a reach of its own (``make LEVEL-spare-reach``, fitted by
+``scripts/spare_reach.py --by-kind``). There the register drives one input
+of the spare, taken in turn over the samples, and the other inputs are left
+open, as in a change, where they come from other logic. The figures of the
+release 2.0 layouts, 40 detours a kind and level (23 for the cluster's
+AOI22, OAI22 and XOR2, which have one cell a group), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cluster (um)
+     - A (um)
+     - B (um)
+     - ``SPARE_KIND_REACH`` (um)
+   * - NAND2
+     - 23.1
+     - 20.6
+     - 21.5
+     - 20
+   * - NOR2
+     - 26.4
+     - 24.4
+     - 25.7
+     - 23
+   * - INV
+     - 35.8
+     - 28.7
+     - 30.7
+     - 28
+   * - AOI22
+     - 26.7
+     - 23.5
+     - 23.6
+     - 22
+   * - OAI22
+     - 27.0
+     - 23.0
+     - 24.1
+     - 22
+   * - AO22 (multiplexer)
+     - 24.8
+     - 21.9
+     - 22.6
+     - 21
+   * - XOR2
+     - 25.0
+     - 21.8
+     - 22.2
+     - 20
+   * - BUF
+     - 32.3
+     - 28.6
+     - 30.2
+     - 27
+
+The reach of each kind in the Makefile (``SPARE_KIND_REACH``) is the least
+figure of the release 1.2 and 2.0 layouts, rounded down. A flop has no
+detour to time, since it ends one path and starts another, and the flops
+take ``SPARE_REACH``, 20 um, the NAND2's. Seeds 2 and 3 moved each figure by
+about 1 um.
+
+Up to release 1.2 the detour held every input of the spare on QN. That
+loads the register with every input pin and times the slowest input, and
+it made the complex kinds look far shorter: 8.2 to 12.5 um for the AOI22
+and OAI22, 13.6 to 16.1 um for the AO22 on the 1.2 layouts. With those
+figures every register within reach would take about 1,400 sites in outline
+A, a third of its cells, against the 2% bound. Held that way the NAND2 reads
+17.5 to 18.5 um in the tops (``make LEVEL-spare-detours`` keeps that
+measurement), which the metal-only stage's slack checks cover.
 
 Placement
 ~~~~~~~~~
@@ -301,9 +372,13 @@ legalization puts them, because global placement leaves some over macros that
 later stages move by up to 100 um. Candidate sites stand every 3 um along the
 free rows, with each group on one, two or three rows, so the narrowest fits the
 channels between counter banks. The candidate that brings the most registers
-within 18 um of a cell of every kind takes a site, until every register is
-covered, and a second pass does the same for 17 um while the spares stay
-within 2% of the level's cells. A checkerboard at the pitch that the reach
+within 16 um (the reach less 4 um, for registers that move in legalization)
+of a cell of every kind takes a site, until every register is covered, and
+a second pass does the same for 15 um while the spares stay within 2% of the
+level's cells. A kind whose own reach is shorter than ``SPARE_REACH`` counts
+its distances longer by the difference, so one bound covers every kind;
+with the reaches above no kind is shorter, and the sites are those that
+``SPARE_REACH`` alone gives. A checkerboard at the pitch that the reach
 allows reached the 2% bound on outline A with 200 to 1,700 registers still out
 of reach, so there is no grid. ``SPARE_KEEPOUT`` can keep sites off given
 boxes; no level has one in release 1.2.

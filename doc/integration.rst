@@ -182,7 +182,7 @@ passes only when the check fails on that arc alone.
 Outlines
 --------
 
-Outline A (256.284 x 462.336 um) is the base; outline B (235.764 x 462.336 um)
+Outline A (248.076 x 462.336 um) is the base; outline B (228.204 x 462.336 um)
 is the same block with the east strip (8% of A's width) removed for the op
 cache. Both come from the same RTL and the same netlist of the top, and hold
 the same hardened cluster view. West, north and south pins are at the same
@@ -190,6 +190,39 @@ places in both, and the ring pins on the east edge move with the edge and keep
 their order and their y, as ``flow/sc_top.pins`` gives them. ``make
 check-pins`` compares the two final layouts and the file. The two layouts
 differ inside: placement, buffering and the clock tree are built for each.
+
+Release 2.0 narrows both outlines with the cluster, whose outline went from
+186.516 to 178.956 um at the same 105.6 um height to reach 62% utilization.
+For the chip this changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Outline A (um)
+     - 256.284 x 462.336
+     - 248.076 x 462.336
+   * - Outline B (um)
+     - 235.764 x 462.336
+     - 228.204 x 462.336
+   * - ``sc_cluster`` (um)
+     - 186.516 x 105.6
+     - 178.956 x 105.6
+   * - Ring pins on the east edge
+     - x = 256.284 (A), 235.764 (B)
+     - x = 248.076 (A), 228.204 (B), each pin at its 1.2 height, layer and
+       shape
+
+What does not change: the height, every west, north and south pin (place,
+layer and shape), the east pins' heights and order, the cluster's 332 pins
+(place, layer and shape, all on its west edge), the routing layers, the
+supply pins' layers, the ports' timing budgets, the clocks and the
+function. The core moves its ring wires by 8.208 um in A and 7.56 um in B
+to meet the east edge. ``make check-abstract-pins`` compares every abstract
+of 2.0 with the place lists of 1.2 (``flow/sc_top.pin_places``,
+``flow/sc_cluster.pin_places``) and fails on any other difference.
 
 Clocks and resets
 -----------------

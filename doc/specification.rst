@@ -320,9 +320,10 @@ the floorplan document:
    * - ``sc_top``, outline B
      - 228.204 x 462.336
 
-Release 2.0 narrowed the cluster from 186.516 um, the width of releases 1.0
-to 1.2, so that its cells reach 62% of its free area, and both outlines of
-the top by the same 7.56 um (256.284 and 235.764 um before). The height, the
+Release 2.0 narrowed the cluster by 7.56 um from 186.516 um, the width of
+releases 1.0 to 1.2, so that its cells reach 62% of its free area. Outline B
+narrows by the same 7.56 um (235.764 um before) and outline A, B's width
+over 0.92 on the site grid, by 8.208 um (256.284 um before). The height, the
 pin order and every pin's edge, layer and place at both levels stay, except
 that the top's east pins move with the east edge.
 

@@ -146,9 +146,10 @@ at 4.5 um, so those channels now carry wires and hardly any cells.
 Top floorplan
 -------------
 
-Both outlines narrow by the cluster's 7.56 um: B is 228.204 um wide (band,
-cluster column and the 2.16 um east margin) and A 248.076 um (B / 0.92 on the
-site grid), at the height of 462.336 um. The band, the channels and A's east
+Outline B narrows by the cluster's 7.56 um to 228.204 um (band, cluster
+column and the 2.16 um east margin), and outline A by 8.208 um to 248.076 um
+(B / 0.92 on the site grid), at the height of 462.336 um. The east pins move
+along x by the same 7.56 and 8.208 um (``make check-abstract-pins``). The band, the channels and A's east
 strip keep their widths, and the clusters keep their x position, so the
 top's logic sees the same floorplan as in 1.2 with the clusters' east edge
 and the east pins 7.56 um further west.

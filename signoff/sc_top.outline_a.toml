@@ -1,4 +1,5 @@
-# Outline A of sc_top in release 2.0, narrower by the cluster's 7.56 um
+# Outline A of sc_top in release 2.0: B's width / 0.92 on the site grid, 8.208 um
+# narrower than in 1.2
 [[goal]]
 figure = "die_width_um"
 max = 248.076
