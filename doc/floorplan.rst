@@ -177,13 +177,16 @@ vertical layers carry few wires, since no pin lies west of it. The buses run
 on M3 as well as M5 and M7 (about a quarter of their vertical wire is M3),
 and turn east into the clusters on M4 and M6.
 
-Global routing still ends with edges one track over: 24 in outline A and 8
-in B in release 2.0 (23 and 17 in 1.2), on the vertical layers of the band
-beside the cluster column. In outline A ten of them lie where the middle
-channel meets the band (y = 237 um), where the ring stop's wires from the
-east strip turn north and south. The count moves by ten edges or more with
-small changes elsewhere: the same floorplan gave 13 to 28 edges in A as the
-cluster's timing views or the M7 grid changed (``runs/release_2_0.rst``).
+Global routing still ends with edges over: 24 in outline A and 20 in B in
+release 2.0 (23 and 17 in 1.2), one track over but for one edge two over in
+each, on the vertical layers of the band beside the cluster column. Half of
+A's lie where the middle channel meets the band (y = 235 to 238.5 um), where
+the band's north-south traffic passes the channel's mouth and the nets into
+``u_cluster1``'s lowest pins turn east; 8 of the 23 gcells of the router's
+report carry a ring or east-strip net. The count moves by ten edges or more
+with small changes elsewhere: the same floorplan gave 13 to 28 edges in A and
+8 to 25 in B as the cluster's timing views, the M7 grid or a halo changed
+(``runs/release_2_0.rst``).
 Part of the demand is avoidable: the flops that launch every cluster's buses
 also feed the metadata copy at the north end, which draws some of them
 there (in outline A of release 2.0, 28 of the 146 registers that feed

@@ -158,36 +158,60 @@ and the east pins 7.56 um further west.
    :header-rows: 1
 
    * - Attempt
-     - Router edges A / B
+     - Edges over A / B
      - Setup SS A / B (ps)
      - Hold FF A / B (ps)
      - Result
    * - T1: the 1.2 floorplan on the C2 cluster with its own placed pins
      - 40 / 28
-     - 
-     - 
-     - the band's vertical layers over the clusters' new pin places; not
-       kept
-   * - T2: the same on the C2 cluster with the 1.2 pins
-     - 13 / 
-     - +32.2 / 
-     - +13.3 / 
+     - not reported
+     - not reported
+     - the cluster's pins had moved; not kept (+60.0 / +17.0 ps in A
+       after the ECO stage)
+   * - T2: the same on the C2 cluster with the 1.2 pins (A only)
+     - 13 / -
+     - +32.2 / -
+     - +13.3 / -
      - the cluster was then changed to C4
    * - T3: the 1.2 floorplan on the C4 cluster
-     - 24 / 25
+     - 25 / 26
      - +24.1 / +36.2
      - +18.3 / +15.9
      - B's route left five violations: four M6 spacing faults between
-       ring pins and a VDD strap on M7 that B's east edge cut, and one
-       short on M7
-   * - T4: T3 with a placement density of 0.64 (0.68 before) in A
-     - 14 / 
-     - -14.9 / 
-     - -12.0 / 
+       ring pins and VSS beside an M7 VDD strap that B's east edge cut, and
+       one short on M7
+   * - T4: T3 with a placement density of 0.64 (0.68 before), A only
+     - 14 / -
+     - -14.9 / -
+     - -12.0 / -
      - the spread logic lengthened the band's paths; not kept
    * - T5: T3 with the M7 straps 2 um from the west edge (1 um before)
-     - 28 / 8
+     - 30 / 8
      - +5.8 / +25.3
      - -23.1 / +9.1
      - B routed clean (+36.0 / +13.6 ps after the ECO stage); A lost
-       setup and hold (+15.1 / +13.4 ps after the ECO stage)
+       setup and hold (+15.1 / +13.4 ps after the ECO stage). The grid now
+       moves only where the east edge would cut a pair, which keeps A at
+       T3 and B at T5
+   * - T6: T5's rule with ``u_cluster3``'s south margin kept out (its halo
+       box had been normalized into a north halo, which left rows with
+       logic under the cluster)
+     - 24 / 20
+     - +32.1 / +28.5
+     - +17.1 / +10.8
+     - kept: +20.3 / +14.6 ps (A) and +51.3 / +13.4 ps (B) after the ECO
+       stage, 0 router violations
+
+Edges over are the router's count at the end of the stage (``GRT-9010``),
+as in release 1.2. The same floorplan gave 13 to 30 edges in A and 8 to 26
+in B as the cluster's views, the M7 grid or a halo changed, so a change of a
+few edges says little. Neither outline reaches its 1.2 count (A 23, B 17).
+The edges lie on the band's vertical layers beside the cluster column. In
+T6, half of A's lie where the middle channel meets the band (y = 235 to
+238.5 um), where the band's north-south traffic passes the channel's mouth
+and the nets into ``u_cluster1``'s lowest pins turn east; 8 of the 23 gcells
+in the router's report carry a ring or east-strip net, one edge is two
+tracks over. ``runs/top_a_2_0_congestion.png`` is T6's map of outline A.
+The band, the channels and A's east strip keep their 1.2 widths in this
+release, and the band's vertical tracks remain the cause that releases 1.1
+and 1.2 traced.
