@@ -598,3 +598,132 @@ from the DEF, the congestion CSV and timing sessions on the final databases.
      - none
      - none
      - sign-off ``slack``
+
+Release 2.0 floorplan change
+----------------------------
+
+Release 2.0 narrows the cluster to 178.956 um and both outlines of the top
+with it. A reviewer with no part in the floorplan change was given the
+requirements, the specification and the floorplan document, and the 2.0
+layouts, and worked the utilization count by hand for one region, the
+congestion map of the narrowed cluster at the former hot spots, the new
+abstracts' pins against the pin orders, and the farthest register from each
+spare kind. Every figure is the reviewer's own, from the DEF, LEF and
+congestion CSV, with scripts of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The specification said both outlines of the top narrow by 7.56 um.
+       Outline B does; outline A, B's width over 0.92 on the site grid,
+       narrows by 8.208 um, and its 88 east pins moved by -8.208 um.
+     - medium
+     - The specification, the run record, the integration notes and A's
+       goal comment give 8.208 um. The locked limit's comment for the top
+       says 7.5 um and is left as locked.
+     - ``make check-abstract-pins`` prints each outline's east shift
+   * - X2
+     - The cluster's one edge over is not in the channel between the rows:
+       it is horizontal, at the north mouth of the first counter channel
+       (x = 80.4 to 80.9 um, y = 44.5 to 45.0 um), with 19 nets that run
+       east and west along the top of the counter row, two of them the
+       third table's SRAM clocks.
+     - medium
+     - The floorplan document and the pending row give the place and cause.
+       Moving the SRAM clock buffers beside their banks is not tried.
+     - ``make cluster-congestion-map``; open in ``signoff/pending``
+   * - X3
+     - Outline A: 17 of 24 edges lay at y = 235 to 238 um and only 3 carried
+       a net of the east strip or a ring port, so the ring stop was not
+       their cause. One edge was two tracks over.
+     - medium
+     - The documents name the band's traffic past the middle channel's
+       mouth and the nets into ``u_cluster1``'s lowest pins; the counts are
+       those of the final layout (12 of 24 there, 8 of 23 gcells with a
+       ring or strip net, one edge two over).
+     - ``runs/release_2_0.rst``; open in ``signoff/pending``
+   * - X4
+     - ``u_cluster3``'s halo of 2.112 um south and 0 north was normalized
+       into a north halo, so the 2.112 um under the cluster kept rows, and
+       two timing buffers stood there in outline A.
+     - medium
+     - Fixed: the north side, towards a blocked channel, takes the same
+       margin (attempt T6), and the layouts were built and signed off
+       again. The rows under the cluster are gone, which also narrows B's
+       row extent to the band (sign-off's own utilization figure for B now
+       reads the clusters over the band's rows).
+     - ``make check-floorplan-top_a check-floorplan-top_b`` (no placed
+       cell inside a keep-out)
+   * - X5
+     - The floorplan document's spare text and table were release 1.2's
+       (sites for 18 and 17 um, farthest 17.4 to 18.0 um), and it did not
+       state the distance measure.
+     - low
+     - Updated to the 2.0 figures; distances are Manhattan between cell
+       centres.
+     - ``make LEVEL-spares``
+   * - X6
+     - With the 1.2 reaches (AOI22 14 um, AO22 16 um), 8, 297 and 266
+       registers lay beyond an AOI22 (cluster, A, B), and OAI22 had no reach
+       of its own.
+     - low
+     - Each kind's reach is measured on routed detours through one input
+       (``make LEVEL-spare-reach``); every kind reaches 20 um or more, sites
+       are placed for each kind's own reach, and the spare report counts
+       and fails on registers beyond it (0 at every level).
+     - ``make LEVEL-spares``, ``make spares-case`` (short reach case)
+   * - X7
+     - The stage reports counted utilization with every halo whole (the
+       cluster's final report 76.1%, the check 61.5%).
+     - low
+     - Fixed: ``flow/report.tcl`` takes the union inside the die, as the
+       check does.
+     - stage reports ``*.rpt``
+   * - X8
+     - A's east strip held 274 registers and 1,081 other cells, not "about
+       600" (598 logic cells, 228 rebuffers, 100 hold buffers, 87 port
+       buffers, 33 clock cells, 34 spare cells and ties), on the layout
+       before X4's fix.
+     - low
+     - The floorplan document gives the census of the final layout (270
+       registers and 595 other cells east of x = 228.204 um).
+     - ``doc/floorplan.rst``
+   * - X9
+     - ``flow/sc_top.pins`` gives requested offsets: the east M6 pins lie
+       0.016 um below them and the south M5 pins up to 0.034 um off, as in
+       1.2.
+     - low
+     - The floorplan document states that the order is nominal and the
+       place list exact.
+     - ``make check-abstract-pins``
+   * - X10
+     - The README still gave the 1.2 outlines, utilization, spares and
+       overflow.
+     - low
+     - Updated to 2.0 with the runs named.
+     - ``README.rst``
+   * - X11
+     - Not all of a cluster's bus flops sit at the north end: in A 74 of the
+       146 registers feeding ``u_cluster3`` stand beside it and 28 at
+       y = 350 to 400 um.
+     - low
+     - The floorplan document gives the share.
+     - ``doc/floorplan.rst``
+   * - X12
+     - No finding: every region's free area and the cluster's 61.5% repeat
+       by hand (west strip 693.8 um2 free, 450.2 um2 of cells, 64.9%), the
+       cluster's halos, channels, back gaps and margins are as documented,
+       its 332 pins equal ``flow/sc_cluster.pins``, the top's west and
+       south pins are unchanged, the channels are 11.904 um under hard
+       blockage, and every free spare distance repeats ``spares.rpt``.
+     - none
+     - none
+     - ``make check-floorplan-cluster``, ``check-abstract-pins``,
+       ``LEVEL-spares``

@@ -220,9 +220,11 @@ Holding them beside their clusters took outline A to 5 edges but outline B to
 In outline A the east strip, 8% of A's width, holds the power grid, fixed
 decap and fill cells and the ring wires. Its rows level with the middle
 channel are kept for the ring pins' port buffers, and the placer puts the
-ring stop there as well: 274 registers (220 of the ring, 32 of the ring link,
-16 of the scheduler's ring side, 2 of the ring reset and 4 spare flops) and
-about 600 other cells in the 2.0 layout. The plan gives the strip no logic,
+ring stop there as well. East of x = 228.204 um the 2.0 layout holds 270
+registers (216 of the ring, 32 of the ring link, 16 of the scheduler's ring
+side, 2 of the local history, 2 of the ring reset and 2 spare flops) and 595
+other cells (293 buffers and inverters, 286 other logic cells and 16 spare
+gates and ties). The plan gives the strip no logic,
 and the ring stop stays there for three reasons. The ring stop sits beside the
 ring pins, so the wires from those pins stay inside the strip. Filling those rows
 with decap in release 1.2 pushed the ring stop into the band's middle and
@@ -299,8 +301,9 @@ Each gate kind has a reach of its own (``make LEVEL-spare-reach``, fitted by
 ``scripts/spare_reach.py --by-kind``). There the register drives one input
 of the spare, taken in turn over the samples, and the other inputs are left
 open, as in a change, where they come from other logic. The figures of the
-release 2.0 layouts, 40 detours a kind and level (23 for the cluster's
-AOI22, OAI22 and XOR2, which have one cell a group), are:
+release 2.0 final layouts (commit ``d1549b5``), 40 detours a kind and level
+(23 for the cluster's AOI22, OAI22 and XOR2, which have one cell a group),
+are:
 
 .. list-table::
    :header-rows: 1
@@ -312,47 +315,48 @@ AOI22, OAI22 and XOR2, which have one cell a group), are:
      - ``SPARE_KIND_REACH`` (um)
    * - NAND2
      - 23.1
-     - 20.6
      - 21.5
+     - 21.1
      - 20
    * - NOR2
      - 26.4
-     - 24.4
+     - 24.2
      - 25.7
      - 23
    * - INV
      - 35.8
-     - 28.7
-     - 30.7
+     - 29.9
+     - 32.0
      - 28
    * - AOI22
      - 26.7
-     - 23.5
-     - 23.6
+     - 22.6
+     - 22.6
      - 22
    * - OAI22
      - 27.0
-     - 23.0
-     - 24.1
+     - 22.4
+     - 22.7
      - 22
    * - AO22 (multiplexer)
      - 24.8
-     - 21.9
      - 22.6
+     - 23.2
      - 21
    * - XOR2
      - 25.0
-     - 21.8
-     - 22.2
+     - 21.0
+     - 21.6
      - 20
    * - BUF
      - 32.3
-     - 28.6
+     - 28.2
      - 30.2
      - 27
 
 The reach of each kind in the Makefile (``SPARE_KIND_REACH``) is the least
-figure of the release 1.2 and 2.0 layouts, rounded down. A flop has no
+figure of the release 1.2 layouts and of the first 2.0 layouts, rounded
+down; the final layouts above reach every one of them. A flop has no
 detour to time, since it ends one path and starts another, and the flops
 take ``SPARE_REACH``, 20 um, the NAND2's. Seeds 2 and 3 moved each figure by
 about 1 um.
@@ -404,28 +408,33 @@ net whenever it takes one of its cells, reroutes only that group's net.
      - Spare cells
      - Share of cells
      - Farthest register from a free cell of a kind
+     - Registers beyond a kind's own reach
      - Largest tie fanout
    * - ``sc_cluster``
      - 46
      - 414
-     - 1.80% of 23,025
-     - 17.4 um (AOI22)
+     - 1.79% of 23,169
+     - 15.6 um (AOI22)
+     - 0
      - 18
    * - ``sc_top`` A
      - 118
      - 1,062
-     - 1.81% of 58,760
-     - 17.6 um (AOI22)
+     - 1.81% of 58,622
+     - 16.1 um (OAI22)
+     - 0
      - 18
    * - ``sc_top`` B
      - 116
      - 1,044
-     - 1.80% of 57,991
-     - 18.0 um (ring flop)
+     - 1.82% of 57,277
+     - 15.9 um (core-clock flop)
+     - 0
      - 18
 
-The figures are those of ``make LEVEL-spares`` on the release 1.2 layouts
-(commit ``77dd8bd``, 8 threads).
+The figures are those of ``make LEVEL-spares`` on the release 2.0 layouts
+(commit ``d1549b5``, 8 threads). Distances are Manhattan, between cell
+centres.
 
 The gates and ties are dont_touch, which keeps every repair and the threshold-voltage
 recovery off them. Each group's inputs are held by its ``TIELOx1`` on the

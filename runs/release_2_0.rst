@@ -215,3 +215,57 @@ tracks over. ``runs/top_a_2_0_congestion.png`` is T6's map of outline A.
 The band, the channels and A's east strip keep their 1.2 widths in this
 release, and the band's vertical tracks remain the cause that releases 1.1
 and 1.2 traced.
+
+Outline A's east strip
+----------------------
+
+The ring stop stays in A's east strip, in the rows level with the middle
+channel that are kept for the ring pins' port buffers: 270 registers and
+595 other cells east of x = 228.204 um in T6. Release 1.2 filled those rows
+with decap and pushed the ring stop into the band's middle, which took
+global routing from 23 to 52 edges. The floorplan document and the
+specification now give the strip's ring stop as outline A's arrangement,
+with these reasons.
+
+Spares
+------
+
+Each gate kind's reach is measured on routed detours through one of its
+inputs, the others open (``make LEVEL-spare-reach``). Up to 1.2 the detour
+held every input on the register's QN, which adds the other input pins'
+load and times the slowest input; that gave the AOI22 and OAI22 8 to 13 um
+and would have needed about 1,400 sites in outline A to keep every register
+within their reach. On the final 2.0 layouts every kind reaches 21 um or
+more at every level (NAND2 23.1, 21.5 and 21.1 um in the cluster, A and B;
+AOI22 26.7, 22.6 and 22.6 um; the floorplan document has the table), so the
+sites that ``SPARE_REACH`` gives hold every register within each kind's own
+reach, and the spare report counts 0 beyond it at every level. The sites were
+placed for 16 um (the reach less 4 um): a register in the first north
+channel of the narrower cluster had moved 2.4 um and then 3.6 um in
+legalization after siting with margins of 2 and 3 um. Both tops reach the 2%
+bound with the first pass (59 sites in A, 58 in B), so the second pass, for
+a reach 1 um shorter, placed none there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spare cells (share)
+     - Farthest register (kind)
+     - Beyond a kind's own reach
+     - ``ring_clk`` spare flops
+   * - ``sc_cluster``
+     - 414 (1.79%)
+     - 15.6 um (AOI22)
+     - 0
+     - none (one clock)
+   * - ``sc_top`` A
+     - 1,062 (1.81%)
+     - 16.1 um (OAI22)
+     - 0
+     - 3
+   * - ``sc_top`` B
+     - 1,044 (1.82%)
+     - 15.9 um (core-clock flop)
+     - 0
+     - 4
