@@ -1,6 +1,140 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 recovers area. The cluster gets the outline that the
+specification's 62% utilization needs, and both outlines of ``sc_top``
+narrow with it. The RTL is the freeze of ``f30dd85`` and the function is
+release 1.2's. Every level is built again by the full flow
+(``runs/release_2_0.rst``).
+
+- The cluster is 178.956 x 105.6 um (18,898 um2, 1.2's 19,696 um2), its
+  cells at 61.5% of the free area (52.5% in 1.2). The 7.56 um came out of
+  the west strip in the north row, and out of the counter channels (6 to
+  4.5 um) and the logic block in the south row; halos and the north
+  channels are unchanged. Placement density 0.60 spreads the logic over the
+  free rows. Global route ends with 1 gcell edge over (2 in 1.2).
+- The cluster's 332 pins keep their 1.2 layer, shape and place
+  (``flow/sc_cluster.pins``); the pin placer had moved 331 of them in the
+  first narrower layout. ``make check-abstract-pins`` now holds the cluster's
+  abstract to the 1.2 place list, and the tops' abstracts to 1.2's with east
+  pins moved along x only.
+- Outline A is 248.076 x 462.336 um (8.208 um narrower) and B 228.204 x
+  462.336 um (7.56 um narrower). The band, the channels and A's east strip
+  keep their widths. A chip of 96 correctors saves 0.364 mm2 in outline A
+  and 0.336 mm2 in B.
+- The top's M7 grid starts 2 um in where the east edge would cut its last
+  pair (outline B), and ``u_cluster3``'s south margin is now kept out for
+  placement (its halo had been normalized into a north halo).
+- Spares are sited for each gate kind's own reach, measured on routed
+  detours through one input (``make LEVEL-spare-reach``); every kind
+  reaches 21 um or more on the 2.0 layouts, and the spare report counts 0
+  registers beyond a kind's own reach at every level.
+- The ring stop stays in outline A's east strip, now stated as A's
+  arrangement with its reasons in the floorplan document and the
+  specification.
+- Stage reports count utilization as the floorplan check does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Record run
+     - Setup / hold (ps)
+     - Static drop (worst rail)
+     - Overflow (edges)
+   * - ``sc_cluster``
+     - SIGNOFF PASS, 28 passed
+     - +22.3 / +15.1
+     - 0.50%
+     - 1
+   * - ``sc_top`` outline A
+     - SIGNOFF PASS, 29 passed
+     - +43.8 / +15.3
+     - 1.17%
+     - 24
+   * - ``sc_top`` outline B
+     - SIGNOFF PASS, 29 passed
+     - +39.1 / +15.2
+     - 1.16%
+     - 20
+
+The record runs (``--record``) ran on the layouts of commit ``d1549b5``,
+built at 8 threads, and wrote ``runs/signoff.csv``. A clean clone of
+``d1549b5`` with an empty ``build/`` built every level with ``make`` in 9
+minutes, and every final database and GDS came out byte-identical to the
+record runs'.
+The clone was brought to commit ``651a284``, which adds the record and
+changes no input of a layout, and ``make signoff`` ran there under the
+release bars, ``record`` compared with ``runs/signoff.csv``: ``sc_cluster``
+SIGNOFF PASS (29 passed), ``sc_top`` A SIGNOFF PASS (30 passed), ``sc_top``
+B SIGNOFF PASS (30 passed), and every other step passed in 51 minutes: X
+after reset, equivalence of every level and layout, scan shift of every
+level (1,242 and 15,467 flops), the SLVT (23.45%, 5.35% and 7.01% of logic
+cells), IR split (at most 1.67% per rail, cluster and top together) and
+latency targets, pins, flat timing of both outlines (all eight sessions
+each; worst +21.6 ps setup and +13.1 ps hold), SRAM activity, flow results,
+floorplans, the spare cases, the timing-model check and its case, dont-use,
+abstract pins, the change case and the hand-off. The case change made in
+metal on the 2.0 base of A passed sign-off's ``frozen`` (11 of 11 items).
+The hand-off's sums (``build/handoff/SHA256SUMS``) from that run are below.
+A hand-off made in the working tree from the record runs repeated every
+file but the clock reports and the sign-off summaries, whose headers name
+the commit and the run.
+
+.. code-block:: text
+
+   58023f39d5597b9683bc95775c8401c6a8a6eadcff748435f9aba754707476fc  ./sc_cluster/RELEASE
+   d3171ab2df68f214d07a8011651b77b7134d78d08aec8fc38c44caf8c80bc10d  ./sc_cluster/sc_cluster.gds
+   6a8a76db9d41d03764be1aa1852cc1c2d777dbf50872ec9aa4b6ffd6834f3aa8  ./sc_cluster/sc_cluster.lef
+   a15b073d8e3e5fe6499719895a7c5236262923373c73f5a125aed2a951ff2b5a  ./sc_cluster/sc_cluster.sdc
+   9d70a1e9b297ea15414b7a29eb437de6497164966d65965b9fb9dbd5fe8b4315  ./sc_cluster/sc_cluster.spef
+   8d7ff2c1a38c75e1a880ef88365016c05f837a38a4ed89d749fc9aabd5836de0  ./sc_cluster/sc_cluster.v
+   3cdf116a50b63da943765b60848e39886d89a6e9928573a25463ca288b7ff1a1  ./sc_cluster/sc_cluster_clocks.txt
+   044ef1e9bd9b58d7597e0f18d19b3576999f94dfaeefdbdc4cac0587a607289d  ./sc_cluster/sc_cluster_fast.lib
+   9a4b81a4f9214833773061964f59b73b7fe41e290e866f8f6321116083c8d3d7  ./sc_cluster/sc_cluster_scan.txt
+   cb236225b850429c98bb1e7b509279253e295b25d9b8b4f5a5303c007d9b0556  ./sc_cluster/sc_cluster_signoff.txt
+   6558115bc5a229cdcebdccd787d6f36bc62f31f56a1e611e0a937e372fd86bde  ./sc_cluster/sc_cluster_slow.lib
+   20223f319dbbd99eeb82cbf6998fa9842262832df2092df40c73be4b11aa29ae  ./sc_cluster/sc_cluster_spares.csv
+   e263990d6f06d73bd42ca28b8e909d1b3fca027f9a62baffa64b35d74453124e  ./sc_cluster/sc_cluster_typical.lib
+   00f1694b5a23cca0210ecd1f66d2eca5f90ae1262410acbf28ae6d1bebec327b  ./sc_top.pins
+   cf0a86567b9afee799674ac4fba04367f372006258ac8e67579e9cf142cf3425  ./sc_top_a/RELEASE
+   b6cd03afafae9ecd704ce2b75c6a67fb0b90d8b6da40211626f70c3fcb23672a  ./sc_top_a/sc_top.gds
+   3dda906ec7de4b4311f931af2049cf0103ffc2fd9967a8b9c286e7f9f428df87  ./sc_top_a/sc_top.lef
+   dc19e7d9cb5ea82e9bbb97095b0241f6a0fdab27476caf8820c2ff87e37d67da  ./sc_top_a/sc_top.sdc
+   eeb56dee8406c9ab0bf1160e752d57c6cda9dc7a8cb95ab0096084f5d4947475  ./sc_top_a/sc_top.spef
+   9e4a5cf9fc34d6eceeb02f00dd784b882c9e8ff5d68b4edd32ec8cbb8122266a  ./sc_top_a/sc_top.v
+   4fcc624a0ee285606f507841cfbb8d9c7c16fcd51859b82168942033489f67ab  ./sc_top_a/sc_top_clocks.txt
+   1206b9bd294629d3b001bdccbe3ab98b088dc505ea935e64d818b760dae6eb9a  ./sc_top_a/sc_top_fast.lib
+   837113ee697826b75b95e7fa3444316945b08e95fef8990543ec21416bf8a6f2  ./sc_top_a/sc_top_scan.txt
+   b69f279c0ef91c4dc80fefa7b9ba7c3c5e535ae7fdb233f2741cdb3afafa10eb  ./sc_top_a/sc_top_signoff.txt
+   9e43d793d8ebf8bf7f29fd823b2f3041cf430e1d7992995611875070baa6b329  ./sc_top_a/sc_top_slow.lib
+   361da0d7bcc74d0490531769402af7f7777083d9f3372e134f2171768abd0530  ./sc_top_a/sc_top_spares.csv
+   36552a7a73eb0be9f0e3a379f0b9aeec015a3dd46d058382cd002fb448e9cd1f  ./sc_top_a/sc_top_typical.lib
+   e90f868f3e831e1db6c14a5829481208114d5dec62949ad29a9904038de32164  ./sc_top_b/RELEASE
+   786ca49feb005d68e579e633ad931a83ce96a168b85f13bdd0e114b01d25595d  ./sc_top_b/sc_top.gds
+   9f36e043c47a75e20506f3bfa79e22aa63efc8d5fcf1162be53564a5c7282a92  ./sc_top_b/sc_top.lef
+   7b8c8486d4f3298b93a94bb51c8fc62531d2e589d48ab0844ec363fee14cce96  ./sc_top_b/sc_top.sdc
+   843822517080f6d9f552c2e339739974cf7c3eb17be1910f912dc4bd58a25729  ./sc_top_b/sc_top.spef
+   95f925306d7d5c92fabe228db0957ca5c6b726b3d2b63b3815d655b6854d38ac  ./sc_top_b/sc_top.v
+   03cccc0617b5d0a034c9cb597ebfd1607ba8bf6c54e9635c88977d03d5988edb  ./sc_top_b/sc_top_clocks.txt
+   5c3e9a598df0618a4935975f4912dfe2f17e3408ecda4dedecc144da50d11bd2  ./sc_top_b/sc_top_fast.lib
+   dc304ac2f7aa6c3221e9f2ac107135091a1233795a7054744a8b6624538af026  ./sc_top_b/sc_top_scan.txt
+   b239bb930d4e923803d387b726b59634784a883a581187170800976dc3765f1c  ./sc_top_b/sc_top_signoff.txt
+   380cfdfb3029d9694df4f1ca9acea6d887d214a65764d765f20257fb2084c045  ./sc_top_b/sc_top_slow.lib
+   2355c3ea674dff15ed2ff4f58ab39659e961eee340bda5f836242924a8d4f7e5  ./sc_top_b/sc_top_spares.csv
+   88fd4abc72f5c63dc6bf25c98bdd43d70b3fb9cd912ebbbc5e507e6e8339f945  ./sc_top_b/sc_top_typical.lib
+
+Open: the tops' global-route overflow ends above 1.2's (A 24 against 23, B
+20 against 17 gcell edges, one track over but one edge two over in each, all
+cleared by detailed routing); the count moved by ten edges or more with
+small changes on the same floorplan, and six attempts are recorded. The
+cluster's one edge lies at the first counter channel's mouth. All stand in
+``signoff/pending``. Release 1.2 stays buildable from its commit:
+``git checkout f6c1c55 && make``.
+
 Release 1.2
 -----------
 

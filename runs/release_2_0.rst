@@ -269,3 +269,296 @@ a reach 1 um shorter, placed none there.
      - 15.9 um (core-clock flop)
      - 0
      - 4
+
+Metal-only change on the 2.0 base
+---------------------------------
+
+``make change-case`` made the case change of ``tests/cases/metal_change``
+(the threshold bucket's extra address bits) on the 2.0 layout of outline A:
+7 ``BUFx4`` and 3 ``INVx2`` spares, 35 nets rerouted, 0 router violations,
+no cell added, removed, resized or moved, the worst changed path at
++93.7 ps setup and +117.4 ps hold on routed wires, and the result equal to
+the patched RTL (eqcheck). Sign-off's ``frozen`` check on it passed 11 of 11
+items (``signoff run tests/cases/metal_change/sc_top.toml --only frozen``).
+
+Sign-off
+--------
+
+Whole runs with ``--record`` on the layouts of commit ``d1549b5`` (8
+threads) wrote ``runs/signoff.csv``: ``sc_cluster`` SIGNOFF PASS (28 passed,
++22.3 / +15.1 ps), ``sc_top`` A SIGNOFF PASS (29 passed, +43.8 / +15.3 ps),
+``sc_top`` B SIGNOFF PASS (29 passed, +39.1 / +15.2 ps). A first record run
+of A on the layout before T6 also passed (29 passed, +62.2 / +13.7 ps); B's
+first run was stopped for T6.
+
+Release run
+~~~~~~~~~~~
+
+A clean clone of ``d1549b5`` with an empty ``build/`` built every level with
+``make`` in 9 minutes, byte-identical to the record layouts (final databases
+and GDS). Brought to ``651a284`` (the record only), ``make signoff`` under
+the release bars passed every step in 51 minutes: ``sc_cluster`` SIGNOFF
+PASS (29 passed), ``sc_top`` A SIGNOFF PASS (30 passed), ``sc_top`` B
+SIGNOFF PASS (30 passed), each with ``record`` compared; flat timing of both
+outlines (A +21.6 / +14.6 ps, B +22.7 / +13.1 ps, worst of the eight
+sessions), clock, scan, power and IR reports made again (IR split at most
+1.67% per rail, cluster and top together), and the hand-off
+(``doc/release_notes.rst`` has its sums).
+
+Before and after
+----------------
+
+Release 1.2's figures are those of its record and release runs (layouts of
+commit ``22754ea``, ``runs/release_1_2.rst``); its utilization by sign-off's
+count comes from ``signoff run --only size,placement`` on the 1.2 layouts
+(commit ``f6c1c55``), and its farthest registers from ``make LEVEL-spares``
+there. Release 2.0's figures come from the record runs above and the same
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster 1.2
+     - cluster 2.0
+     - A 1.2
+     - A 2.0
+     - B 1.2
+     - B 2.0
+   * - Die area (um2)
+     - 19,696.1
+     - 18,897.8
+     - 118,489.3
+     - 114,694.5
+     - 109,002.2
+     - 105,506.9
+   * - Utilization, project's count
+     - 52.5%
+     - 61.5%
+     - 37.4%
+     - 38.5%
+     - 63.9%
+     - 65.6%
+   * - Utilization, sign-off's count
+     - 75.7%
+     - 78.8%
+     - 82.8%
+     - 82.7%
+     - 90.2%
+     - 595.4%
+   * - Global-route edges over
+     - 2
+     - 1
+     - 23
+     - 24
+     - 17
+     - 20
+   * - Setup SS / FF (ps)
+     - +35.1 / +299.0
+     - +22.3 / +277.9
+     - +29.2 / +224.7
+     - +43.8 / +244.6
+     - +54.0 / +233.7
+     - +39.1 / +236.7
+   * - Hold SS / FF (ps)
+     - +38.2 / +14.7
+     - +38.8 / +15.1
+     - +38.0 / +15.4
+     - +39.3 / +15.3
+     - +40.4 / +16.4
+     - +36.4 / +15.2
+   * - Flat timing, setup / hold (ps)
+     - n/a
+     - n/a
+     - +27.9 / +15.1
+     - +21.6 / +14.6
+     - +34.3 / +16.3
+     - +22.7 / +13.1
+   * - Placed cells
+     - 23,025
+     - 23,169
+     - 58,760
+     - 58,622
+     - 57,991
+     - 57,277
+   * - Wire length (mm)
+     - 245.9
+     - 256.8
+     - 633.3
+     - 644.8
+     - 626.8
+     - 629.5
+   * - Static drop, worst rail
+     - 0.41%
+     - 0.50%
+     - 1.33%
+     - 1.17%
+     - 1.35%
+     - 1.16%
+   * - Spare share
+     - 1.80%
+     - 1.79%
+     - 1.81%
+     - 1.81%
+     - 1.80%
+     - 1.82%
+   * - Farthest register from a free NAND2 (um)
+     - 16.0
+     - 15.0
+     - 16.9
+     - 15.1
+     - 16.8
+     - 15.3
+   * - Farthest register from a free NOR2 (um)
+     - 16.5
+     - 15.2
+     - 17.3
+     - 15.2
+     - 16.3
+     - 14.9
+   * - Farthest register from a free INV (um)
+     - 16.2
+     - 14.7
+     - 17.0
+     - 15.7
+     - 17.2
+     - 15.0
+   * - Farthest register from a free AOI22 (um)
+     - 17.4
+     - 15.6
+     - 17.6
+     - 15.5
+     - 17.0
+     - 15.4
+   * - Farthest register from a free OAI22 (um)
+     - 16.8
+     - 15.0
+     - 17.2
+     - 16.1
+     - 17.0
+     - 15.6
+   * - Farthest register from a free AO22 (um)
+     - 16.5
+     - 15.1
+     - 17.3
+     - 15.8
+     - 16.8
+     - 15.4
+   * - Farthest register from a free XOR2 (um)
+     - 16.5
+     - 14.7
+     - 17.0
+     - 15.8
+     - 17.0
+     - 15.2
+   * - Farthest register from a free BUF (um)
+     - 17.1
+     - 15.3
+     - 17.2
+     - 15.1
+     - 16.5
+     - 14.8
+   * - Farthest register from a free flop, clk (um)
+     - 16.7
+     - 15.0
+     - 16.7
+     - 15.7
+     - 17.3
+     - 15.9
+   * - Farthest register from a free flop, ring_clk (um)
+     - n/a
+     - n/a
+     - 16.5
+     - 14.7
+     - 18.0
+     - 15.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW, TT, workload)
+     - cluster 1.2
+     - cluster 2.0
+     - A 1.2
+     - A 2.0
+     - B 1.2
+     - B 2.0
+   * - internal
+     - 33.76
+     - 33.79
+     - 42.98
+     - 42.36
+     - 42.56
+     - 42.67
+   * - switching
+     - 2.41
+     - 2.42
+     - 8.78
+     - 8.80
+     - 8.64
+     - 8.71
+   * - leakage
+     - 1.50
+     - 1.50
+     - 1.36
+     - 1.35
+     - 1.34
+     - 1.36
+   * - clock
+     - 1.10
+     - 1.14
+     - 5.05
+     - 4.68
+     - 4.79
+     - 4.98
+   * - sequential
+     - 1.46
+     - 1.45
+     - 11.32
+     - 11.34
+     - 11.28
+     - 11.34
+   * - combinational
+     - 2.34
+     - 2.35
+     - 6.78
+     - 6.48
+     - 6.46
+     - 6.41
+   * - macro
+     - 49.98
+     - 49.98
+     - 259.88
+     - 260.09
+     - 259.91
+     - 260.08
+   * - total
+     - 54.88
+     - 54.92
+     - 283.02
+     - 282.60
+     - 282.45
+     - 282.82
+
+Timing is sign-off's in the functional mode. Sign-off counts utilization as
+cells, taps and macros over the rows' bounding box. In outline B of 2.0 that
+box is the band alone (32.67 um wide), because the rows under
+``u_cluster3`` that stretched it across the die in 1.2 are gone (T6), so its
+figure counts the clusters over the band's rows and reads 595%. The
+project's count (the die less the union of halos and blockages) is the one
+the targets use. Power is sign-off's at TT on the workload, the tops' with
+their four clusters; the SRAMs' figures rest on their typical-only views.
+
+A chip carries 96 correctors, each one ``sc_top`` with four clusters. Outline
+A gives up 3,794.9 um2 (118,489.3 to 114,694.5 um2) and B 3,495.3 um2
+(109,002.2 to 105,506.9 um2), so a chip of 96 saves 0.364 mm2 in outline A
+and 0.336 mm2 in B. The clusters' own share is 798.3 um2 each, 0.307 mm2 for
+the chip's 384.
+
+What was not run
+----------------
+
+The congestion attempts of the tops were judged on global route and the
+ECO stage only; no attempt but T6 was signed off (T3 of A was, before T6).
+The spare reach per kind rests on one seed per level; seeds 2 and 3 on the
+1.2 layouts moved each figure by about 1 um.

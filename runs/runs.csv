@@ -84,3 +84,21 @@ release_1_2,top_a,groute,-19.4,,5.4,5,,,58250,T4 band flops by region beside eac
 release_1_2,top_b,final,17.3,,16.5,27,0,,,T4 in outline B (not kept)
 release_1_2,top_a,final,26.3,,15.1,23,0,8427.0,58760,T2 release layout (banks in one column); 0 ECO hold cells
 release_1_2,top_b,final,59.3,,16.3,17,0,8327.7,57991,T2 release layout; 0 ECO hold cells
+release_2_0,cluster,groute,-11.1,,1.2,5,,2807.7,23009,C1 counter channels 6.0 um; placed pins (not kept)
+release_2_0,cluster,groute,9.6,,19.3,2,,2829.4,23153,C2 counter channels 4.5 um; placed pins
+release_2_0,cluster,groute,4.6,,16.9,7,,2792.4,22944,C3 counter channels 5.0 um; placed pins (not kept)
+release_2_0,cluster,groute,-0.9,,12.9,7,,,,C2 with the 1.2 pins
+release_2_0,cluster,groute,-13.2,,7.1,4,,,,C1 with the 1.2 pins (not kept)
+release_2_0,cluster,groute,-10.7,,17.4,13,,,,C3 with the 1.2 pins (not kept)
+release_2_0,cluster,groute,2.5,,14.7,1,,,,C4 C2 with the 1.2 pins and placement density 0.60 (kept)
+release_2_0,cluster,groute,17.1,,18.3,5,,,,C2 with the 1.2 pins and placement density 0.72 (not kept)
+release_2_0,cluster,final,22.7,,15.5,1,0,2823.8,23169,C4 release layout; 0 ECO hold cells
+release_2_0,top_a,groute,24.1,,18.3,25,,,,T3 1.2 floorplan on the C4 cluster
+release_2_0,top_b,groute,36.2,,15.9,26,,,,T3 in outline B; five router violations at the east edge
+release_2_0,top_a,groute,-14.9,,-12.0,14,,,,T4 placement density 0.64 (not kept)
+release_2_0,top_a,groute,5.8,,-23.1,30,,,,T5 M7 grid 2 um from the west edge (not kept for A)
+release_2_0,top_b,groute,25.3,,9.1,8,,,,T5 M7 grid 2 um from the west edge
+release_2_0,top_a,groute,32.1,,17.1,24,,,58620,T6 u_cluster3 south margin kept out (kept)
+release_2_0,top_b,groute,28.5,,10.8,20,,,57276,T6 in outline B (kept)
+release_2_0,top_a,final,20.3,,14.6,24,0,8403.3,58622,T6 release layout; 0 ECO hold cells
+release_2_0,top_b,final,51.3,,13.4,20,0,8283.4,57277,T6 release layout; 0 ECO hold cells
