@@ -15,6 +15,10 @@ cd "$run_dir"
 runs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
   "$repo/designs/sc_top.json")
 [ -n "$runs" ] || { echo "activity: no bench runs listed"; exit 1; }
+# The core clock period, as the design gives it
+period_ns=$(python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' \
+  "$repo/designs/sc_top.json")
+[ -n "$period_ns" ] || { echo "activity: no core clock period in the design"; exit 1; }
 
 # Build
 rm -rf obj
@@ -32,7 +36,7 @@ failed=0
 for run in $runs; do
   name=${run#+test=}
   set +e
-  timeout 300 obj/bench +verilator+seed+1 "$run" +period_ns=0.952 > "$name.log" 2>&1
+  timeout 300 obj/bench +verilator+seed+1 "$run" +period_ns="$period_ns" > "$name.log" 2>&1
   status=$?
   set -e
   if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$name.log" || grep -q 'BENCH FAIL' "$name.log" \
