@@ -26,6 +26,18 @@ STAGES := synth floorplan place cts groute route final
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) FORCE
 all: $(LEVELS)
 
+# Core clock period in ps, from the one place each level's SDC sets it. Both
+# levels must agree; the scripts that price a share of the period take it
+# from here.
+CORE_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' constraints/sc_cluster.sdc)
+ifneq ($(CORE_PERIOD_PS),$(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' constraints/sc_top.sdc))
+$(error the core period of constraints/sc_cluster.sdc and constraints/sc_top.sdc differ)
+endif
+ifeq ($(strip $(CORE_PERIOD_PS)),)
+$(error no core period in constraints/sc_cluster.sdc)
+endif
+export CORE_PERIOD_PS
+
 # Levels
 PLATFORM_LIB := $(ASAP7)/lib/NLDM
 PLATFORM_LEF := $(ASAP7)/lef
@@ -150,7 +162,7 @@ $$($(1)_dir)/$(2).rpt: $$($(1)_dir)/$(2).odb flow/report.tcl
 	  PARASITICS=$(if $(filter floorplan place cts,$(2)),placement,$(if $(filter groute,$(2)),global_routing,extraction)) \
 	  REPORT_SLOW_LIBS='$$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib) $$(addsuffix _slow.lib,$$($(1)_box_views))' \
 	  REPORT_FAST_LIBS='$$(foreach macro,$$($(1)_macros),$$(PLATFORM_LIB)/$$(macro).lib) $$(addsuffix _fast.lib,$$($(1)_box_views))' \
-	  MACRO_HALO=2 \
+	  MACRO_HALO=2 REPORT_PATHS=$$(abspath $$($(1)_dir)/$(2)_paths.rpt) \
 	  $$(call pnr_script,$$($(1)_dir),flow/report.tcl,$(2)_report)
 	grep '^figure' $$($(1)_dir)/$(2)_report.log > $$@
 endef
@@ -487,13 +499,13 @@ $(1)-spare-reach: $$($(1)_dir)/spare_reach.csv
 
 $$($(1)_dir)/spare_detours.csv: $$($(1)_dir)/final.odb flow/spare_detours.tcl
 	$$(call detour_run,$(1),nand2,all,$$@,spare_detours)
-	python3 scripts/spare_reach.py --platform $$(ASAP7) --measured $$@ | grep '^measured'
+	python3 scripts/spare_reach.py --platform $$(ASAP7) --period $$(CORE_PERIOD_PS) --measured $$@ | grep '^measured'
 
 $$($(1)_dir)/spare_detours_%.csv: $$($(1)_dir)/final.odb flow/spare_detours.tcl
 	$$(call detour_run,$(1),$$*,one,$$@,spare_detours_$$*)
 
 $$($(1)_dir)/spare_reach.csv: $$(foreach kind,$$(SPARE_DETOUR_KINDS),$$($(1)_dir)/spare_detours_$$(kind).csv) scripts/spare_reach.py
-	python3 scripts/spare_reach.py --platform $$(ASAP7) --by-kind --reach-csv $$@.new \
+	python3 scripts/spare_reach.py --platform $$(ASAP7) --period $$(CORE_PERIOD_PS) --by-kind --reach-csv $$@.new \
 	  --measured $$(filter %.csv,$$^) > $$($(1)_dir)/spare_reach.log
 	grep '^figure' $$($(1)_dir)/spare_reach.log
 	mv $$@.new $$@

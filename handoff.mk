@@ -147,7 +147,7 @@ $$(MODELS_DIR)/$(1)/$(2)/check.log: $$(BUILD)/$(1)/$$($(1)_design)_$(2).lib $$(B
 	  CHECK_SDC=$$(abspath $$($(1)_sdc)) CHECK_PORTS=$$(abspath $$(@D)/ports.tcl) CHECK_BLOCKS='$$($(1)_boxes)' \
 	  CHECK_ODB=$$(abspath $$(BUILD)/$(1)/final.odb) CHECK_SPEF=$$(abspath $$(BUILD)/$(1)/final.spef) \
 	  $$(call pnr_script,$$(@D),flow/check_models.tcl,layout) || true
-	python3 scripts/check_models.py compare $$(BUILD)/$(1)/$$($(1)_design)_$(2).lib --level $(1) --corner $(2) \
+	python3 scripts/check_models.py compare --period $(CORE_PERIOD_PS) $$(BUILD)/$(1)/$$($(1)_design)_$(2).lib --level $(1) --corner $(2) \
 	  --layout $$(@D)/layout.log --model $$(@D)/model.log --report $$(@D)/models.rpt \
 	  $$(if $$($(1)_boxes),--blocks $$(BUILD)/cluster/sc_cluster_$(2).lib) > $$@.new; \
 	  echo "exit $$$$?" >> $$@.new
@@ -172,7 +172,7 @@ check-models-case: $(MODELS_DIR)/cluster/slow/check.log tests/cases/models/setup
 	awk -f tests/cases/models/setup_moved.awk $(BUILD)/cluster/sc_cluster_slow.lib > $(models_case)/sc_cluster_slow.lib
 	! cmp -s $(BUILD)/cluster/sc_cluster_slow.lib $(models_case)/sc_cluster_slow.lib
 	$(call model_sessions,cluster,slow,$(models_case),$(models_case)/sc_cluster_slow.lib,model)
-	! python3 scripts/check_models.py compare $(models_case)/sc_cluster_slow.lib --level cluster --corner slow \
+	! python3 scripts/check_models.py compare --period $(CORE_PERIOD_PS) $(models_case)/sc_cluster_slow.lib --level cluster --corner slow \
 	  --layout $(MODELS_DIR)/cluster/slow/layout.log --model $(models_case)/model.log \
 	  --report $(models_case)/models.rpt > $(models_case)/check.log
 	grep '^FAIL' $(models_case)/check.log

@@ -25,12 +25,16 @@ set test_inputs    [get_ports {test_mode scan_en}]
 set scan_inputs    [get_ports {scan_in*}]
 set scan_outputs   [get_ports {scan_out*}]
 
+# Core clock period of the 1.10 GHz grade at SS. Every bound below that
+# follows from the cycle takes it from here.
+set core_period 909
+
 # Clock
 if {$mode eq "shift"} {
     # The tester shifts at 100 MHz
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 952 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -87,13 +91,14 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_edge -min 0 $shift_outputs
 } else {
     # The top drives every input from a flop and captures every output in a
-    # flop, with a whole cycle between them. 952 ps less 30 ps of setup
-    # uncertainty leaves 922 ps. The top's launch flop takes about 50 ps and
-    # its repeated wires from the band to the farthest cluster about 430 ps,
-    # so inputs arrive at 480 ps and the cluster keeps 442 ps for its pin
-    # buffer, hold buffers and the setup of its pin flops. Outputs are the
-    # mirror image: 442 ps for the cluster's flop and output buffer, 480 ps
-    # for the wires back to the band and the top's capture flop.
+    # flop, with a whole cycle between them. The period less 30 ps of setup
+    # uncertainty leaves 879 ps at 909 ps. The top's launch flop takes about
+    # 50 ps and its repeated wires from the band to the farthest cluster
+    # about 430 ps, so inputs arrive at 480 ps and the cluster keeps 399 ps
+    # for its pin buffer, hold buffers and the setup of its pin flops.
+    # Outputs are the mirror image: 399 ps for the cluster's flop and output
+    # buffer, 480 ps for the wires back to the band and the top's capture
+    # flop.
     set_input_delay {*}$core_edge -max 480 [concat $group_a_inputs $group_l_inputs]
     set_input_delay {*}$core_edge -min 0 [concat $group_a_inputs $group_l_inputs]
     set_output_delay {*}$core_edge -max 480 $sum_outputs

@@ -33,13 +33,18 @@ set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $c
 set ring_scan_in  [get_ports {scan_in[3]}]
 set ring_scan_out [get_ports {scan_out[3]}]
 
+# Core clock period of the 1.10 GHz grade at SS. Every bound below that
+# follows from the cycle (the reset pins and the ring-to-core crossings)
+# takes it from here.
+set core_period 909
+
 # Clocks
 if {$mode eq "shift"} {
     # Both clocks come from the tester at 100 MHz while the chains shift
     create_clock -name clk -period 10000 [get_ports clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 } else {
-    create_clock -name clk -period 952 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -159,7 +164,7 @@ if {$mode ne "shift"} {
     # two-flop synchronizers in both clocks. One core cycle bounds the pins to
     # every synchronizer and, through their clear, the fall of req_ready and
     # rslv_ready in the cycle in which rst_n falls.
-    set_max_delay 952 -ignore_clock_latency -from $reset_inputs
+    set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
     # Removal and hold on the reset pins mean nothing, since the release is resynchronized
     set_false_path -hold -from $reset_inputs
 } else {
@@ -187,7 +192,7 @@ if {$mode eq "shift"} {
     # data is held until the synchronized toggle has been seen. Ring to core
     # is bounded by one core cycle, so the held image settles before the
     # synchronizer can raise its load enable.
-    set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
     # Core to ring is bounded by half a ring cycle, for the status counters and the toggles
     set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
     # The clocks are asynchronous, so there is no hold check from ring to core

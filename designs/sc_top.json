@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "ring_clk",

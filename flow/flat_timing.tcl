@@ -257,6 +257,22 @@ foreach {check paths} [list setup $setup_paths hold $hold_paths] {
   puts "path ${check}_$tag [format %.4f [expr {[lindex $worst 0] / 1000.0}]] [lindex $worst 1] [lindex $worst 2]$note"
 }
 
+# Worst path to every endpoint under a bound, for the slack classes
+# (scripts/slack_classes.py): FLAT_PATHS names the report, FLAT_PATHS_BOUND
+# the bound in ps, for setup and hold alike.
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
+  set bound [setting FLAT_PATHS_BOUND]
+  set out [open $::env(FLAT_PATHS) w]
+  foreach delay {max min} {
+    with_output_to_variable text {
+      report_checks -path_delay $delay -slack_max $bound -group_path_count 100000 -endpoint_path_count 1 \
+        -fields {input_pins fanout cap slew} -digits 2
+    }
+    puts $out $text
+  }
+  close $out
+}
+
 # Verdict
 if {$unannotated + $partial > 0} {
   fail "[expr {$unannotated + $partial}] drivers without parasitics at $tag"

@@ -248,3 +248,19 @@ if {$::clock_tree_built} {
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
+
+# Worst path to every endpoint under a bound, setup at the slow corner and
+# hold at the fast one in the functional mode, for the slack classes
+# (scripts/slack_classes.py)
+if {[info exists ::env(REPORT_PATHS)] && $::env(REPORT_PATHS) ne ""} {
+  set bound [expr {[info exists ::env(REPORT_PATHS_BOUND)] ? $::env(REPORT_PATHS_BOUND) : 50}]
+  set out [open $::env(REPORT_PATHS) w]
+  foreach {delay corner} {max slow min fast} {
+    with_output_to_variable text {
+      report_checks -path_delay $delay -corner $corner -slack_max $bound -group_path_count 100000 \
+        -endpoint_path_count 1 -fields {input_pins fanout cap slew} -digits 2
+    }
+    puts $out $text
+  }
+  close $out
+}

@@ -456,7 +456,7 @@ def main():
     second.add_argument('--corner', required=True)
     second.add_argument('--layout', required=True, help='figures of the layout session')
     second.add_argument('--model', required=True, help='figures of the model session')
-    second.add_argument('--period', type=float, default=952.0)
+    second.add_argument('--period', type=float, required=True, help='core clock period in ps')
     second.add_argument('--share', type=float, default=2.0, help='limit in percent of the period')
     second.add_argument('--report', required=True)
     second.add_argument('--blocks', nargs='*', default=[], help='Liberty models of the hardened blocks inside')

@@ -76,7 +76,7 @@ def input_cap(block, pin):
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--platform', required=True)
-parser.add_argument('--period', type=float, default=952.0)
+parser.add_argument('--period', type=float, required=True, help='core clock period in ps')
 parser.add_argument('--uncertainty', type=float, default=30.0)
 parser.add_argument('--share', type=float, default=10.0, help='percent of the period for the detour')
 parser.add_argument('--at', type=float, nargs='*', default=[], help='distances in um to price')

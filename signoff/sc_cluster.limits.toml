@@ -20,10 +20,13 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x64 = 1.2
 macro_mw.fakeram7_64x256 = 2.0
 
+# Core clock of the 1.10 GHz speed grade at SS: 909 ps (1.05 GHz, 952 ps,
+# was the base grade's through release 2.0). A layout that closes here closes
+# at 952 ps too, with the same uncertainty and derates.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.952
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -21,10 +21,13 @@ macro_mw.fakeram7_256x32 = 0.8
 macro_mw.fakeram7_64x256 = 2.0
 
 # Clocks
+# Core clock of the 1.10 GHz speed grade at SS: 909 ps (1.05 GHz, 952 ps,
+# was the base grade's through release 2.0). A layout that closes here closes
+# at 952 ps too, with the same uncertainty and derates.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.952
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -39,7 +42,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# West edge, core clock
+# West edge, core clock. The budgets stay in picoseconds at the 1.10 GHz grade,
+# so each leaves the block less time than at 952 ps.
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]

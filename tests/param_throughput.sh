@@ -13,7 +13,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 sizes=${*:-16 64 80}
-period_ns=0.952
+# The core clock period, as the design gives it
+period_ns=$(python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' \
+  "$root/designs/sc_top.json") || { echo "param_throughput: no core clock period in the design"; exit 1; }
 jobs=${JOBS:-2}
 failed=0
 
