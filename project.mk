@@ -341,8 +341,10 @@ check-pins-case:
 	@echo "check-pins-case: the pair passed and every case failed as expected"
 
 # Pins of the tops' and the cluster's abstracts against their pin orders and
-# the place lists of release 1.2, which the chip's integration reads. East pins may follow the
-# east edge along x. check-abstract-pins-case passes only when the check
+# the place lists of release 2.0, which the chip's integration reads. East
+# pins may follow the east edge along x only where an outline's width
+# changes; release 3.0 keeps 2.0's outlines, so every pin must repeat its
+# place exactly. check-abstract-pins-case passes only when the check
 # fails on copies of A's abstract with a west pin moved by a track and with
 # an east pin moved along the edge by a track.
 abstract_pins = $(foreach outline,a b,$(outline)=$(BUILD)/top_$(outline)/sc_top.lef:signoff/sc_top.outline_$(outline).toml)
@@ -368,7 +370,7 @@ check-abstract-pins-case: $(BUILD)/top_a/sc_top.lef
 	! python3 scripts/check_abstract_pins.py --order flow/sc_top.pins --places flow/sc_top.pin_places \
 	  a=$(PINS_DIR)/abstract/east_y.lef:signoff/sc_top.outline_a.toml > $(PINS_DIR)/abstract/east_y.log
 	grep '^FAIL\|^figure' $(PINS_DIR)/abstract/east_y.log
-	grep -q '^FAIL abstract pins a: ring_in_valid: M4 ([0-9.]* 227.232 [0-9.]* 227.256), M4 (256.26 227.184 256.284 227.208) in the place list$$' \
+	grep -q '^FAIL abstract pins a: ring_in_valid: M4 ([0-9.]* 227.232 [0-9.]* 227.256), M4 (248.052 227.184 248.076 227.208) in the place list$$' \
 	  $(PINS_DIR)/abstract/east_y.log
 	grep -qxF 'FAIL abstract pins a: ring_in_valid: at 227.232 um along the east edge, 227.184 in the pin order' \
 	  $(PINS_DIR)/abstract/east_y.log
