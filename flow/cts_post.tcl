@@ -64,6 +64,43 @@ proc mean_register_arrival {block} {
   return [expr {$total / $count}]
 }
 
+# Useful skew behind clock gates
+# CLOCK_DELAY_GATES lists clock gates whose registers capture late paths
+# from registers behind other gates and launch only into paths with slack to
+# spare. Each gate's output gets one buffer of CLOCK_DELAY_CELL ahead of its
+# subtree, which clocks those registers one buffer's delay later.
+if {[info exists ::env(CLOCK_DELAY_GATES)] && [string trim $::env(CLOCK_DELAY_GATES)] ne ""} {
+  set delay_cell [get_lib_cells -quiet */$::env(CLOCK_DELAY_CELL)]
+  if {[llength $delay_cell] == 0} {
+    utl::error FLW 934 "no clock delay cell $::env(CLOCK_DELAY_CELL)"
+  }
+  estimate_parasitics -placement
+  foreach gate $::env(CLOCK_DELAY_GATES) {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+      utl::error FLW 935 "no clock gate $gate"
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$output eq "NULL" || $net eq "NULL"} {
+      utl::error FLW 936 "clock gate $gate drives no net"
+    }
+    set before [mean_register_arrival $block]
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } else { continue }
+    }]
+    set probe [lindex $loads 0]
+    set old [get_property $probe arrival_max_rise]
+    lassign [$output getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads -buffer_name clock_delay -net_name clock_delay \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    estimate_parasitics -placement
+    utl::info FLW 937 [format "%s: %d loads clocked %.1f ps later, register mean %.1f -> %.1f ps" $gate \
+      [llength $loads] [expr {[get_property $probe arrival_max_rise] - $old}] $before [mean_register_arrival $block]]
+  }
+  detailed_placement
+}
+
 set units [$block getDbUnitsPerMicron]
 set number 0
 foreach entry $::sram_clocks {

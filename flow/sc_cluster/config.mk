@@ -79,6 +79,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # cluster's insertion delay, and with RVT buffers (41 to 62 ps a stage) the
 # top padded its own registers by some 130 ps to match.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# Useful skew: the partial-sum registers capture the adder of cycle 4 from
+# registers behind the other gates, which the tree clocked up to 24 ps later,
+# and launch only to the output pins, which keep 50 ps and more at 909 ps.
+export CLOCK_DELAY_GATES = u_gate_partial.u_icg u_gate_partial.u_icg
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
