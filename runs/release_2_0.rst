@@ -211,7 +211,11 @@ T6, half of A's lie where the middle channel meets the band (y = 235 to
 238.5 um), where the band's north-south traffic passes the channel's mouth
 and the nets into ``u_cluster1``'s lowest pins turn east; 8 of the 23 gcells
 in the router's report carry a ring or east-strip net, one edge is two
-tracks over. ``runs/top_a_2_0_congestion.png`` is T6's map of outline A.
+tracks over. ``runs/top_a_2_0_congestion.png`` is the map of outline A's
+final layout (drawn again from its global route for release 3.0; the same
+picture as before, which an earlier version of this record took for T6's).
+Its title counts the 23 gcells of the router's overflow report, one of them
+two tracks over, where the router's own count is 24 edges.
 The band, the channels and A's east strip keep their 1.2 widths in this
 release, and the band's vertical tracks remain the cause that releases 1.1
 and 1.2 traced.
@@ -278,7 +282,7 @@ Metal-only change on the 2.0 base
 7 ``BUFx4`` and 3 ``INVx2`` spares, 35 nets rerouted, 0 router violations,
 no cell added, removed, resized or moved, the worst changed path at
 +93.7 ps setup and +117.4 ps hold on routed wires, and the result equal to
-the patched RTL (eqcheck). Sign-off's ``frozen`` check on it passed 11 of 11
+the patched RTL (by the equivalence checker). Sign-off's ``frozen`` check on it passed 11 of 11
 items (``signoff run tests/cases/metal_change/sc_top.toml --only frozen``).
 
 Sign-off
