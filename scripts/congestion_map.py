@@ -467,7 +467,7 @@ def main():
     canvas = Canvas(PAGE_WIDTH, page_height)
     canvas.text(MARGIN, 12, f'{design} ({args.level}), {args.stage}: demand over capacity per gcell')
     gcell = x_edges[1] - x_edges[0]
-    canvas.text(MARGIN, 36, f'gcell {gcell:.2f} um, {len(router_edges)} gcells in the router\'s overflow report, '
+    canvas.text(MARGIN, 36, f'gcell {gcell:.2f} um, {len(router_edges)} gcells in the router overflow report, '
                 f'{sum(over.values())} over capacity in the map')
     for index, direction in enumerate(directions):
         layers = ' '.join(name for name, layer_direction in congestion['layers'].items() if layer_direction == direction)
