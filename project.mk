@@ -417,3 +417,18 @@ clock-report-top_a: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_a/flat/clock
 
 clock-report-top_b: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_b/flat/clock_$(session).rpt)
 	$(call clock_verdict,$^)
+
+# Slack classes (scripts/slack_classes.py) of a stage's or a flat session's
+# path report. The script must fail on a path cut short, on a report without
+# a path and on a line it cannot read; slack-classes-case passes only then.
+.PHONY: slack-classes-case
+slack-classes-case: scripts/slack_classes.py $(wildcard tests/cases/slack_classes/*.rpt)
+	@mkdir -p $(BUILD)
+	@for case in cut_path no_path unread_line; do \
+	  if python3 scripts/slack_classes.py tests/cases/slack_classes/$$case.rpt --level cluster --period $(CORE_PERIOD_PS) \
+	      > $(BUILD)/slack_classes_$$case.log 2>&1; then \
+	    echo "slack-classes-case: $$case passed where it must fail"; exit 1; fi; \
+	  grep -q '^fail ' $(BUILD)/slack_classes_$$case.log || { echo "slack-classes-case: $$case gave no reason"; exit 1; }; \
+	  echo "$$case: $$(head -n 1 $(BUILD)/slack_classes_$$case.log)"; \
+	done
+	@echo "slack-classes-case: every case failed as expected"

@@ -85,6 +85,7 @@ sources() {
     step rtl-checks make xcheck check-targets-latency activity
     step rtl-check-cases make xcheck-case activity-case
     step floorplan-case make -f tests/cases/floorplan/check_floorplan.mk check-floorplan-case
+    step slack-classes-case make slack-classes-case
 }
 
 # Checks of one level, beside the flow of the next

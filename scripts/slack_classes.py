@@ -9,7 +9,7 @@ cells, wires, clock latency at launch and capture, reconvergence credit,
 derate, uncertainty and the library's setup or hold time.
 
 usage: slack_classes.py REPORT [REPORT ...] --level cluster|top --period PS
-       [--margin PS] [--label TEXT] [--rst]
+       [--margin PS] [--label TEXT] [--check setup|hold|both]
 
 A report without a single path, or a path that cannot be read, is an error:
 the script then exits 1 and prints why.
@@ -20,7 +20,7 @@ import re
 import sys
 
 CLASSES = [
-    ('hold', 'hold at FF'),
+    ('hold', 'hold'),
     ('reset', 'reset and ring bounds'),
     ('port', 'ports'),
     ('sram', 'SRAM read or write'),
@@ -133,7 +133,7 @@ def parse_path(block, check):
         if 'clock reconvergence pessimism' in text:
             path['crpr'] += float(numbers[0])
             continue
-        if 'library setup time' in text or 'library hold time' in text:
+        if re.search(r'library (setup|hold|removal|recovery) time', text):
             path['library'] += abs(float(numbers[0]))
             continue
         if 'input external delay' in text or 'output external delay' in text:
@@ -202,6 +202,8 @@ def main():
     parser.add_argument('--period', type=float, required=True)
     parser.add_argument('--margin', type=float, default=0.0, help='also count endpoints within this slack, ps')
     parser.add_argument('--label', default='')
+    parser.add_argument('--check', choices=('setup', 'hold', 'both'), default='both',
+                        help='the checks to count: a flat session holds both at its one corner')
     args = parser.parse_args()
     try:
         paths = [p for name in args.reports for p in read_report(name)]
@@ -211,6 +213,8 @@ def main():
     # One path per endpoint and check: the worst
     worst = {}
     for path in paths:
+        if args.check != 'both' and path['check'] != args.check:
+            continue
         key = (path['check'], path['end'])
         if key not in worst or path['slack'] < worst[key]['slack']:
             worst[key] = path
