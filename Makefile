@@ -231,13 +231,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rules,$(level))))
 # that costs a tenth of the period, taken along each leg of a gate: 397
 # routed detours through the spares of the 1.1 layouts cost 31 ps plus
 # 3.14 ps per um, which is 95 ps at 20.3 um (21.2 um in the 1.2 cluster and
-# 19.0 um in outline A, within the 20 ps scatter of the fit). A spare beyond it stands only
+# 19.0 um in outline A, within the 20 ps scatter of the fit); at 909 ps the
+# same fit gives 90.9 ps at 19.1 um, so the reach is 19. A spare beyond it stands only
 # if its paths keep 50 ps on placement wires: routing moved a changed path
 # by up to 20 ps from that figure, and sign-off read paths of long wires up
 # to 27 ps below the flow's extraction. Routed, every changed path must keep
 # those 27 ps of setup, and the 3 ps of hold by which sign-off read hold
 # below the ECO stage.
-METAL_SETTINGS := METAL_ECO_REACH=20 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
+METAL_SETTINGS := METAL_ECO_REACH=19 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
 
 # Changes
 # A change is made in metal on the final layout of its base level, which may
@@ -441,12 +442,15 @@ SPARE_SHARE_MAX := 2
 
 # Own reach of each gate kind, in um: the distance at which a routed detour
 # through one input of the kind costs a tenth of the period, the least of
-# the figures of make LEVEL-spare-reach at the three levels of release 1.2
-# and of release 2.0, rounded down. The flops take SPARE_REACH. Every kind
-# reaches at least SPARE_REACH, so the sites stay where SPARE_REACH puts
-# them. The placement reads this line as well, and its stage redoes when
-# the line changes.
-export SPARE_KIND_REACH := nand2=20 nor2=23 inv=28 aoi22=22 oai22=22 mux=21 xor2=20 buf=27
+# the figures of make LEVEL-spare-reach at the three levels, rounded down.
+# At 909 ps a tenth of the period is 90.9 ps, 4.3 ps less than at 952 ps.
+# These are the least figures of two sets of 3.0 layouts, one with release
+# 2.0's sites and one with sites for the first set's figures: outline A's
+# NAND2 measured 19.6 and then 18.7 um, about the scatter of the fit. The
+# flops take SPARE_REACH, 19 um at 909 ps, and the NAND2's sites are planned
+# for its own, shorter reach. The placement reads this line as well, and its
+# stage redoes when the line changes.
+export SPARE_KIND_REACH := nand2=18 nor2=21 inv=27 aoi22=20 oai22=20 mux=20 xor2=19 buf=25
 
 # spare_settings: level
 spare_settings = SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) \

@@ -7,8 +7,8 @@ base predictor follows two cycles later with a direction and a 3-bit
 confidence per slot, and seven cycles after the request we return the final
 direction of every slot. We invert a base prediction when the sum of our
 counter tables, the perceptron weights and the base confidence crosses the
-threshold of its PC bucket. The block is built for ASAP7 at 1.05 GHz (952 ps)
-at SS, 0.63 V, 100 C, and holds four hardened table clusters and the top's own
+threshold of its PC bucket. The block is built for ASAP7 at 1.10 GHz (909 ps)
+at SS, 0.63 V, 100 C, which serves the 1.05 GHz grade (952 ps) as well, and holds four hardened table clusters and the top's own
 logic with ten SRAMs. At the built size of 80 perceptron inputs each cluster
 holds eleven SRAMs, 54 in all.
 
@@ -53,49 +53,66 @@ column.
    * - Cycle
      - Place
      - Work
-     - Budget at SS
+     - Budget at SS (909 ps)
+     - Left for setup, skew and derates
    * - 0
      - west band
      - Index hashes for the twelve counter tables, the weight SRAMs and the
        local-history store, from the request pins and the history registers,
        into the band flops
-     - 380 ps input delay, 420 ps of logic
+     - 380 ps input delay, 420 ps of logic, 30 ps of uncertainty
+     - 79 ps
    * - 1
      - band to clusters
      - Group A buses cross to the clusters' pin flops. Local-history queues
        are searched and the banks that missed are read.
      - band flop 50 ps, 430 ps of wire and repeaters to the cluster pins,
-       442 ps in the cluster to its pin flops, 30 ps of uncertainty
+       399 ps in the cluster to its pin flops, 30 ps of uncertainty
+     - none: the cluster's 399 ps hold its own setup and skew
    * - 2
      - cluster, band
      - Cluster SRAMs read. Local history merged with the queue insert and the
        five requests in flight, and registered. Base prediction captured.
-     - SRAM out 240 ps, 550 ps of merge
+     - SRAM out 240 ps, 550 ps of merge, 30 ps of uncertainty
+     - 89 ps
    * - 3
      - cluster, band to clusters
      - Counter select and sum, global-input weight terms, plain sum of the
        local weights. Local inputs cross to the clusters. Metadata written.
-     - SRAM out 240 ps, 550 ps of sum
+     - SRAM out 240 ps, 550 ps of sum, 30 ps of uncertainty
+     - 89 ps
    * - 4
      - cluster
      - Local-input terms as twice the sum of xw less the sum of w, then the
        carry-propagate add into the partial-sum flops at the cluster pins
-     - 800 ps
+     - 800 ps, 30 ps of uncertainty
+     - 79 ps
    * - 5
      - clusters to band
      - Partial sums cross back into the combine. Bucket thresholds read.
-     - 442 ps from the partial-sum flops out of the cluster, 480 ps of
+     - 399 ps from the partial-sum flops out of the cluster, 480 ps of
        wire, repeaters and setup into the band, 30 ps of uncertainty
+     - none: each side's budget holds its own
    * - 6
      - west band
      - Six-operand sum of four partials, base confidence and the threshold,
        in two signs (invert and confident) from one carry-save tree
-     - 650 ps
+     - 650 ps, 30 ps of uncertainty
+     - 229 ps
    * - 7
      - west edge
      - ``pred_*`` driven from flops. Speculative history update, local-history
        insert, resolve info written, redirect squash.
-     - 800 ps
+     - 800 ps, 30 ps of uncertainty
+     - 79 ps
+
+The budgets are those of the 1.10 GHz grade: the period less the 30 ps of
+setup uncertainty leaves 879 ps, and the last column is what each budget
+leaves of it. The port budgets of cycles 0 and 7 stay in picoseconds as the
+core's interface gives them, so every cycle has 43 ps less than at 952 ps,
+and the crossings of cycles 1 and 5 give the 43 ps from the cluster's side.
+The constraints set the period in one place (``core_period``) and derive the
+reset and ring bounds from it.
 
 The threshold is read early and enters the adder as the sixth operand, so the
 compare costs no carry chain of its own. The history update works from the
@@ -352,3 +369,20 @@ Release 1.2
 Release 1.2 changes no function. The RTL is that of release 1.1, and every
 level's layout is built from it again with new floorplans and spare cells
 (floorplan document; release notes, section Release 1.2).
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.10 GHz grade: ``clk`` runs at 909 ps at SS at both
+levels, and every other limit, the RTL (the freeze at ``f30dd85``), the
+outlines, the pins and the function stay those of release 2.0. A layout
+that closes at 909 ps closes at 952 ps too, so the block serves the 1.05 GHz
+grade as well; release 2.0 stays buildable from its own commit
+(``b83c5bf``).
+
+The cluster's clock tree clocks the partial-sum registers (the gate
+``u_gate_partial``) two buffers later than the tree alone would, about
+40 ps: the carry-propagate add of cycle 4 runs from registers behind the
+other clock gates into them, and their only other paths go to the
+``partial`` pins, whose budget keeps 50 ps and more at 909 ps. The pipeline
+keeps its cycles, and the request-to-prediction latency stays at seven.

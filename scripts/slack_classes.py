@@ -52,7 +52,8 @@ def is_port(name):
 
 
 def in_cluster(name):
-    return re.match(r'u_cluster\d+/', name) is not None
+    # A cluster's timing model starts its paths at the instance itself
+    return re.match(r'u_cluster\d+(/|$)', name) is not None
 
 
 def classify(path, level):
@@ -69,7 +70,7 @@ def classify(path, level):
         if is_port(end):
             return 'cross5'
     else:
-        if is_port(start) or is_port(end):
+        if (is_port(start) and not in_cluster(start)) or is_port(end):
             return 'port'
         if not in_cluster(start) and in_cluster(end):
             return 'cross1'

@@ -79,7 +79,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # Spare cells
-export SPARE_REACH = 20
+# A detour of a tenth of the period, 90.9 ps at 909 ps, through a spare
+# NAND2 reaches 19 um (the fit of the Makefile's metal-change settings)
+export SPARE_REACH = 19
 export SPARE_CLOCK = clk ring_clk
 export SPARE_KEEPOUT = $(FLOW_DIR)/sc_top/spare_keepout.txt
 
