@@ -121,14 +121,14 @@ of its arcs. The arcs are compared as follows:
      - earliest and latest arrival at the sinks without derates, a
        cluster's own tree added at its pin
 
-An arc passes within 2% of the core period (19.04 ps). A missing file, an
+An arc passes within 2% of the core period (18.18 ps at 909 ps). A missing file, an
 arc or table the check cannot read and a port of the model that the layout
 lacks all fail. Three kinds of difference are known:
 
 - The setup arcs of ``rst_n`` and ``ring_rst_n`` in ``sc_top`` are
   optimistic by up to the latency of the capturing clock (up to 302 ps at
-  SS). The SDC bounds these pins by ``set_max_delay 952
-  -ignore_clock_latency``, which the layout's timing applies, while a setup
+  SS). The SDC bounds these pins by one core period (``set_max_delay
+  $core_period -ignore_clock_latency``, 909 ps), which the layout's timing applies, while a setup
   arc counts the clock latency as margin. The check lists them with this
   cause and fails if one is negative or larger than that latency. The core
   must time these pins to the same bound rather than to the model's arcs.
@@ -144,7 +144,7 @@ lacks all fail. Three kinds of difference are known:
   model's data arrives late: setup arcs are pessimistic and hold arcs
   optimistic. In the 1.2 layout of B the hold arc of ``ring_in_data[13]`` at
   SS reads 68.75 ps of slack in the model and 48.20 ps in the layout, 20.55
-  ps apart against the 19.04 ps limit. The check lists such a difference for
+  ps apart against the 19.04 ps limit of that release (2% of 952 ps). The check lists such a difference for
   a pin over 10 fF when the model errs that way by at most twice the limit
   and, for hold, the layout's own slack is positive. Integration should read
   a hold margin on these inputs as up to 38 ps smaller than the model
@@ -220,14 +220,45 @@ layer and shape), the east pins' heights and order, the cluster's 332 pins
 (place, layer and shape, all on its west edge), the routing layers, the
 supply pins' layers, the ports' timing budgets, the clocks and the
 function. The core moves its ring wires by 8.208 um in A and 7.56 um in B
-to meet the east edge. ``make check-abstract-pins`` compares every abstract
-of 2.0 with the place lists of 1.2 (``flow/sc_top.pin_places``,
-``flow/sc_cluster.pin_places``) and fails on any other difference.
+to meet the east edge. ``make check-abstract-pins`` now compares every
+abstract with the place lists of release 2.0 (``flow/sc_top.pin_places``,
+``flow/sc_cluster.pin_places``) and fails on any difference.
+
+Release 3.0 is the 1.10 GHz grade of the same block. For the chip this
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - ``clk`` at SS
+     - 952 ps (1.05 GHz)
+     - 909 ps (1.10 GHz); the layouts meet 952 ps as well
+   * - Timing models
+     - written at 952 ps
+     - written again from the 3.0 layouts; every arc checked by ``make
+       check-models`` within 2% of 909 ps
+   * - Clock latency of ``sc_top`` at SS (mean at its registers)
+     - 329 ps (A), 482 ps (B)
+     - 420 ps (A), 598 ps (B): the top balances to the cluster's longest
+       clock path, which the partial-sum registers' later clock lengthened
+   * - Power at TT on the sign-off workload
+     - release 2.0's figures
+     - up with the clock rate; the release notes give both
+
+What does not change: the outlines, every pin (place, layer and shape, now
+checked against release 2.0's place lists), the supply pins, the routing
+layers, the port budgets in picoseconds (inputs 380, 420 and 520 ps,
+outputs 430 ps, ring 4 ns, shift 3 ns), the ring clock, the uncertainties
+and derates, and the function. A core that still runs at 952 ps can take
+release 3.0 unchanged.
 
 Clocks and resets
 -----------------
 
-``clk`` (952 ps) and ``ring_clk`` (8 ns) are asynchronous to each other. The
+``clk`` (909 ps) and ``ring_clk`` (8 ns) are asynchronous to each other. The
 core's port budgets count from the mean clock arrival at the block's port
 registers, so the core's clock must reach ``clk`` with the latency that the
 timing view gives. Both resets are asserted asynchronously and must stay low

@@ -70,7 +70,7 @@ def classify(path, level):
         if is_port(end):
             return 'cross5'
     else:
-        if (is_port(start) and not in_cluster(start)) or is_port(end):
+        if (is_port(start) and not in_cluster(start)) or (is_port(end) and not in_cluster(end)):
             return 'port'
         if not in_cluster(start) and in_cluster(end):
             return 'cross1'
@@ -196,6 +196,24 @@ def read_report(name):
     return paths
 
 
+def print_rst(classes, args):
+    heads = ['Class', 'Missing', f'Within {args.margin:.0f} ps', 'Worst (ps)', 'Cells (stages)', 'Wires',
+             'Launch clock', 'Capture clock', 'Credit', 'Derates', 'Uncertainty', 'Library', 'Port budget']
+    print('.. list-table::\n   :header-rows: 1\n')
+    print('   * - ' + '\n     - '.join(heads))
+    for key, title in CLASSES:
+        members = classes.get(key, [])
+        if not members:
+            continue
+        w = min(members, key=lambda p: p['slack'])
+        cells = [title, str(sum(1 for p in members if p['slack'] < 0)),
+                 str(sum(1 for p in members if 0 <= p['slack'] < args.margin)), f'{w["slack"]:+.1f}',
+                 f'{w["cells"]:.1f} ({w["stages"]})', f'{w["wires"]:.1f}', f'{w["launch"]:.1f}',
+                 f'{w["capture"]:.1f}', f'{w["crpr"]:.1f}', f'{w["derate"]:.1f}', f'{w["uncertainty"]:.1f}',
+                 f'{w["library"]:.1f}', f'{w["external"]:.1f}' if w['external'] else 'none']
+        print('   * - ' + '\n     - '.join(cells))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('reports', nargs='+')
@@ -203,6 +221,7 @@ def main():
     parser.add_argument('--period', type=float, required=True)
     parser.add_argument('--margin', type=float, default=0.0, help='also count endpoints within this slack, ps')
     parser.add_argument('--label', default='')
+    parser.add_argument('--rst', action='store_true', help='print an RST list-table in place of tab-separated lines')
     parser.add_argument('--check', choices=('setup', 'hold', 'both'), default='both',
                         help='the checks to count: a flat session holds both at its one corner')
     args = parser.parse_args()
@@ -223,6 +242,9 @@ def main():
     for path in worst.values():
         path['class'] = classify(path, args.level)
         classes.setdefault(path['class'], []).append(path)
+    if args.rst:
+        print_rst(classes, args)
+        return 0
     print(f'# slack classes {args.label} at {args.period:.0f} ps: {len(worst)} endpoints read')
     print('class\tmissing\twithin_margin\tworst_ps\tcells_ps\tstages\twires_ps\tlaunch_ps\tcapture_ps'
           '\tcrpr_ps\tderate_ps\tuncertainty_ps\tlibrary_ps\texternal_ps\tstart\tend')
