@@ -144,6 +144,7 @@ $$($(1)_dir)/$(2).odb: $$($(1)_dir)/$(2).sum
 	@mkdir -p $$($(1)_results)
 	$(if $(filter floorplan,$(2)),cp $$($(1)_dir)/synth.v $$($(1)_results)/1_2_yosys.v)
 	$(if $(filter floorplan,$(2)),cp $$($(1)_sdc) $$($(1)_results)/1_2_yosys.sdc)
+	$(if $(filter final,$(2)),cp $$($(1)_dir)/eco.odb $$($(1)_results)/5_route.odb)
 	$$(call pnr_stage,$$($(1)_dir),$$($(1)_config),LEVEL_DIR=$$(abspath $$($(1)_dir)) $$($(1)_vars),$(orfs_$(2)))
 	$(if $(filter final,$(2)),python3 scripts/gds_stamp.py --time '$$(GDS_TIME)' $$($(1)_results)/6_final.gds)
 	cp $$($(1)_results)/$(orfs_out_$(2)).odb $$@
@@ -179,6 +180,9 @@ $(foreach level,$(METAL_LEVELS),$(eval $(call report_rules,$(level),final)))
 # ECO stage on the routed database: threshold-voltage recovery, repair on
 # extracted wires and incremental routing of what changed (flow/eco.tcl).
 # It writes over the flow's routed database, which the final stage reads.
+# A route stage that runs again writes that database too, and the ECO stage
+# is then skipped if its input came out the same, so the final stage copies
+# eco.odb over it each time.
 # The hold margin is 10 ps: on extracted wires sign-off reads hold 2 to 3 ps
 # below this stage, while every hold cell on a shared path costs setup, which
 # sign-off read up to 27 ps below this stage on a path of long wires.

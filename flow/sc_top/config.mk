@@ -101,6 +101,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # With RVT buffers and trunks on M4 to M7 (fastroute.tcl), the registers
 # came at 650 ps on global routes, and with these at 525 ps.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# In outline B one BUFx12 of the tree fed three buffers 70 to 135 um apart in
+# the band, over 509 um of routed wire, and the farthest reached 337 ps
+# against the 320 ps limit at sign-off. The rest of the tree had been
+# balanced to that slow branch, about 90 ps late. No cell of B's tree may now
+# drive another more than 80 um away.
+ifeq ($(OUTLINE),b)
+export CTS_BUF_DISTANCE = 80
+endif
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
