@@ -201,6 +201,8 @@ define flat_top
 $$(BUILD)/$(1)/flat/$(2).rpt: $$(BUILD)/$(1)/flat/netlist.v $$(BUILD)/cluster/flat/netlist.v \
     $$(BUILD)/$(1)/flat/inputs.sum $$(BUILD)/cluster/flat/inputs.sum flow/flat_timing.tcl $$($(1)_sdc) \
     $$(BUILD)/$(1)/flat/views_$(2).rpt
+	@grep -q '^pass ' $$(BUILD)/$(1)/flat/views_$(2).rpt && grep -q '^exit 0$$$$' $$(BUILD)/$(1)/flat/views_$(2).rpt \
+	  || { echo "$$(BUILD)/$(1)/flat/views_$(2).rpt did not pass, and the flat session takes its reference registers from it"; exit 1; }
 	$$(call flat_run,$$(BUILD)/$(1)/flat,$(2),$$(word 1,$$(subst _, ,$(2))),$$(word 2,$$(subst _, ,$(2))),\
 	  FLAT_PORT_REFERENCE=$$(abspath $$(BUILD)/$(1)/flat/views_$(2).rpt) FLAT_DESIGN=sc_top FLAT_SDC=$$(abspath $$($(1)_sdc)) FLAT_MACRO_LIBS='$$(flat_macro_libs)' \
 	  FLAT_NETLISTS='$$(abspath $$(BUILD)/$(1)/flat/netlist.v $$(BUILD)/cluster/flat/netlist.v)' \
@@ -420,15 +422,26 @@ clock-report-top_b: $(foreach session,$(FLAT_SESSIONS),$(BUILD)/top_b/flat/clock
 
 # Slack classes (scripts/slack_classes.py) of a stage's or a flat session's
 # path report. The script must fail on a path cut short, on a report without
-# a path and on a line it cannot read; slack-classes-case passes only then.
+# a path, on a line it cannot read and on a path whose lines no longer add up
+# to its arrival, and must sort a hold, a port, an SRAM and a reset path into
+# their classes; slack-classes-case passes only then.
+slack_pass_cases := hold_path:hold port_path:ports sram_path:SRAM reset_path:reset
 .PHONY: slack-classes-case
 slack-classes-case: scripts/slack_classes.py $(wildcard tests/cases/slack_classes/*.rpt)
 	@mkdir -p $(BUILD)
-	@for case in cut_path no_path unread_line; do \
-	  if python3 scripts/slack_classes.py tests/cases/slack_classes/$$case.rpt --level cluster --period $(CORE_PERIOD_PS) \
+	@for case in cut_path no_path unread_line altered_delay; do \
+	  if python3 scripts/slack_classes.py tests/cases/slack_classes/$$case.rpt --level top --period $(CORE_PERIOD_PS) \
 	      > $(BUILD)/slack_classes_$$case.log 2>&1; then \
 	    echo "slack-classes-case: $$case passed where it must fail"; exit 1; fi; \
 	  grep -q '^fail ' $(BUILD)/slack_classes_$$case.log || { echo "slack-classes-case: $$case gave no reason"; exit 1; }; \
 	  echo "$$case: $$(head -n 1 $(BUILD)/slack_classes_$$case.log)"; \
 	done
-	@echo "slack-classes-case: every case failed as expected"
+	@for item in $(slack_pass_cases); do \
+	  case=$${item%%:*}; class=$${item#*:}; \
+	  python3 scripts/slack_classes.py tests/cases/slack_classes/$$case.rpt --level top --period $(CORE_PERIOD_PS) \
+	    > $(BUILD)/slack_classes_$$case.log 2>&1 || { cat $(BUILD)/slack_classes_$$case.log; exit 1; }; \
+	  tail -n 1 $(BUILD)/slack_classes_$$case.log | grep -q "^$$class" \
+	    || { echo "slack-classes-case: $$case not in class $$class"; exit 1; }; \
+	  echo "$$case: $$(tail -n 1 $(BUILD)/slack_classes_$$case.log | cut -f 1-4)"; \
+	done
+	@echo "slack-classes-case: every bad case failed and every path went to its class"

@@ -177,8 +177,9 @@ foreach line [split $text \n] {
     if {[llength $pins] == 0} {
       set pins [get_ports -quiet $name]
     }
+    # An open pin gives no net, or NULL in the sessions against the views
     set net [get_nets -quiet -of_objects $pins]
-    if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net]] == 1
+    if {[llength $net] == 0 || $net eq "NULL" || ([llength [get_pins -quiet -of_objects $net]] == 1
         && [llength [get_ports -quiet -of_objects $net]] == 0)} {
       incr dangling
     } else {

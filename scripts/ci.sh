@@ -123,7 +123,7 @@ layout_checks() {
 }
 
 timing_checks() {
-    step flat-timing make flat-timing-top_a flat-timing-top_b flat-timing-case
+    step flat-timing make flat-timing-top_a flat-timing-top_b flat-timing-cluster flat-timing-case
     step models make check-models check-models-case scan-description-case
     step abstract-pins make check-abstract-pins check-abstract-pins-case
 }

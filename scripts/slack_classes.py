@@ -79,7 +79,7 @@ def classify(path, level):
     inside = level == 'cluster' or in_cluster(end)
     if inside:
         leaf = end.split('/', 1)[-1] if level != 'cluster' else end
-        if re.search(r'(^|\.)s4_', leaf):
+        if re.search(r'(^|\.)s4_', leaf) or re.search(r'u_csa\.(sum|carry)\[', leaf):
             return 'sum3'
         if re.search(r'(^|\.)partial\[', leaf):
             return 'sum4'
@@ -92,10 +92,15 @@ def classify(path, level):
 
 
 NUMBER = r'-?\d+(?:\.\d+)?'
+LINE = re.compile(r'^((?:' + NUMBER + r'\s+)*' + NUMBER + r')\s+(.*)$')
 
 
 def parse_path(block, check):
-    """One path of report_checks with input pins, its figures in ps."""
+    """One path of report_checks with input pins, its figures in ps.
+
+    Every line's delay is read, and the parts must add up to the reported
+    arrival, required time and slack, or the path is an error.
+    """
     start = re.search(r'^Startpoint: (\S+)', block, re.M)
     end = re.search(r'^Endpoint: (\S+)', block, re.M)
     slack = re.search(r'^\s*(' + NUMBER + r')\s+slack \((?:MET|VIOLATED)\)', block, re.M)
@@ -107,72 +112,97 @@ def parse_path(block, check):
             'external': 0.0, 'derate': 0.0, 'clocks': set(), 'stages': 0}
     for clock in re.findall(r'clocked by (\S+?)\)', block):
         path['clocks'].add(clock)
-    lines = block.split('\n')
+    late = check == 'setup'
     part = 'launch'
-    seen_clock_pin = False
-    for line in lines:
+    arrival = required = 0.0
+    reported = {}
+    in_table = False
+    for line in block.split('\n'):
         text = line.strip()
-        if not text or re.fullmatch(r'-+', text) or text.startswith('Fanout') or text.startswith('Startpoint') \
-                or text.startswith('Endpoint') or text.startswith('Path ') or text.startswith('(') \
-                or text.startswith('Corner:'):
+        if re.fullmatch(r'-+', text):
+            in_table = True
             continue
-        numbers = re.findall(r'(?<![\w\[\].])' + NUMBER + r'(?![\w\[\]])', text.split(' ^ ')[0].split(' v ')[0])
-        if text.endswith('data arrival time'):
-            part = 'capture'
+        if not in_table or not text:
             continue
-        if text.endswith('data required time') or 'slack (' in text:
-            continue
-        if re.search(r'clock \S+ \((rise|fall) edge\)', text):
-            continue
-        if 'clock network delay' in text or 'clock source latency' in text:
-            value = float(numbers[0])
-            path['launch' if part == 'launch' else 'capture'] += value
-            continue
-        if 'clock uncertainty' in text:
-            path['uncertainty'] += abs(float(numbers[0]))
-            continue
-        if 'clock reconvergence pessimism' in text:
-            path['crpr'] += float(numbers[0])
-            continue
-        if re.search(r'library (setup|hold|removal|recovery) time', text):
-            path['library'] += abs(float(numbers[0]))
-            continue
-        if 'input external delay' in text or 'output external delay' in text:
-            path['external'] += abs(float(numbers[0]))
-            continue
-        if 'clock' in text and ('(in)' not in text) and part == 'capture':
-            continue
-        match = re.match(r'^((?:' + NUMBER + r'\s+)+)([\^v])\s+(\S+)(?:\s+\((\S+)\))?', text)
-        if not match:
-            if part == 'capture' and re.match(r'^' + NUMBER + r'\s+' + NUMBER + r'\s*$', text):
-                continue
-            raise ReportError(f'unread line: {text}')
-        values = [float(v) for v in match.group(1).split()]
-        pin, cell = match.group(3), match.group(4) or ''
-        if part == 'capture':
-            continue
-        if cell in ('in', 'out'):
-            continue
-        if not seen_clock_pin:
-            # The launch register's clock pin closes the clock path
-            seen_clock_pin = True
-            if len(values) >= 2 and values[-2] == 0.0:
-                continue
-        delay = values[-2] if len(values) >= 2 else 0.0
-        # A driver's line carries fanout and load ahead of slew, delay and time
-        share = MEMORY if 'fakeram' in cell else (LATE if check == 'setup' else EARLY)
-        base = 1 + share if check == 'setup' else 1 - share
-        if len(values) >= 5:
-            path['cells'] += delay
-            path['stages'] += 1
+        for label in ('data arrival time', 'data required time'):
+            if text.endswith(label):
+                value = float(text.split()[0])
+                if label not in reported:
+                    reported[label] = value
+                if label == 'data arrival time':
+                    part = 'capture'
+                break
         else:
-            path['wires'] += delay
-        path['derate'] += delay - delay / base
-    if path['stages'] == 0 and not is_port(path['start']):
-        raise ReportError(f'no cell read on the path to {path["end"]}')
+            if 'slack (' in text:
+                continue
+            match = LINE.match(text)
+            if not match:
+                raise ReportError(f'unread line: {text}')
+            values = [float(v) for v in match.group(1).split()]
+            what = match.group(2)
+            delay = values[-2] if len(values) >= 2 else 0.0
+            bare = re.sub(r'^[\^v]\s+', '', what)
+            if bare in ('input external delay', 'output external delay'):
+                # With a reference pin the clock's latency shows only in the
+                # time column, ahead of the port's own delay
+                running = arrival if part == 'launch' else required
+                gap = values[-1] - running - delay
+                if abs(gap) > 0.05:
+                    path['launch' if part == 'launch' else 'capture'] += gap
+                    delay += gap
+                    path['external'] -= gap if part == 'launch' else -gap
+                what = bare
+            if part == 'launch':
+                arrival += delay
+            else:
+                required += delay
+            edge = re.match(r'([\^v])\s+(\S+)(?:\s+\((\S+)\))?$', what)
+            if re.match(r'clock \S+ \((rise|fall) edge\)$', what) or what in ('max_delay', 'min_delay'):
+                continue
+            if what.startswith('clock network delay') or what == 'clock source latency':
+                path['launch' if part == 'launch' else 'capture'] += delay
+                continue
+            if what == 'clock uncertainty':
+                path['uncertainty'] += abs(delay)
+                continue
+            if what == 'clock reconvergence pessimism':
+                path['crpr'] += delay if late else -delay
+                continue
+            if re.match(r'library (setup|hold|removal|recovery) time$', what):
+                path['library'] += -delay if late else delay
+                continue
+            if what in ('input external delay', 'output external delay'):
+                path['external'] += abs(delay)
+                continue
+            if not edge:
+                raise ReportError(f'unread line: {text}')
+            if part == 'capture':
+                continue
+            pin, cell = edge.group(2), edge.group(3) or ''
+            if len(values) < 2 or (delay == 0.0 and len(values) < 5):
+                continue
+            is_driver = len(values) >= 5 or cell == 'in'
+            share = MEMORY if 'fakeram' in cell and is_driver else (LATE if late else EARLY)
+            if is_driver:
+                path['cells'] += delay
+                path['stages'] += 1
+            else:
+                path['wires'] += delay
+            nominal = delay / (1 + share) if late else delay / (1 - share)
+            path['derate'] += abs(delay - nominal)
+    for label, value in (('data arrival time', arrival), ('data required time', required)):
+        if label not in reported:
+            raise ReportError(f'no {label} on the path to {path["end"]}')
+        if abs(reported[label] - value) > 0.1:
+            raise ReportError(f'the lines of the path to {path["end"]} add up to {value:.2f}, '
+                              f'its {label} is {reported[label]:.2f}')
+    figure = required - arrival if late else arrival - required
+    if abs(figure - path['slack']) > 0.1:
+        raise ReportError(f'the path to {path["end"]} adds up to {figure:.2f} of slack, '
+                          f'the report gives {path["slack"]:.2f}')
     # Clock derates: late on launch and early on capture for setup, the other
     # way round for hold; the reconvergence credit gives part of it back
-    if check == 'setup':
+    if late:
         path['derate'] += path['launch'] - path['launch'] / (1 + LATE) \
             + path['capture'] / (1 - EARLY) - path['capture']
     else:
