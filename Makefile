@@ -236,13 +236,15 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rules,$(level))))
 # routed detours through the spares of the 1.1 layouts cost 31 ps plus
 # 3.14 ps per um, which is 95 ps at 20.3 um (21.2 um in the 1.2 cluster and
 # 19.0 um in outline A, within the 20 ps scatter of the fit); at 909 ps the
-# same fit gives 90.9 ps at 19.1 um, so the reach is 19. A spare beyond it stands only
+# same fit gives 90.9 ps at 19.1 um. The stage takes 18 um, the shortest of
+# the kinds' own reaches (the NAND2's), since it checks every kind against
+# one figure. A spare beyond it stands only
 # if its paths keep 50 ps on placement wires: routing moved a changed path
 # by up to 20 ps from that figure, and sign-off read paths of long wires up
 # to 27 ps below the flow's extraction. Routed, every changed path must keep
 # those 27 ps of setup, and the 3 ps of hold by which sign-off read hold
 # below the ECO stage.
-METAL_SETTINGS := METAL_ECO_REACH=19 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
+METAL_SETTINGS := METAL_ECO_REACH=18 METAL_ECO_FAR_MARGIN=50 METAL_ECO_SETUP_MARGIN=27 METAL_ECO_HOLD_MARGIN=3
 
 # Changes
 # A change is made in metal on the final layout of its base level, which may

@@ -91,7 +91,8 @@ column.
      - clusters to band
      - Partial sums cross back into the combine. Bucket thresholds read.
      - 399 ps from the partial-sum flops out of the cluster, 480 ps of
-       wire, repeaters and setup into the band, 30 ps of uncertainty
+       wire, repeaters, the combine's first carry-save level and setup in
+       the band, 30 ps of uncertainty
      - none: each side's budget holds its own
    * - 6
      - west band
@@ -296,8 +297,8 @@ logic cells of each level. Synthesis maps mostly to RVT and LVT, and the
 repairs reach for SLVT where a path is short. Clock tree buffers are SLVT at
 both levels, so the trees match across corners. After routing, the ECO stage
 returns SLVT cells with at least 150 ps of setup slack to LVT, which leaves
-the clusters near 28% and the top near 6%. ``make check-targets-slvt`` fails a
-level over 32%.
+the cluster at 29% and the tops at 9% (A) and 8% (B) at 909 ps. ``make
+check-targets-slvt`` fails a level over 32%.
 
 Power and IR
 ------------
@@ -381,8 +382,10 @@ grade as well; release 2.0 stays buildable from its own commit
 (``b83c5bf``).
 
 The cluster's clock tree clocks the partial-sum registers (the gate
-``u_gate_partial``) two buffers later than the tree alone would, about
-40 ps: the carry-propagate add of cycle 4 runs from registers behind the
-other clock gates into them, and their only other paths go to the
-``partial`` pins, whose budget keeps 50 ps and more at 909 ps. The pipeline
-keeps its cycles, and the request-to-prediction latency stays at seven.
+``u_gate_partial``) two buffers later than the tree alone would: 41.5 ps
+by the tree's estimate when the buffers go in, and about 34 ps at SS on the
+routed layout. The carry-propagate add of cycle 4 runs from registers behind
+the other clock gates into them, and their other paths go to the
+``partial`` pins, whose budget keeps 50 ps and more at 909 ps, and along
+the scan chain, whose hold is timed in both modes. The pipeline keeps its
+cycles, and the request-to-prediction latency stays at seven.
