@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.10 GHz grade: every level closes at 909 ps at SS in
+both outlines, with release 2.0's RTL (the freeze of ``f30dd85``), outlines,
+pins and function (``runs/release_3_0.rst``). A layout that closes at 909 ps
+closes at 952 ps as well, so 3.0 serves the 1.05 GHz grade too.
+
+- Each SDC sets the period once (``core_period``, 909 ps), and the bounds on
+  the reset pins and the ring-to-core crossings follow it. The port budgets
+  stay in picoseconds, so the cluster keeps 399 ps of each crossing (442 ps
+  before); the specification's stage budgets are given at 909 ps.
+- At 909 ps the 2.0 layouts missed by 20.7 ps in the cluster (the adder of
+  cycle 4) and by 21.4 ps in flat timing. The partial-sum registers were
+  clocked early against the registers that feed them, through another clock
+  gate. The cluster's clock tree now delays them by two buffers (about
+  40 ps) behind ``u_gate_partial``; their only other paths go to the
+  ``partial`` pins, which keep more than 50 ps. No RTL changed.
+- The tops needed no change of their own: synthesis and repair aim at the
+  new period. Their clock latency rose (mean at the registers 420 ps in A
+  and 598 ps in B, from 329 and 482 ps), because the top balances its tree
+  to the cluster's longest clock path.
+- The spare reach is a tenth of the period, so it was measured again: the
+  flops' reach is 19 um, and each kind's own reach is the least figure of
+  two sets of 3.0 layouts (NAND2 18, XOR2 19, AOI22, OAI22 and AO22 20, NOR2
+  21, BUF 25, INV 27 um). The release layouts measured every kind at or above
+  its figure, and no register lies beyond a kind's reach at any level.
+- ``make check-abstract-pins`` holds every pin of both outlines and of the
+  cluster to release 2.0's places.
+
+@SIGNOFF@
+
+Release 2.0 stays buildable from its commit: ``git checkout b83c5bf &&
+make`` builds its layouts, constrained at 952 ps. Its limits files hold
+952 ps, so ``signoff lock`` there now fails on the two limits files that the
+1.10 GHz grade changed; the 3.0 layouts meet 952 ps as well.
+
 Release 2.0
 -----------
 
