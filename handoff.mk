@@ -11,9 +11,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no), with local changes)
 
 # Release of each level's layout
-cluster_release := 1.2
-top_a_release := 1.2
-top_b_release := 1.2
+cluster_release := 3.0
+top_a_release := 3.0
+top_b_release := 3.0
 
 # Sign-off runs whose power and IR figures go with each level
 signoff_run_cluster ?= $(BUILD)/signoff/sc_cluster
