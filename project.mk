@@ -17,7 +17,7 @@ top_b_check_stage ?= final
 
 include tools/checks.mk
 
-.PHONY: ci signoff check-flow check-layout-case \
+.PHONY: ci signoff check-flow check-flow-case check-layout-case \
   $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # The landing checks (the README's test command)
@@ -301,7 +301,7 @@ signoff: cluster top_a top_b $(cluster_typical_view) $(foreach level,$(LEVELS),$
 	  signoff run signoff/sc_top.toml -D outline=b $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sc_top-b || status=1; \
 	  exit $$status
 	$(MAKE) checks check-targets check-pins flat-timing-top_a flat-timing-top_b activity
-	$(MAKE) check-flow cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
+	$(MAKE) check-flow check-flow-case cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) $(level)_check_stage=final &&) true
 	$(MAKE) spares-case check-models check-models-case check-dont-use check-abstract-pins change-case handoff
 
@@ -445,3 +445,15 @@ slack-classes-case: scripts/slack_classes.py $(wildcard tests/cases/slack_classe
 	  echo "$$case: $$(tail -n 1 $(BUILD)/slack_classes_$$case.log | cut -f 1-4)"; \
 	done
 	@echo "slack-classes-case: every bad case failed and every path went to its class"
+
+# The flow check must fail on a clock pin over its slew bound: the cluster's
+# final report with the figure raised to 300 ps, and nothing else changed
+check-flow-case: $(BUILD)/cluster/final.rpt
+	mkdir -p $(BUILD)/cases
+	sed 's/^figure clock_pin_slew_worst_ps [0-9.]*/figure clock_pin_slew_worst_ps 300.0/' $< > $(BUILD)/cases/clock_slew_final.rpt
+	grep -q '^figure clock_pin_slew_worst_ps 300.0 ' $(BUILD)/cases/clock_slew_final.rpt
+	! CHECK_FLOW_REPORT=$(BUILD)/cases/clock_slew_final.rpt python3 scripts/check_flow.py cluster:final > $(BUILD)/cases/clock_slew.log
+	grep '^FAIL' $(BUILD)/cases/clock_slew.log
+	grep -qxF 'FAIL cluster: clock_pin_slew_worst_ps is 300.0 ps at final, over 288 ps' $(BUILD)/cases/clock_slew.log
+	test $$(grep -c '^FAIL' $(BUILD)/cases/clock_slew.log) -eq 1
+	@echo "check-flow-case: the raised clock slew failed, and nothing else"

@@ -727,3 +727,145 @@ congestion CSV, with scripts of its own.
      - none
      - ``make check-floorplan-cluster``, ``check-abstract-pins``,
        ``LEVEL-spares``
+
+Release 3.0 timing closure
+--------------------------
+
+Release 3.0 closes every level at 909 ps. A reviewer with no part in the
+closure was given the requirements, the specification, the constraints and
+the run records, and the sign-off, flat and stage reports of the first 3.0
+layouts (T3 in the run record), and added up one worst path per class by
+hand, checked the clock change against the interface's cycles, the SDCs'
+period and every bound derived from it, the SLVT share of each level and the
+spares' reach. Flat timing was run again by the reviewer with the project's
+script and repeated the build's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - No finding: the worst path of every class adds up by hand to its
+       reported slack within 0.05 ps, cells, wires, clocks, credit,
+       uncertainty and library time (cycle 4 +18.8 ps, cycle 3 +36.2 ps,
+       crossings +38.5 ps and more, combine +28.6 ps, history +35.3 ps,
+       reset bound +217 ps, ring bound +358 ps).
+     - none
+     - none
+     - flat timing in CI; sign-off ``slack``
+   * - Y2
+     - The class script put the adders of cycle 3 (``u_csa.sum`` and
+       ``carry``) into "other cluster logic", so the record had no cycle-3
+       row.
+     - low
+     - They count as cycle 3; the tables were made again.
+     - ``make slack-classes-case``
+   * - Y3
+     - The class script's split did not add up on hold, port, SRAM and
+       bound paths: the hold data's derate had the wrong sign, the port's
+       own line was skipped, the memory's 10% was applied to its input
+       wire, and a ``max_delay`` line stopped it.
+     - low
+     - Every line is read, and each path's parts must add up to its
+       arrival, required time and slack within 0.1 ps or the script fails.
+     - ``make slack-classes-case`` (hold, port, SRAM and reset paths, and
+       an altered delay that must fail)
+   * - Y4
+     - Every flat session against the timing views failed (976 and 960
+       drivers without parasitics, all spares' open outputs, whose net
+       reads ``NULL`` there), and the flat sessions took their reference
+       registers from those failed reports.
+     - medium
+     - An open pin counts as dangling; a flat session refuses a views
+       report that did not pass; CI runs the cluster's sessions too.
+     - ``make flat-timing-top_a flat-timing-top_b flat-timing-cluster``
+   * - Y5
+     - No finding: the partial-sum registers' later clock (+33.8 ps at SS,
+       +20.6 ps at FF) moves no port's cycle and keeps the 7-cycle latency;
+       cycle 5 keeps +61.1 ps (A), scan hold into and out of those
+       registers +20.4 and +21.5 ps.
+     - none
+     - none
+     - flat timing in both modes; sign-off hold in shift
+   * - Y6
+     - The specification gave the delay as about 40 ps and the ``partial``
+       pins as the registers' only other paths; the layout measures about
+       34 ps, and the scan chain runs through them too.
+     - low
+     - The specification gives both figures and the scan paths.
+     - ``doc/specification.rst``, section Release 3.0
+   * - Y7
+     - In T3's outline B the four clusters were clocked 386 to 584 ps apart
+       at SS, and the crossing into ``u_cluster3`` ran against 295 ps of
+       skew.
+     - low
+     - Outline B's new tree (T4, cells at most 80 um apart) clocks the four
+       clusters at 382 to 402 ps (mean at their registers).
+     - ``make clock-report-top_b``
+   * - Y8
+     - No finding: the SDCs set the period once, the reset and ring bounds
+       follow it, the port budgets agree with the sign-off configuration,
+       and every row of the budget table adds up to 909 ps.
+     - none
+     - none
+     - sign-off ``sdc``; the Makefile's check that both SDCs agree
+   * - Y9
+     - The cycle-5 row called the band side "wire, repeaters and setup",
+       but the combine's first carry-save level is there too; the band side
+       measures 536 ps (A), and the band flop of cycle 1 takes 112 ps, not
+       50.
+     - low
+     - The row names the carry-save level. The 480 and 399 ps split
+       constrains the cluster's side; flat timing judges the whole path.
+     - ``doc/specification.rst``; flat timing
+   * - Y10
+     - The reset bound counts from the reference registers' clock arrival,
+       so in B the pins keep about 475 ps of the 909.
+     - low
+     - Listed as a known weakness with its figure.
+     - ``README.rst``
+   * - Y11
+     - SLVT is 29.15%, 9.03% and (T3's B) 6.28%, matching the records, but
+       the README and the specification still gave 2.0's shares; the
+       cluster's margin to 32% is smaller than the spread between builds.
+     - low
+     - Documents updated (B's T4 is 7.87%); the cluster's margin is a known
+       weakness.
+     - ``make check-targets-slvt``
+   * - Y12
+     - The metal-only stage took 19 um for every kind while the NAND2's own
+       reach is 18 um, so an 18 to 19 um NAND2 escaped its far check.
+     - low
+     - The stage's reach is 18 um, the shortest kind's. A per-kind far check
+       is not built.
+     - ``make change-case`` (three gates now past the reach, each with over
+       400 ps)
+   * - Y13
+     - The bench applies the period on an 8 ps grid, so sign-off's workload
+       ran at 912 ps; the cycle-count bench still toggles at 952 ps.
+     - low
+     - The bench is locked; both are listed as known weaknesses.
+     - ``README.rst``
+   * - Y14
+     - The README, the floorplan document and a reset weakness still gave
+       2.0's 952 ps and 20 um, and the run record's sign-off section was
+       empty.
+     - low
+     - Updated for 3.0.
+     - ``README.rst``, ``doc/floorplan.rst``, ``runs/release_3_0.rst``
+   * - Y15
+     - T3's outline B failed sign-off's ``electrical``: 336.8 ps of slew at
+       ``clkbuf_leaf_2_clk/A`` against 320, behind one buffer driving
+       509 um of routed wire; the flow's own extraction read 334 ps, but no
+       stage checks clock-net slew before sign-off.
+     - high
+     - Outline B's tree keeps each cell within 80 um of the next (T4, 192 ps
+       worst clock slew); B signed off again. Each stage report now gives
+       the worst slew on a clock pin, and ``make check-flow`` fails a routed
+       stage over 288 ps.
+     - ``make check-flow check-flow-case``; sign-off ``electrical``

@@ -354,12 +354,15 @@ are:
      - 30.2
      - 27
 
-The reach of each kind in the Makefile (``SPARE_KIND_REACH``) is the least
-figure of the release 1.2 layouts and of the first 2.0 layouts, rounded
-down; the final layouts above reach every one of them. A flop has no
-detour to time, since it ends one path and starts another, and the flops
-take ``SPARE_REACH``, 20 um, the NAND2's. Seeds 2 and 3 moved each figure by
-about 1 um.
+The table gives release 2.0's figures at 952 ps. The reach is a tenth of
+the period, so release 3.0 measured it again at 909 ps (90.9 ps), and the
+reach of each kind in the Makefile (``SPARE_KIND_REACH``) is now the least
+figure of two sets of 3.0 layouts, rounded down: NAND2 18, XOR2 19, AOI22,
+OAI22 and AO22 20, NOR2 21, BUF 25 and INV 27 um. The release layouts reach
+every one of them (``runs/release_3_0.rst``). A flop has no detour to time,
+since it ends one path and starts another, and the flops take
+``SPARE_REACH``, 19 um at 909 ps (20 um at 952 ps). Seeds 2 and 3 moved each
+figure by about 1 um.
 
 Up to release 1.2 the detour held every input of the spare on QN. That
 loads the register with every input pin and times the slowest input, and
@@ -379,13 +382,12 @@ legalization puts them, because global placement leaves some over macros that
 later stages move by up to 100 um. Candidate sites stand every 3 um along the
 free rows, with each group on one, two or three rows, so the narrowest fits the
 channels between counter banks. The candidate that brings the most registers
-within 16 um (the reach less 4 um, for registers that move in legalization)
-of a cell of every kind takes a site, until every register is covered, and
-a second pass does the same for 15 um while the spares stay within 2% of the
-level's cells. A kind whose own reach is shorter than ``SPARE_REACH`` counts
-its distances longer by the difference, so one bound covers every kind;
-with the reaches above no kind is shorter, and the sites are those that
-``SPARE_REACH`` alone gives. A checkerboard at the pitch that the reach
+within the reach less 4 um (for registers that move in legalization; 15 um
+at 909 ps) of a cell of every kind takes a site, until every register is
+covered, and a second pass does the same 1 um closer while the spares stay
+within 2% of the level's cells. A kind whose own reach is shorter than
+``SPARE_REACH`` counts its distances longer by the difference, so one bound
+covers every kind; at 909 ps the NAND2 (18 um) is the one such kind. A checkerboard at the pitch that the reach
 allows reached the 2% bound on outline A with 200 to 1,700 registers still out
 of reach, so there is no grid. ``SPARE_KEEPOUT`` can keep sites off given
 boxes; no level has one in release 1.2.

@@ -31,7 +31,54 @@ closes at 952 ps as well, so 3.0 serves the 1.05 GHz grade too.
 - ``make check-abstract-pins`` holds every pin of both outlines and of the
   cluster to release 2.0's places.
 
-@SIGNOFF@
+- Outline B's clock tree keeps each of its cells within 80 um of the next.
+  The first 3.0 build of B passed every check but one clock pin's slew
+  (336.8 ps against 320), behind one buffer that drove 509 um of routed wire
+  and to which the rest of B's tree had been balanced about 90 ps late.
+- The final stage always starts from the ECO stage's database. A route stage
+  that ran again had left the pre-ECO database for the final stage when the
+  ECO stage, whose input came out the same, was skipped.
+- Flat timing's sessions against the timing views pass again: a spare's open
+  output counted as an unannotated driver there. A flat session now refuses
+  a views report that did not pass.
+- ``scripts/slack_classes.py`` sorts the worst path to each endpoint into
+  the pipeline's classes, and every path's parts must add up to its slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Record run
+     - Setup / hold (ps)
+     - Static drop (worst rail)
+     - Overflow (edges)
+   * - ``sc_cluster``
+     - SIGNOFF PASS, 28 passed
+     - +22.7 / +17.2
+     - 0.47%
+     - 2
+   * - ``sc_top`` outline A
+     - SIGNOFF PASS, 29 passed
+     - +33.7 / +16.3
+     - 1.21%
+     - 13
+   * - ``sc_top`` outline B
+     - SIGNOFF PASS, 29 passed
+     - +46.7 / +15.8
+     - 1.20%
+     - 27
+
+The record runs (``--record``) ran on the layouts of commit ``343b411``
+(cluster and A) and ``f95e53f`` (B), built at 8 threads. Flat timing of both
+outlines: +18.8 ps setup at SS in each, +16.4 ps (A) and +15.0 ps (B) hold
+at FF. @RELEASE@
+
+Open: global-route overflow (cluster 2, A 13, B 27 edges; the cluster and B
+above 2.0's 1 and 20), listed in ``signoff/pending``. The bench runs the
+period on its own 8 ps grid, so sign-off's workload and power are at 912 ps.
+The tops' clock latency rose in A (329 to 420 ps at SS), because the top
+balances its tree to the cluster's longest clock path, which now ends at
+the partial-sum registers.
 
 Release 2.0 stays buildable from its commit: ``git checkout b83c5bf &&
 make`` builds its layouts, constrained at 952 ps. Its limits files hold

@@ -245,6 +245,30 @@ if {$::clock_tree_built} {
   }
   puts "figure port_register_clock_offset_ps [format %.1f $worst]"
 }
+# Clock pins
+# Repair leaves clock nets alone, so the worst slew on a clock net's load
+# is reported for check-flow, ahead of sign-off's electrical check.
+if {$::clock_tree_built} {
+  set worst_clock_slew 0.0
+  set worst_clock_pin none
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst_clock_slew} {
+        set worst_clock_slew $slew
+        set worst_clock_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts "figure clock_pin_slew_worst_ps [format %.1f $worst_clock_slew] ($worst_clock_pin)"
+}
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1

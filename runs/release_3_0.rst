@@ -785,4 +785,313 @@ placement is T3's (the last column: T3's cluster and A, T4's B).
 Sign-off
 --------
 
-TO BE FILLED
+Whole sign-off runs with ``--record`` at 8 threads wrote ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layouts of
+     - Verdict
+     - Setup / hold (ps)
+     - Static drop (worst rail)
+   * - ``sc_cluster``
+     - ``343b411`` (T3)
+     - SIGNOFF PASS, 28 passed
+     - +22.7 / +17.2
+     - 0.47%
+   * - ``sc_top`` A
+     - ``343b411`` (T3)
+     - SIGNOFF PASS, 29 passed
+     - +33.7 / +16.3
+     - 1.21%
+   * - ``sc_top`` B
+     - ``f95e53f`` (T4)
+     - SIGNOFF PASS, 29 passed
+     - +46.7 / +15.8
+     - 1.20%
+
+T3's outline B ran first and failed ``electrical`` alone (section Tops), and
+the run on T4 replaced its figures. The cluster's and A's layouts did not
+change between ``343b411`` and ``f95e53f``: the rebuild gave the same
+``final.odb`` (SHA-256 ``8301998...`` and ``b385fe9...``).
+
+@RELEASE@
+
+Release 2.0 (sign-off runs at 952 ps on the layouts of ``d1549b5``) against
+release 3.0 (the record runs above at 909 ps). Utilization is the stage
+report's count, the die less the union of halos and blockages; clock latency
+is the mean arrival at the registers at SS and skew their spread, from
+``make clock-report-top_a`` and ``clock-report-top_b`` for the tops (flat,
+with the clusters as routed netlists) and from the cluster's final stage
+report, with sign-off's skew figure (marked \*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster 2.0
+     - cluster 3.0
+     - A 2.0
+     - A 3.0
+     - B 2.0
+     - B 3.0
+   * - Period (ps)
+     - 952
+     - 909
+     - 952
+     - 909
+     - 952
+     - 909
+   * - Setup SS / FF (ps)
+     - +22.3 / +277.9
+     - +22.7 / +249.4
+     - +43.8 / +244.6
+     - +33.7 / +193.5
+     - +39.1 / +236.7
+     - +46.7 / +198.3
+   * - Hold SS / FF (ps)
+     - +38.8 / +15.1
+     - +42.2 / +17.2
+     - +39.3 / +15.3
+     - +45.4 / +16.3
+     - +36.4 / +15.2
+     - +40.6 / +15.8
+   * - Flat timing, setup SS / hold FF (ps)
+     - n/a
+     - n/a
+     - +21.6 / +14.6
+     - +18.8 / +16.4
+     - +22.7 / +13.1
+     - +18.8 / +15.0
+   * - SLVT share of logic cells
+     - 23.45%
+     - 29.15%
+     - 5.35%
+     - 9.03%
+     - 7.01%
+     - 7.87%
+   * - Placed cells
+     - 23,169
+     - 22,909
+     - 58,622
+     - 60,817
+     - 57,277
+     - 58,898
+   * - Cell area (um2)
+     - 2,823.8
+     - 2,781.4
+     - 8,403.3
+     - 8,576.7
+     - 8,283.4
+     - 8,394.2
+   * - Die area (um2)
+     - 18,897.8
+     - 18,897.8
+     - 114,694.5
+     - 114,694.5
+     - 105,506.9
+     - 105,506.9
+   * - Utilization, project's count
+     - 61.5%
+     - 60.6%
+     - 38.5%
+     - 39.3%
+     - 65.6%
+     - 66.5%
+   * - Global-route edges over
+     - 1
+     - 2
+     - 24
+     - 13
+     - 20
+     - 27
+   * - Wire length (mm)
+     - 256.8
+     - 260.4
+     - 644.8
+     - 661.7
+     - 629.5
+     - 633.2
+   * - Clock latency / skew, SS (ps)
+     - 210.7 / 29.3*
+     - 217.2 / 47.7*
+     - 329.1 / 29.1
+     - 420.3 / 41.4
+     - 481.7 / 15.3
+     - 418.2 / 16.0
+   * - Static drop, worst rail
+     - 0.50%
+     - 0.47%
+     - 1.17%
+     - 1.21%
+     - 1.16%
+     - 1.20%
+   * - Spare share
+     - 1.79%
+     - 1.81%
+     - 1.81%
+     - 1.81%
+     - 1.82%
+     - 1.83%
+   * - Farthest register from a free NAND2 (um)
+     - 15.0
+     - 16.2
+     - 15.1
+     - 15.6
+     - 15.3
+     - 14.1
+   * - Farthest register from a free NOR2 (um)
+     - 15.2
+     - 15.1
+     - 15.2
+     - 16.5
+     - 14.9
+     - 14.6
+   * - Farthest register from a free INV (um)
+     - 14.7
+     - 16.0
+     - 15.7
+     - 14.9
+     - 15.0
+     - 13.9
+   * - Farthest register from a free AOI22 (um)
+     - 15.6
+     - 15.8
+     - 15.5
+     - 15.8
+     - 15.4
+     - 15.0
+   * - Farthest register from a free OAI22 (um)
+     - 15.0
+     - 15.6
+     - 16.1
+     - 15.8
+     - 15.6
+     - 14.4
+   * - Farthest register from a free AO22 (um)
+     - 15.1
+     - 15.6
+     - 15.8
+     - 14.6
+     - 15.4
+     - 14.2
+   * - Farthest register from a free XOR2 (um)
+     - 14.7
+     - 15.6
+     - 15.8
+     - 15.4
+     - 15.2
+     - 14.4
+   * - Farthest register from a free BUF (um)
+     - 15.3
+     - 15.8
+     - 15.1
+     - 15.3
+     - 14.8
+     - 14.9
+   * - Farthest register from a free flop, clk (um)
+     - 15.0
+     - 16.1
+     - 15.7
+     - 15.1
+     - 15.9
+     - 14.4
+   * - Farthest register from a free flop, ring_clk (um)
+     - n/a
+     - n/a
+     - 14.7
+     - 15.2
+     - 15.1
+     - 14.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW, TT, workload)
+     - cluster 2.0
+     - cluster 3.0
+     - A 2.0
+     - A 3.0
+     - B 2.0
+     - B 3.0
+   * - internal
+     - 33.79
+     - 35.39
+     - 42.36
+     - 44.86
+     - 42.67
+     - 44.80
+   * - switching
+     - 2.42
+     - 2.65
+     - 8.80
+     - 9.56
+     - 8.71
+     - 9.36
+   * - leakage
+     - 1.50
+     - 1.52
+     - 1.35
+     - 1.39
+     - 1.36
+     - 1.37
+   * - clock
+     - 1.14
+     - 1.18
+     - 4.68
+     - 5.28
+     - 4.98
+     - 5.28
+   * - sequential
+     - 1.45
+     - 1.54
+     - 11.34
+     - 11.92
+     - 11.34
+     - 11.90
+   * - combinational
+     - 2.35
+     - 2.69
+     - 6.48
+     - 7.38
+     - 6.41
+     - 7.09
+   * - macro
+     - 49.98
+     - 51.36
+     - 260.09
+     - 268.66
+     - 260.08
+     - 268.69
+   * - total
+     - 54.92
+     - 56.76
+     - 282.60
+     - 293.24
+     - 282.82
+     - 292.96
+
+
+Power follows the clock rate: the workload runs 4.7% faster at 909 ps, and
+the totals rose 3.3% (cluster), 3.8% (A) and 3.6% (B). The bench applies
+the period on its own 8 ps grid, so sign-off's workload ran at 912 ps (the
+run's bench item says so), and these power figures are about 0.3% low for
+909 ps. The cluster's SLVT share
+rose from 23.45% to 29.15%, within the 32% limit, because repair reached for
+SLVT on the adder of cycle 4 before its clock was moved. The tops' latency
+is discussed in section Slack classes at 3.0.
+
+Metal-only change
+-----------------
+
+``make change-case`` made the case change of ``tests/cases/metal_change``
+on the 3.0 layout of outline A with the stage's reach at 18 um: 8
+``BUFx4`` and 4 ``INVx2`` spares (four gates of the patch drive no load in
+this layout and are left out), 13 pins moved, 39 nets rerouted, 0 router and
+antenna violations, 0 global-route overflow. Three gates stand past 18 um
+(18.3, 18.7 and 19.7 um) with more than 419 ps on placement wires. The worst
+changed path keeps +86.0 ps setup and +74.4 ps hold on routed wires, and the
+result is equal to the patched RTL (by the equivalence checker). Sign-off's
+``frozen`` check on it passed 11 of 11 items (``signoff run
+tests/cases/metal_change/sc_top.toml --only frozen``).

@@ -7,7 +7,8 @@ Fails on negative setup or hold slack, or on router violations (of the
 flow's route, or at the final stage of the ECO stage's route where it ran, or
 of the metal-only change's route for a level that a change made), that
 signoff/pending does not list under flow_LEVEL_setup, flow_LEVEL_hold or
-flow_LEVEL_drc, and always on an illegal placement, an unconnected supply pin,
+flow_LEVEL_drc, on a routed stage's clock pin over 288 ps of slew that it
+does not list under flow_LEVEL_clock_slew, and always on an illegal placement, an unconnected supply pin,
 a supply net in pieces or an unrouted net. A missing report or figure fails.
 """
 
@@ -82,9 +83,14 @@ def metal_violations(level):
     return int(match.group(1)) + int(match.group(2)) if match else None
 
 
+# Slew bound on clock pins: the 320 ps limit less the tenth that the ECO
+# stage keeps in hand on data nets
+CLOCK_SLEW_PS = 288.0
+
+
 def check(level, stage, pending):
     problems = []
-    report = "build/%s/%s.rpt" % (level, stage)
+    report = os.environ.get("CHECK_FLOW_REPORT") or "build/%s/%s.rpt" % (level, stage)
     if not os.path.exists(report):
         return ["%s: no report %s" % (level, report)]
     with open(report) as handle:
@@ -94,6 +100,14 @@ def check(level, stage, pending):
             problems.append("%s: %s has no figure %s" % (level, report, name))
         elif timing[name] < 0 and "flow_%s_%s" % (level, key) not in pending:
             problems.append("%s: %s is %.1f ps at %s, not in signoff/pending" % (level, name, timing[name], stage))
+        print("%s %s %s %.1f" % (level, stage, name, timing.get(name, float("nan"))))
+
+    if stage in ROUTED:
+        name = "clock_pin_slew_worst_ps"
+        if name not in timing:
+            problems.append("%s: %s has no figure %s" % (level, report, name))
+        elif timing[name] > CLOCK_SLEW_PS and "flow_%s_clock_slew" % level not in pending:
+            problems.append("%s: %s is %.1f ps at %s, over %.0f ps" % (level, name, timing[name], stage, CLOCK_SLEW_PS))
         print("%s %s %s %.1f" % (level, stage, name, timing.get(name, float("nan"))))
 
     if stage in ROUTED and os.path.exists("build/%s/metal_eco.log" % level):

@@ -129,7 +129,7 @@ timing_checks() {
 }
 
 target_checks() {
-    step flow-results make check-flow
+    step flow-results make check-flow check-flow-case
     step targets make check-targets-slvt check-pins check-targets-case check-pins-case
     step dont-use make check-dont-use check-dont-use-case
 }
