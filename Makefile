@@ -575,8 +575,8 @@ spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/
 	grep -q 'FLW-0987.*1 spare cell faults' $(spare_case_dir)/moved_spare_report.log
 	$(call spare_case,far_register,$(BUILD)/cluster/final.odb)
 	! $(call spare_case_report,far_register)
-	grep -qF "FLW-1055] register $$(cat $(spare_case_dir)/far_register.odb.register): " $(spare_case_dir)/far_register_report.log
-	grep -Eq 'FLW-1055\] register .* at [0-9.]+ um, beyond the reach of [0-9.]+ um$$' $(spare_case_dir)/far_register_report.log
+	grep -qF "far register $$(cat $(spare_case_dir)/far_register.odb.register): " $(spare_case_dir)/far_register_report.log
+	grep -Eq '^far register .* at [0-9.]+ um, beyond the reach of [0-9.]+ um$$' $(spare_case_dir)/far_register_report.log
 	grep -q '^figure registers_beyond_reach [1-9]' $(spare_case_dir)/far_register_report.log
 	grep -q '^figure registers_beyond_own_reach_any [1-9]' $(spare_case_dir)/far_register_report.log
 	$(call spare_case,tie_fanout,$(BUILD)/cluster/final.odb)
@@ -587,7 +587,7 @@ spares-case: $(BUILD)/cluster/spares.csv flow/spare_report.tcl $(wildcard tests/
 	! $(call spare_case_report,tie_distance)
 	grep -Eq 'FLW-1053.*spare_g002_.* is [0-9.]+ um from its tie spare_g002_tie_lo, more than $(SPARE_TIE_DISTANCE) um$$' $(spare_case_dir)/tie_distance_report.log
 	! $(call spare_reach_case,short_kind_reach)
-	grep -Eq 'FLW-1058\] register .*: nearest free aoi22 .* at [0-9.]+ um, beyond the aoi22 reach of 14 um$$' $(spare_case_dir)/short_kind_reach_report.log
+	grep -Eq '^far register .*: nearest free aoi22 .* at [0-9.]+ um, beyond the aoi22 reach of 14 um$$' $(spare_case_dir)/short_kind_reach_report.log
 	grep -q '^figure registers_beyond_own_reach_aoi22 [1-9][0-9]* (past 14 um)$$' $(spare_case_dir)/short_kind_reach_report.log
 	grep -q '^figure registers_beyond_own_reach_nand2 0 (past 20 um)$$' $(spare_case_dir)/short_kind_reach_report.log
 	grep -q '^figure registers_beyond_reach 0 ' $(spare_case_dir)/short_kind_reach_report.log

@@ -452,20 +452,26 @@ foreach inst [$block getInsts] {
       dict incr beyond_own $key
       set past_own 1
     }
+    # The logger stops a message after 1,000 lines, so every register past a
+    # reach gets a plain line too, which the cases read
     set text [expr {$cell eq "-" ? "no free $key" : [format "nearest free %s %s at %.1f um" $key $cell $distance]}]
     if {$distance > $reach} {
       incr beyond
       if {$changed} {
         utl::warn FLW 1054 "register [$inst getName]: $text, beyond the reach of $reach um after the change"
+        puts "far_after_change register [$inst getName]: $text, beyond the reach of $reach um"
       } else {
         utl::warn FLW 1055 "register [$inst getName]: $text, beyond the reach of $reach um"
+        puts "far register [$inst getName]: $text, beyond the reach of $reach um"
         incr faults
       }
     } elseif {$distance > $own} {
       if {$changed} {
         utl::warn FLW 1059 "register [$inst getName]: $text, beyond the $key reach of $own um after the change"
+        puts "far_after_change register [$inst getName]: $text, beyond the $key reach of $own um"
       } else {
         utl::warn FLW 1058 "register [$inst getName]: $text, beyond the $key reach of $own um"
+        puts "far register [$inst getName]: $text, beyond the $key reach of $own um"
         incr faults
       }
     }
