@@ -71,7 +71,76 @@ closes at 952 ps as well, so 3.0 serves the 1.05 GHz grade too.
 The record runs (``--record``) ran on the layouts of commit ``343b411``
 (cluster and A) and ``f95e53f`` (B), built at 8 threads. Flat timing of both
 outlines: +18.8 ps setup at SS in each, +16.4 ps (A) and +15.0 ps (B) hold
-at FF. @RELEASE@
+at FF.
+
+A clean clone of ``d7232e1`` with an empty ``build/`` built every level with
+``make`` in 8 minutes, and every final database and GDS came out
+byte-identical to the record runs'. ``make signoff`` there, under the release
+bars with ``record`` compared, gave ``sc_cluster`` SIGNOFF PASS (29 passed),
+``sc_top`` A SIGNOFF PASS (30 passed) and ``sc_top`` B SIGNOFF PASS (30
+passed) in 45 minutes, and then stopped in the project's checks at
+``spares-case``: with ten spare groups taken out, the far-register case's
+register fell past the logger's cap of 1,000 lines for one message. The
+spare report now prints a plain line for each such register
+(``0e77da4``, which changes no input of a layout). The clone was brought to
+``0e77da4``, the final databases repeated, and every project check of
+``make signoff`` passed in 8 minutes: X after reset, equivalence of every
+level and layout, scan shift of every level (1,242 and 15,467 flops), the
+SLVT (29.15%, 9.03% and 7.87% of logic cells), IR split (at most 1.68% per
+rail, cluster and top together) and latency targets, pins, flat timing of
+both outlines (all eight sessions each, with the sessions against the views;
+worst +18.8 ps setup and +15.0 ps hold), SRAM activity, flow results and the
+clock-slew case, floorplans, the spare cases, the timing-model check and its
+case, dont-use, abstract pins against 2.0's places, the change case and the
+hand-off.
+
+The hand-off's ``SHA256SUMS`` at ``0e77da4`` (the working tree's hand-off
+repeated every file but the six clock and sign-off summaries, which name the
+commit and the sign-off run):
+
+.. code-block:: text
+
+   c938d31cedfa852a2e4bbbc205acb03c1762ce8344c449e03edb42858f9de32b  ./sc_cluster/RELEASE
+   95af84733556535927ad9993ab8646c1f5e7a5df0b1f7f8b0d28e8ba6244c49b  ./sc_cluster/sc_cluster.gds
+   6a8a76db9d41d03764be1aa1852cc1c2d777dbf50872ec9aa4b6ffd6834f3aa8  ./sc_cluster/sc_cluster.lef
+   da006b392c062a5d13c9b0bad62bcade92c05ab6d2028ee8a2b531848f229cf1  ./sc_cluster/sc_cluster.sdc
+   dc1db1812d2dec125c48b2cc40a4a05a21c6b006a257b3b7166c8b63433634af  ./sc_cluster/sc_cluster.spef
+   3325c05c70a816c3c434ea64fd2ff3172706b5a4d8f16285cfd415bc904a7ec3  ./sc_cluster/sc_cluster.v
+   441618754fb03406e254f60c21516d69ac202bd93f1978d0cb2c699781e00ccd  ./sc_cluster/sc_cluster_clocks.txt
+   bc80eaadaf37807917ffcd31e6460e31bd56bcf8f3f154c4778f44635e888723  ./sc_cluster/sc_cluster_fast.lib
+   32ec079a3df183c3650871668c018b22b57ca1023dbd8a0c97d2eadd9c595d0e  ./sc_cluster/sc_cluster_scan.txt
+   b7c4be22a9c44886db2681e51fa1d959ef7b3120baec75d81c3acb714c2f462d  ./sc_cluster/sc_cluster_signoff.txt
+   7c4617062189dcede7f5455575e6dd49506d243e31205aaa997caa0b95d01b60  ./sc_cluster/sc_cluster_slow.lib
+   7040b7bc4b5faacba6f7242d45284b195d64a81ea5bae6951f074c611557dd86  ./sc_cluster/sc_cluster_spares.csv
+   e9f382bd3dbf53e5f9d2947fd799fd4be1c7d4f871c4af154927e4be57f0d8e2  ./sc_cluster/sc_cluster_typical.lib
+   00f1694b5a23cca0210ecd1f66d2eca5f90ae1262410acbf28ae6d1bebec327b  ./sc_top.pins
+   3baba1dca623e4359d16525504a6907727a0749beef23741660210fb7e988c20  ./sc_top_a/RELEASE
+   59a9da209a2104f26ef113af1f99bd23265c02d170c795499b2ee46a454dd083  ./sc_top_a/sc_top.gds
+   3dda906ec7de4b4311f931af2049cf0103ffc2fd9967a8b9c286e7f9f428df87  ./sc_top_a/sc_top.lef
+   aacd3452d44fbc69b043c4b88fb3a4fd75495c0e3b92dbd02b1f0b27e1253562  ./sc_top_a/sc_top.sdc
+   a8861d4f497ca6bf48a25e8be9ba83039a22025a0c47d51a75043c4068f79aaa  ./sc_top_a/sc_top.spef
+   a3baf0fb0dd579397e0e09c3db019e40808850430f37d814ae88b18cb4e03d6e  ./sc_top_a/sc_top.v
+   f434648070b8ef3795942b8559e5ae4fa59c5cf22c26891369b7ef6affcc4594  ./sc_top_a/sc_top_clocks.txt
+   d586aa0449b39203b4b74cd62067e36bfc3488d2859f5a41fd659442c1ac3d28  ./sc_top_a/sc_top_fast.lib
+   955cea539985cff5b9c4f460cfd76242370d6ccc89002f55a91c7eb618fadd8a  ./sc_top_a/sc_top_scan.txt
+   684f8f8cd218d2d86f98dbd1839d8861e87d25aa75c3bb0fe63d2ea6c267d7f7  ./sc_top_a/sc_top_signoff.txt
+   3470316afdb4c81b64cef97d3e0d07b280ff20ee9ca45e93c5a4fd9bc6e4619c  ./sc_top_a/sc_top_slow.lib
+   d1b9b1895a54b55af12186f7ca8a0b84dd7d0db701c2102d71a30b8ae9ea7297  ./sc_top_a/sc_top_spares.csv
+   1248ca75f311e1719c6094da7220a83ef1f98e417dd35a4007317f1e2a2a87e7  ./sc_top_a/sc_top_typical.lib
+   762cd887ddb181bfa067450293173c04c9ecb7bf8c233162057449e26b05c55c  ./sc_top_b/RELEASE
+   8a239e24a574c894c9d0e10c4ed1f1b7118cc3e0f63c858c4e439d2f8ab0e546  ./sc_top_b/sc_top.gds
+   9f36e043c47a75e20506f3bfa79e22aa63efc8d5fcf1162be53564a5c7282a92  ./sc_top_b/sc_top.lef
+   b0c4d5c9c7b6beb505b40c355cbbb1d01a11d239822e3a84baafa090d6cf243e  ./sc_top_b/sc_top.sdc
+   60e5b0680994ecd0b1baacc6853b81d9de272bba270eb958653e6be908219bcc  ./sc_top_b/sc_top.spef
+   6a108b0ee4073f89d7c1d9fa5bea480965daf50a9253c668b35b760ef35d693b  ./sc_top_b/sc_top.v
+   50b37494ce9e2aeea6b4ccc00f811010f59b802f2f2947a66d2924d1ca9bb2be  ./sc_top_b/sc_top_clocks.txt
+   85946f614aaa904b4dab7ae8407d272e1e4f77cf1dffb64ba3050f797af4b1fe  ./sc_top_b/sc_top_fast.lib
+   0f9cee68cd60fc802598b77cb7f83977aa7ee6e5932decb8f30e8fa19cc874f4  ./sc_top_b/sc_top_scan.txt
+   54d6327326914fff11d491fdd7b473d706cb4d556609f8db53ef12ae1d35d74e  ./sc_top_b/sc_top_signoff.txt
+   4a1ec0f49c0b8252d753c6f02975662b7309d29b2e8cec71bb23ff24aee1c3f0  ./sc_top_b/sc_top_slow.lib
+   b1f5d7a7a870ea0903f107c3603b7d58674f0bf9d6c111e1726cde426941993a  ./sc_top_b/sc_top_spares.csv
+   b2300afaf0945731186b347cbe2517bb8934714fc2d5288979ab29d3e78b34e6  ./sc_top_b/sc_top_typical.lib
+
 
 Open: global-route overflow (cluster 2, A 13, B 27 edges; the cluster and B
 above 2.0's 1 and 20), listed in ``signoff/pending``. The bench runs the

@@ -816,7 +816,29 @@ the run on T4 replaced its figures. The cluster's and A's layouts did not
 change between ``343b411`` and ``f95e53f``: the rebuild gave the same
 ``final.odb`` (SHA-256 ``8301998...`` and ``b385fe9...``).
 
-@RELEASE@
+Release run
+~~~~~~~~~~~
+
+A clean clone of ``d7232e1`` with an empty ``build/`` built every level with
+``make`` in 8 minutes, and every final database and GDS came out
+byte-identical to the record runs'. ``make signoff`` there, under the release
+bars with ``record`` compared, gave ``sc_cluster`` SIGNOFF PASS (29 passed),
+``sc_top`` A SIGNOFF PASS (30 passed) and ``sc_top`` B SIGNOFF PASS (30
+passed) in 45 minutes, and then stopped in the project's checks at
+``spares-case``: with ten spare groups taken out, the far-register case's
+register fell past the logger's cap of 1,000 lines for one message. The
+spare report now prints a plain line for each such register
+(``0e77da4``, which changes no input of a layout). The clone was brought to
+``0e77da4``, the final databases repeated, and every project check of
+``make signoff`` passed in 8 minutes: X after reset, equivalence of every
+level and layout, scan shift of every level (1,242 and 15,467 flops), the
+SLVT (29.15%, 9.03% and 7.87% of logic cells), IR split (at most 1.68% per
+rail, cluster and top together) and latency targets, pins, flat timing of
+both outlines (all eight sessions each, with the sessions against the views;
+worst +18.8 ps setup and +15.0 ps hold), SRAM activity, flow results and the
+clock-slew case, floorplans, the spare cases, the timing-model check and its
+case, dont-use, abstract pins against 2.0's places, the change case and the
+hand-off.
 
 Release 2.0 (sign-off runs at 952 ps on the layouts of ``d1549b5``) against
 release 3.0 (the record runs above at 909 ps). Utilization is the stage
