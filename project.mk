@@ -303,7 +303,8 @@ signoff: cluster top_a top_b $(cluster_typical_view) $(foreach level,$(LEVELS),$
 	$(MAKE) checks check-targets check-pins flat-timing-top_a flat-timing-top_b activity
 	$(MAKE) check-flow check-flow-case cluster_check_stage=final top_a_check_stage=final top_b_check_stage=final
 	$(foreach level,$(LEVELS),$(MAKE) check-floorplan-$(level) $(level)_check_stage=final &&) true
-	$(MAKE) spares-case check-models check-models-case check-dont-use check-abstract-pins change-case handoff
+	$(MAKE) spares-case check-models check-models-case check-dont-use check-reset-cones check-reset-cones-case \
+	  check-abstract-pins change-case handoff
 
 # A variable's value, for scripts
 print-%:
@@ -457,3 +458,65 @@ check-flow-case: $(BUILD)/cluster/final.rpt
 	grep -qxF 'FAIL cluster: clock_pin_slew_worst_ps is 300.0 ps at final, over 288 ps' $(BUILD)/cases/clock_slew.log
 	test $$(grep -c '^FAIL' $(BUILD)/cases/clock_slew.log) -eq 1
 	@echo "check-flow-case: the raised clock slew failed, and nothing else"
+
+# Reset assertion
+# Both resets are asserted between clock edges. check-reset-cones runs
+# scripts/reset_cones.py on the synthesized netlist of each level and on its
+# final netlist: every register, macro input, clock-gate enable and output
+# port that a reset pin, or a flop that the pin clears, reaches in functional
+# mode must be reset by that reset. check-reset-cones-case passes only when
+# the check fails on tests/cases/reset_cones/old_pattern.v with exactly the
+# two findings that file is written to show, stops on a cut-off netlist and
+# on an unknown cell, and passes on the same file's registers that follow
+# the rule.
+
+RESET_CONES_DIR ?= $(BUILD)/checks/reset_cones
+reset_cone_flags = --constant test_mode=0 --constant scan_en=0 $(addprefix --lib ,$(SYNTH_CELL_LIBS))
+cluster_reset_cones := --top sc_cluster --async-port rst_n \
+  $(addprefix --lib $(PLATFORM_LIB)/,$(addsuffix .lib,$(cluster_macros)))
+top_reset_cones := --top sc_top --async-port rst_n --async-port ring_rst_n \
+  $(addprefix --lib $(PLATFORM_LIB)/,$(addsuffix .lib,$(top_macros))) --lib $(BUILD)/cluster/sc_cluster_slow.lib
+
+.PHONY: check-reset-cones check-reset-cones-case
+check-reset-cones: $(BUILD)/cluster/synth.v $(BUILD)/top_a/synth.v $(cluster_views) \
+    $(cluster_results)/6_final.v $(top_a_results)/6_final.v $(top_b_results)/6_final.v
+	rm -rf $(RESET_CONES_DIR)/levels && mkdir -p $(RESET_CONES_DIR)/levels
+	status=0; \
+	for item in cluster-synth:$(BUILD)/cluster/synth.v:cluster cluster-final:$(cluster_results)/6_final.v:cluster \
+	    top-synth:$(BUILD)/top_a/synth.v:top top_a-final:$(top_a_results)/6_final.v:top \
+	    top_b-final:$(top_b_results)/6_final.v:top; do \
+	  name=$${item%%:*}; rest=$${item#*:}; netlist=$${rest%%:*}; level=$${rest#*:}; \
+	  if [ $$level = cluster ]; then flags='$(cluster_reset_cones)'; else flags='$(top_reset_cones)'; fi; \
+	  python3 scripts/reset_cones.py $$netlist $$flags $(reset_cone_flags) > $(RESET_CONES_DIR)/levels/$$name.log 2>&1 \
+	    || status=1; \
+	  echo "$$name: $$(grep -v '^  cleared:' $(RESET_CONES_DIR)/levels/$$name.log | tr '\n' ' ')"; \
+	done; exit $$status
+
+check-reset-cones-case: scripts/reset_cones.py tests/cases/reset_cones/old_pattern.v
+	rm -rf $(RESET_CONES_DIR)/case && mkdir -p $(RESET_CONES_DIR)/case
+	! python3 scripts/reset_cones.py tests/cases/reset_cones/old_pattern.v --top case_top --async-port rst_n \
+	  --async-port ring_rst_n --constant test_mode=0 $(addprefix --lib ,$(SYNTH_CELL_LIBS)) \
+	  > $(RESET_CONES_DIR)/case/old_pattern.log
+	cat $(RESET_CONES_DIR)/case/old_pattern.log
+	grep -qxF 'finding: kept (1 bits) is not reset by rst_n, and its next value is reached from u_core_reset.held' \
+	  $(RESET_CONES_DIR)/case/old_pattern.log
+	grep -qxF 'finding: status (1 bits) is not reset by rst_n, and its next value is reached from u_core_reset.held' \
+	  $(RESET_CONES_DIR)/case/old_pattern.log
+	grep -qxF 'reset cones: 2 endpoints in 2 registers not reset by a reset that reaches them' \
+	  $(RESET_CONES_DIR)/case/old_pattern.log
+	grep -q '^reset ring_rst_n: 2 asynchronously cleared cells, [1-9][0-9]* endpoints reached$$' \
+	  $(RESET_CONES_DIR)/case/old_pattern.log
+	python3 scripts/reset_cones.py tests/cases/reset_cones/old_pattern.v --top case_top --async-port rst_n \
+	  --async-port ring_rst_n --constant test_mode=0 $(addprefix --lib ,$(SYNTH_CELL_LIBS)) \
+	  --expect kept --expect status > $(RESET_CONES_DIR)/case/expected.log
+	head -n 40 tests/cases/reset_cones/old_pattern.v > $(RESET_CONES_DIR)/case/cut_off.v
+	python3 scripts/reset_cones.py $(RESET_CONES_DIR)/case/cut_off.v --top case_top --async-port rst_n \
+	  $(addprefix --lib ,$(SYNTH_CELL_LIBS)) > $(RESET_CONES_DIR)/case/cut_off.log; test $$? -eq 2
+	grep -qxF 'reset cones: ERROR $(RESET_CONES_DIR)/case/cut_off.v: the netlist ends inside a module' $(RESET_CONES_DIR)/case/cut_off.log
+	sed 's/AND2x2_ASAP7_75t_R kept_and/AND2x9_ASAP7_75t_R kept_and/' tests/cases/reset_cones/old_pattern.v \
+	  > $(RESET_CONES_DIR)/case/unknown_cell.v
+	python3 scripts/reset_cones.py $(RESET_CONES_DIR)/case/unknown_cell.v --top case_top --async-port rst_n \
+	  $(addprefix --lib ,$(SYNTH_CELL_LIBS)) > $(RESET_CONES_DIR)/case/unknown_cell.log; test $$? -eq 2
+	grep -qxF 'reset cones: ERROR no library has cell AND2x9_ASAP7_75t_R (instance kept_and)' \
+	  $(RESET_CONES_DIR)/case/unknown_cell.log
+	@echo "check-reset-cones-case: the check found the case's two registers and stopped on both broken inputs"

@@ -232,7 +232,14 @@ bounded by ``set_max_delay`` rather than clock groups, so they stay timed.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Inside a domain all resets are synchronous,
-because ASAP7's scan flops have no asynchronous reset. ``test_mode`` selects
+because ASAP7's scan flops have no asynchronous reset. A reset net therefore
+changes between clock edges when its pin falls, so it reaches the next state
+only of registers that it resets: a register that it does not reset (the
+core's enables and seeds, ``STATUS``, the held transfer data, the ring stop's
+output data, the band's fields) loads under flops alone, and the registers
+that one transfer loads together follow one flop that decides it. At the edge
+where a reset falls they then load whole or not at all. ``make
+check-reset-cones`` checks the rule on every netlist. ``test_mode`` selects
 the reset pins past the synchronizers. Each reset is also synchronized into the
 other domain and clears that domain's end of both handshakes.
 

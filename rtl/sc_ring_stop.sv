@@ -4,6 +4,11 @@
 // registers, and the end of either reset, sends the whole image to the core
 // over a toggle handshake, and the core's status counters come back over a
 // second one.
+//
+// Both resets are asserted between clock edges. A register that they do not
+// reset loads only under flops (or the synchronized toggles), never under a
+// reset net, so that at the edge where a reset falls it loads whole or not
+// at all.
 module sc_ring_stop (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -103,13 +108,26 @@ module sc_ring_stop (
   end
 
   // Output pin flops
+  // Whether the packet is served is taken into one flop, out_served, which
+  // both the response bit and the data follow: a packet that is in the stop
+  // when the ring reset falls leaves served or refused, whole.
+  logic        out_served;
+  logic        out_in_ack;
+  logic [31:0] out_read;
+  logic [31:0] out_pass;
+
   always_ff @(posedge ring_clk) begin
     ring_out_valid <= in_valid;
     ring_out_write <= in_write;
-    ring_out_ack   <= in_ack | serve;
     ring_out_addr  <= in_addr;
-    ring_out_data  <= (serve & !in_write) ? read_data : in_data;
+    out_served     <= serve;
+    out_in_ack     <= in_ack;
+    out_read       <= read_data;
+    out_pass       <= in_data;
   end
+
+  assign ring_out_ack  = out_in_ack | out_served;
+  assign ring_out_data = (out_served & !ring_out_write) ? out_read : out_pass;
 
   // Image send
   logic image_ack_sync;
@@ -138,9 +156,11 @@ module sc_ring_stop (
     end
   end
 
-  // image_data stays stable until the core acknowledges it
+  // image_data stays stable until the core acknowledges it. While either
+  // reset holds the handshake, it follows the registers; the core end is
+  // then cleared and takes nothing.
   always_ff @(posedge ring_clk) begin
-    if (handshake_rst_n && image_pending && !image_busy) begin
+    if (image_pending && !image_busy) begin
       image_data <= {seed, enable};
     end
   end
@@ -156,7 +176,9 @@ module sc_ring_stop (
     .q     (status_req_sync)
   );
 
-  assign status_arrive = handshake_rst_n & (status_req_sync ^ status_ack);
+  // The core holds status_data from its toggle until it sees the
+  // acknowledge, and changes it under no reset.
+  assign status_arrive = status_req_sync ^ status_ack;
 
   always_ff @(posedge ring_clk) begin
     if (!handshake_rst_n) begin

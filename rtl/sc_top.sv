@@ -327,6 +327,10 @@ module sc_top #(
     end
   end
 
+  // The band's fields and stage 1 load on req_valid, not on req_accept:
+  // req_ready is cleared by the core reset between edges, and these flops
+  // have no reset. Only band_op and stage_valid, which the reset clears,
+  // follow the acceptance, so a field loaded without one is never read.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (clearing) begin
@@ -340,7 +344,7 @@ module sc_top #(
         band_taken[k] <= update_taken;
         band_train[k] <= update_train;
         band_local[k] <= update_local[8*NL*k +: 8*NL];
-      end else if (req_accept) begin
+      end else if (req_valid) begin
         band_row[k]    <= hash_row[24*k +: 24];
         band_sel[k]    <= hash_sel[24*k +: 24];
         band_widx[k]   <= hash_widx[6*k +: 6];
@@ -384,7 +388,7 @@ module sc_top #(
   end
 
   always_ff @(posedge clk) begin
-    if (req_accept) begin
+    if (req_valid) begin
       stage_id[1]         <= req_id;
       stage_slot_valid[1] <= req_slot_valid;
       stage_block[1]      <= req_addr[46:6];

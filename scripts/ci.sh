@@ -132,6 +132,7 @@ target_checks() {
     step flow-results make check-flow check-flow-case
     step targets make check-targets-slvt check-pins check-targets-case check-pins-case
     step dont-use make check-dont-use check-dont-use-case
+    step reset-cones make check-reset-cones check-reset-cones-case
 }
 
 beside function_top

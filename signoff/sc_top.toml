@@ -53,7 +53,7 @@ model = ["models/fakeram7_256x32.v"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each clock"
+reason = "each reset pin reaches only the asynchronous clears of its two-flop reset synchronizers (u_core_reset, u_ready_reset and u_core_reset_ring for rst_n; u_ring_reset and u_ring_reset_core for ring_rst_n), which release after two edges of their clock; what their outputs reach when a pin falls between edges is checked by make check-reset-cones"
 
 [[crossing]]
 scheme = "other"
