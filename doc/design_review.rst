@@ -142,8 +142,10 @@ Second review and architecture changes
        cycles after the request: an eight-entry bypass of speculative
        histories has lost block 1's entry before it is requested again.
      - high
-     - As for S1. A queue entry leaves only when it is written to the SRAM or
-       dropped (and counted), so every speculative history stays visible.
+     - None. Bank 0 is read in every cycle of the loop, so its queue never
+       drains: each write past the eighth drops the oldest entry and counts
+       it, and those blocks' local histories never advance. The banks are
+       single-port and read in every cycle, and predictions never stall.
      - ``test=local_hazard``
    * - S3
      - Fetch reuses the id of a resolved block while its table update is

@@ -5,7 +5,7 @@ This document gives everything that can be seen at the ports of ``sc_top``
 and of ``sc_cluster``: the fields, the cycle in which each event happens and
 the state that each prediction sees. The testbench and its reference model are
 written from it, so every rule is stated once and exactly. Cycles count edges
-of ``clk``. A transfer on a valid/ready port happens in the cycle whose closing
+of ``clk``. Ring cycles count edges of ``ring_clk`` in the same way. A transfer on a valid/ready port happens in the cycle whose closing
 edge sees both high, and "the end of cycle c" is that closing edge.
 
 Conventions
@@ -156,11 +156,12 @@ Reset and start-up
 ------------------
 
 Both resets are asserted asynchronously and released through two flip-flops in
-their own clock. ``req_ready`` and ``rslv_ready`` are forced low while the
+their own clock. The end of a reset is the rise of its pin. ``req_ready`` and ``rslv_ready`` are forced low while the
 core reset is asserted, in the same cycle as ``rst_n`` falls, and stay low
 after it ends until
 
-1. every row of every SRAM has been written with zeros (256 cycles), and
+1. every row of every SRAM has been written with zeros (256 cycles from the
+   first ``clk`` edge after ``rst_n`` rises), and
 2. the register image of the ring stop has arrived since the core reset ended.
 
 Both then rise together, within four cycles of the later of the two. Predictions in flight when ``rst_n`` falls are
@@ -169,8 +170,8 @@ falls. A core reset clears the histories, the thresholds
 (to the seeds of the image that arrives next), the local-history queues, the
 update scheduler and all counters. Tables and SRAMs read zero after the clear.
 
-The minimum length of either reset is 40 ns (five ring cycles), which covers
-the two-flop synchronizers of both clocks and the crossing of each reset into
+The minimum length of either reset is 40 ns, in which ``ring_clk`` must rise
+at least four times. This covers the two-flop synchronizers of both clocks and the crossing of each reset into
 the other domain. A core reset alone does not change the ring stop's
 registers. The ring stop sends its whole image to the core again after it sees
 the core reset end, so the core's enables and seeds are always the ring stop's
@@ -372,7 +373,8 @@ Resolve and training
 
 A block accepted in cycle ``a`` may be resolved from cycle ``a+8`` on. Every
 block that is not squashed and not younger than a flushed block is resolved
-exactly once, in program order.
+exactly once, in program order. A resolved block's fetch-queue id may be given
+to a new request from the cycle in which its resolve is accepted.
 
 ``rslv_ready`` is low in reset and start-up, and in cycle ``c+1`` when the
 number of held updates at the end of cycle ``c`` plus one for a resolve
@@ -408,7 +410,7 @@ in its metadata) and ``o = rslv_taken[s]``, for every slot with ``train[s]``:
 
 - ``c_t[s] = sat8(c_t[s] + (o ? 1 : -1))`` in the bank that ``sel_t[s]``
   chose, for all twelve tables, enabled or not;
-- every weight of the slot: ``w = sat8(w + (o == x ? 1 : -1))``.
+- every weight of the slot, enabled or not: ``w = sat8(w + (o == x ? 1 : -1))``.
 
 All other counters and weights keep their values.
 
@@ -452,8 +454,11 @@ enters at the second ring edge after ``ring_rst_n`` rises, or later, is
 served, and one that enters at the first is refused (the reset's
 synchronizer). A served packet
 leaves with ``ring_out_ack`` set and, for a read, the register in
-``ring_out_data``. A packet that is not served leaves with ``ring_in_ack`` as
-it came, so a stop in reset refuses an access by leaving the bit clear.
+``ring_out_data``, and its other fields leave as they came. A packet that is
+not served leaves with ``ring_in_ack`` as it came, so a stop in reset refuses
+an access by leaving the bit clear. A packet in the stop when ``ring_rst_n``
+falls leaves served or refused, whole. When ``ring_out_valid`` is low the
+other ``ring_out`` fields are free.
 
 .. list-table::
    :header-rows: 1
@@ -491,13 +496,14 @@ sees it.
 
 After each served write to ``ENABLE``, ``SEED01`` or ``SEED23``, and after
 either reset ends, the stop sends its image to the core over a toggle
-handshake. The core loads it within 8 ring cycles plus 4 core cycles of the
-write's ring cycle, or of the end of the later reset, and then sets every
-``T[b]`` to its seed and takes the enables. Writes that come while a transfer is in flight are sent together when
-it ends. A prediction accepted while a new image may be arriving may see
+handshake. Within 8 ring cycles plus 4 core cycles of the end of the write's
+ring cycle, or of the later reset pin's rise, the core has taken the enables
+and set every ``T[b]`` to its seed. Writes that come while a transfer is in
+flight are sent together when it ends. A prediction accepted while a new image may be arriving may see
 either image, so the testbench leaves predictions in that window unchecked.
-``STATUS`` follows the core's counters with the same delay in the other
-direction. After a ring reset it reads zero until the first status transfer,
+Each ``STATUS`` field shows its counter as it stood at most 8 ring cycles
+plus 4 core cycles before the end of the ring cycle after the read enters.
+After a ring reset it reads zero until the first status transfer,
 and during and just after a core reset it keeps its last value until the next
 one, so the testbench reads it only after traffic has stopped.
 
@@ -528,8 +534,8 @@ Where requests meet
    * - Flush and the threshold of a bucket
      - A flush resolve trains and adapts like any other resolve.
    * - Ring access against a reset
-     - Refused (response bit clear) while the ring domain is in reset. A core
-       reset does not stop the ring stop.
+     - Not served while the ring domain is in reset: the packet leaves with
+       ``ring_in_ack`` as it came. A core reset does not stop the ring stop.
    * - Request against a reset
      - ``req_ready`` is low from the cycle ``rst_n`` falls until start-up ends.
 

@@ -253,14 +253,14 @@ other domain and clears that domain's end of both handshakes.
      - All core state, the core end of both handshakes and, through its
        synchronizer in the ring domain, the ring end. The ring registers stay.
        The ring stop resends its image after the reset ends.
-     - 40 ns: two ring cycles to be seen in the ring domain, two more to
-       clear the ring end, and margin for the phase
+     - 40 ns, in which ``ring_clk`` must rise at least four times: two
+       edges to be seen in the ring domain and two more to clear the ring end
    * - ``ring_rst_n``
      - The ring registers (to their reset values), the ring end of both
        handshakes and, through its synchronizer in the core, the core end. The
        core keeps predicting and loads the resent image.
-     - 40 ns: five ring cycles, which also covers the two core cycles of its
-       synchronizer in the core
+     - 40 ns, in which ``ring_clk`` must rise at least four times, which also
+       covers the two core cycles of its synchronizer in the core
 
 Scan shift runs both clocks at 100 MHz from the tester with ``scan_en`` and
 ``test_mode`` high. The top has four chains of its own (three on ``clk``, one on
@@ -290,10 +290,11 @@ Sum widths
 
 A cluster's partial sum per slot adds three 8-bit counters and
 ``PERC_INPUTS/4`` signed 8-bit weight terms (20 at 80 inputs), so it lies in
--128 x 23 = -2,944 to 127 x 23 = 2,921 and fits the 13-bit ``partial``
+-2,944 to 2,941 (3 x 127 + 20 x 128: a weight of -128 on an input at 0
+contributes +128) and fits the 13-bit ``partial``
 fields, which hold -4,096 to 4,095 up to the 80-input limit. The combine adds
 four partials, the base confidence and the threshold in 16 bits, one more
-than the 15 that the extremes (-12,806 to 12,794) need. The ``loop`` test drives counters and weights to their
+than the 15 that the extremes of M + T and M - T (-12,799 to 12,911) need. The ``loop`` test drives counters and weights to their
 limits.
 
 Threshold voltages
