@@ -327,10 +327,13 @@ module sc_top #(
     end
   end
 
-  // The band's fields and stage 1 load on req_valid, not on req_accept:
-  // req_ready is cleared by the core reset between edges, and these flops
-  // have no reset. Only band_op and stage_valid, which the reset clears,
-  // follow the acceptance, so a field loaded without one is never read.
+  // The band's fields take the request's hashes, and stage 1 its fields, in
+  // every cycle that no clear or update takes them, as the resolve's payload
+  // flops do. The acceptance stays off their enables: req_ready is cleared
+  // by the core reset between edges and these flops have no reset, and
+  // req_valid there lay on the pin paths. Only band_op and stage_valid,
+  // which the reset clears, follow the acceptance, so a field loaded without
+  // one is never read.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (clearing) begin
@@ -344,7 +347,7 @@ module sc_top #(
         band_taken[k] <= update_taken;
         band_train[k] <= update_train;
         band_local[k] <= update_local[8*NL*k +: 8*NL];
-      end else if (req_valid) begin
+      end else begin
         band_row[k]    <= hash_row[24*k +: 24];
         band_sel[k]    <= hash_sel[24*k +: 24];
         band_widx[k]   <= hash_widx[6*k +: 6];
@@ -388,14 +391,12 @@ module sc_top #(
   end
 
   always_ff @(posedge clk) begin
-    if (req_valid) begin
-      stage_id[1]         <= req_id;
-      stage_slot_valid[1] <= req_slot_valid;
-      stage_block[1]      <= req_addr[46:6];
-      s1_slot_pos         <= req_slot_pos;
-      s1_lrow             <= hash_lrow;
-      s1_rotation         <= hash_rotation;
-    end
+    stage_id[1]         <= req_id;
+    stage_slot_valid[1] <= req_slot_valid;
+    stage_block[1]      <= req_addr[46:6];
+    s1_slot_pos         <= req_slot_pos;
+    s1_lrow             <= hash_lrow;
+    s1_rotation         <= hash_rotation;
     for (int k = 1; k < 7; k++) begin
       if (stage_valid[k]) begin
         stage_id[k+1]         <= stage_id[k];
