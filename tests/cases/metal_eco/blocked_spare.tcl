@@ -1,4 +1,7 @@
-# Base layout with M1 to M3 blocked over each spare that the case change uses
+# Base layout with M2 blocked over each spare that the case change uses, so
+# that global route passes and detailed routing cannot reach their pins. With
+# M1 to M3 blocked, the 3.1 layout of outline A overflowed one edge beside a
+# blocked spare already in global route, which the overflow case covers.
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -19,7 +22,7 @@ if {[llength $used] == 0} {
 
 foreach name $used {
   set box [[$block findInst $name] getBBox]
-  foreach layer {M1 M2 M3} {
+  foreach layer {M2} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
