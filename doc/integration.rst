@@ -61,7 +61,7 @@ order beside them and a ``SHA256SUMS`` file over every file. ``NAME`` is
      - SS and FF
    * - Release
      - ``RELEASE``: the release of the level's layout (the cluster's is
-       release 1.0's, unchanged in 1.1)
+       release 3.0's, unchanged in 3.1)
      - none
    * - Pin order
      - ``sc_top.pins``: each port's edge, layer and offset from the
@@ -254,6 +254,19 @@ layers, the port budgets in picoseconds (inputs 380, 420 and 520 ps,
 outputs 430 ps, ring 4 ns, shift 3 ns), the ring clock, the uncertainties
 and derates, and the function. A core that still runs at 952 ps can take
 release 3.0 unchanged.
+
+Release 3.1 changes how the top's registers load when a reset pin falls,
+and nothing that the interface defines. For the chip:
+
+- ``ring_out_ack`` and ``ring_out_data`` leave through one gate after their
+  flops (an OR and a 2:1 mux on a flop that holds the served-or-refused
+  decision), within the ring outputs' 4 ns budget; the other ring outputs
+  leave their flops directly.
+- The core takes an image, and sends a status word, one core cycle later
+  than release 3.0 did, within the interface's bounds.
+- The timing models and every other view of ``sc_top`` are written again
+  from the 3.1 layouts; the cluster's views are release 3.0's. The top's
+  registers arrive at 366 ps (A) and 429 ps (B) on average at SS.
 
 Clocks and resets
 -----------------

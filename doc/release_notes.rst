@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 mends how the top's registers load at the edge where a reset
+pin falls (``runs/release_3_1.rst``). Both resets are asserted between
+clock edges, and release 3.0 took its reset synchronizers' outputs into the
+load enables of registers that those resets do not clear: a ring reset as an
+image arrived could leave the core's enables, seeds and thresholds mixed for
+the whole reset, a core reset could tear ``STATUS``, and a ring reset could
+send a packet out half served. Nothing that the interface defines changes.
+
+- ``make check-reset-cones`` (``scripts/reset_cones.py``) finds every
+  register, macro input, clock-gate enable and output that a reset's nets
+  reach and that the reset does not clear. On release 3.0's top it found 22
+  registers (731 bits); it passes on every netlist of 3.1, and a case holds
+  the pattern.
+- The ring link decides each transfer in one flop (``image_take``,
+  ``status_send``) that the enables, seeds, ``image_load`` and the status
+  word follow; ``image_load`` takes the core reset alone. The ring stop
+  loads its held data under the handshake flops alone, and one flop holds
+  whether a packet is served, which ``ring_out_ack`` and ``ring_out_data``
+  both follow. The core takes an image, and sends a status word, one core
+  cycle later, within the interface's bounds.
+- The band's fields and stage 1 load in every cycle that no clear or update
+  takes them; only ``band_op`` and ``stage_valid`` follow the acceptance.
+  Loading them on ``req_valid`` instead had left outline B's setup at
+  +2.8 ps.
+- Both outlines of ``sc_top`` are laid out again from the new RTL
+  (``1de1a35``). The cluster's RTL, layout and views, the outlines, the
+  pins and the clock are release 3.0's.
+- The metal-only stage's blocked case blocks M2 alone over the used spares,
+  so that it reaches detailed routing on the new layout.
+- Interface, specification and design review: ring cycles, the reset's end
+  and minimum length, the ring stop's fields in reset and when idle, the
+  bounds of the image and of ``STATUS``, id reuse, the sum ranges, and S2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Record run
+     - Setup / hold (ps)
+     - Static drop (worst rail)
+     - Overflow (edges)
+   * - ``sc_cluster``
+     - SIGNOFF PASS, 29 passed (release 3.0's layout)
+     - +22.7 / +17.2
+     - 0.47%
+     - 2
+   * - ``sc_top`` outline A
+     - SIGNOFF PASS, 29 passed
+     - +38.3 / +16.3
+     - 0.80%
+     - 8
+   * - ``sc_top`` outline B
+     - SIGNOFF PASS, 29 passed
+     - +38.9 / +7.8
+     - 0.84%
+     - 23
+
+The record runs ran on the layouts of ``1de1a35``, built at 8 threads;
+the cluster's on release 3.0's layout, unchanged. Flat timing of both
+outlines: +18.8 ps setup at SS in each, +15.8 ps (A) and +10.3 ps (B) hold
+at FF.
+
 Release 3.0
 -----------
 

@@ -321,8 +321,11 @@ two levels add. SRAM power for IR is taken as 1.2 mW per 256x64, 2.0 mW per
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f30dd85``, the specification change for
-release 1.1 (section Release 1.1), which changed ``sc_top`` alone. Release
+The RTL is frozen at commit ``1de1a35`` (release 3.1). From the freeze at
+``f30dd85``, the specification change for release 1.1 (section Release 1.1),
+``5bae029`` and ``1de1a35`` changed ``sc_top``, ``sc_ring_stop`` and
+``sc_ring_link`` alone (section Release 3.1); the cluster's RTL is that of
+``f30dd85``. Release
 1.0 was frozen at commit ``0d5af1a``. That commit gave each chain variable of
 ``sc_local_hist`` one driver, because IEEE 1800-2017 (section 9.2.2.2) lets
 no other process write a variable that an ``always_comb`` writes; the
@@ -397,3 +400,16 @@ the other clock gates into them, and their other paths go to the
 ``partial`` pins, whose budget keeps 50 ps and more at 909 ps, and along
 the scan chain, whose hold is timed in both modes. The pipeline keeps its
 cycles, and the request-to-prediction latency stays at seven.
+
+Release 3.1
+-----------
+
+Release 3.1 changes how the top's registers load at the edge where a reset
+falls, and nothing that the interface defines: a register that a reset
+does not clear now loads under flops alone (section Clocks, resets and
+test). The ring link takes an image, and sends a status word, one core
+cycle later than 3.0 did, within the interface's bounds; the ring stop's
+response bit and data follow one flop; the band's fields and stage 1 load in
+every cycle that no clear or update takes them. The cluster's RTL and
+layout, the outlines, the pins and the 909 ps clock are those of release
+3.0, and both outlines of ``sc_top`` are laid out again from the new RTL.

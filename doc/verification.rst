@@ -163,6 +163,18 @@ Other checks
        in A (layer, position, order), and east pins keep their order, layer,
        y and offset from the east edge; both layouts agree with
        ``flow/sc_top.pins`` (``scripts/check_pins.py``)
+   * - Reset assertion
+     - ``make check-reset-cones``
+     - On the synthesized netlist of each level and on each final netlist,
+       every register input, macro input, clock-gate enable and output port
+       that a reset pin, or a flop that the pin clears, reaches in functional
+       mode is a constant with that reset asserted and all else unknown: a
+       reset net changes between edges when its pin falls, so it may reach
+       only registers that it resets (``scripts/reset_cones.py``). It does
+       not judge which registers must load together; that rests on the
+       design (one decision flop for each transfer) and the specification.
+       The evaluation is exact for each cell and pessimistic across
+       reconvergent logic, so a finding is read by hand
    * - Clock arrival across the hierarchy
      - ``make clock-report-top_a clock-report-top_b``
      - Not a pass or fail target: the mean, least and greatest clock arrival
@@ -252,13 +264,13 @@ the same sequence.
        take the old image again while the reset is still asserted, which sets
        every threshold back to its seed. Predictions during the reset differ
        where a threshold had adapted. Caught in ``random_resets``.
-   * - Top 93, reset of the local-history stage valids stuck off
+   * - Top 92, reset of the local-history stage valids stuck off
      - No
      - These bits only clock the data words of stages 3 to 7. A core reset
        holds the stage-1 valid low, so they shift out within five cycles,
        and no request is accepted during the 256-cycle clear that follows.
        Every word a request uses was loaded by its own valid.
-   * - Top 98, metadata SRAM ``ce`` stuck at 1
+   * - Top 96, metadata SRAM ``ce`` stuck at 1
      - No
      - Idle cycles write the entry of the last request to pass stage 3 with
        the fields it already wrote there, because those flops load only with
@@ -287,10 +299,10 @@ modules and 14 of 20 in control logic.
      - 18 of 20
      - 19 of 20
 
-In the top's draw sign-off set 93 aside by its rule for changes that no
+In the top's draw sign-off set 92 aside by its rule for changes that no
 output uses, and drew another mutant in its place, which the bench caught.
 The analysis behind that rule takes about 28 s of the 37 s of CPU time that
-sign-off allows it. When it runs out of time, 93 stays a survivor and the
+sign-off allows it. When it runs out of time, 92 stays a survivor and the
 top reads 18 of 20, still above the bar.
 
 Top mutant 8 inverts the bank select that an update gives slot 4 of table
@@ -306,7 +318,7 @@ A counter written to the wrong bank takes its slot across the threshold in
 one of the two predictions, and ``pred_conf`` differs from the model. The
 run catches this mutant and any other wrong bank select of an update.
 
-The survivors left (cluster 100 and 108, top 98, and 93 when it is not set
+The survivors left (cluster 100 and 108, top 96, and 92 when it is not set
 aside) are equivalent at their ports. The case at the cluster's ports also
 passes sign-off's gate-level simulation of the synthesized and routed
 cluster, from three random starts and from all ones.
