@@ -66,6 +66,63 @@ the cluster's on release 3.0's layout, unchanged. Flat timing of both
 outlines: +18.8 ps setup at SS in each, +15.8 ps (A) and +10.3 ps (B) hold
 at FF.
 
+A clean clone of ``1de1a35`` with an empty ``build/`` built every level with
+``make`` in 8 minutes, and every final database and GDS came out
+byte-identical to the record runs'. Brought to ``f4434cf`` (the records and
+documents), ``make signoff`` there under the release bars, with ``record``
+compared, gave ``sc_cluster`` SIGNOFF PASS (29 passed), ``sc_top`` A
+SIGNOFF PASS (30 passed) and ``sc_top`` B SIGNOFF PASS (30 passed), and
+every project check passed (reset cones on all five netlists and their
+case, equivalence, scan, SLVT, IR split, latency, pins, flat timing in
+every session, activity, flow results, floorplans, spare cases, models and
+their case, dont-use, abstract pins, change case, hand-off), in 53 minutes.
+
+The hand-off's ``SHA256SUMS`` from that run (the cluster's files are its
+3.0 layout's; the files that name a commit name ``f4434cf``):
+
+.. code-block:: text
+
+   c938d31cedfa852a2e4bbbc205acb03c1762ce8344c449e03edb42858f9de32b  ./sc_cluster/RELEASE
+   95af84733556535927ad9993ab8646c1f5e7a5df0b1f7f8b0d28e8ba6244c49b  ./sc_cluster/sc_cluster.gds
+   6a8a76db9d41d03764be1aa1852cc1c2d777dbf50872ec9aa4b6ffd6834f3aa8  ./sc_cluster/sc_cluster.lef
+   da006b392c062a5d13c9b0bad62bcade92c05ab6d2028ee8a2b531848f229cf1  ./sc_cluster/sc_cluster.sdc
+   dc1db1812d2dec125c48b2cc40a4a05a21c6b006a257b3b7166c8b63433634af  ./sc_cluster/sc_cluster.spef
+   3325c05c70a816c3c434ea64fd2ff3172706b5a4d8f16285cfd415bc904a7ec3  ./sc_cluster/sc_cluster.v
+   4f9125c37ff57185e2d3765d71ef762ac89b28768d7580e0042399bc60f7bac0  ./sc_cluster/sc_cluster_clocks.txt
+   bc80eaadaf37807917ffcd31e6460e31bd56bcf8f3f154c4778f44635e888723  ./sc_cluster/sc_cluster_fast.lib
+   32ec079a3df183c3650871668c018b22b57ca1023dbd8a0c97d2eadd9c595d0e  ./sc_cluster/sc_cluster_scan.txt
+   3f9d30159eaa390f926a3ff9bc46a9c8776e32deca0907d2f47713ab754e16ee  ./sc_cluster/sc_cluster_signoff.txt
+   7c4617062189dcede7f5455575e6dd49506d243e31205aaa997caa0b95d01b60  ./sc_cluster/sc_cluster_slow.lib
+   7040b7bc4b5faacba6f7242d45284b195d64a81ea5bae6951f074c611557dd86  ./sc_cluster/sc_cluster_spares.csv
+   e9f382bd3dbf53e5f9d2947fd799fd4be1c7d4f871c4af154927e4be57f0d8e2  ./sc_cluster/sc_cluster_typical.lib
+   00f1694b5a23cca0210ecd1f66d2eca5f90ae1262410acbf28ae6d1bebec327b  ./sc_top.pins
+   639bf43ab7ea9b644be34c4860110089e55be6cad87637b44cfc2c1aa4d07509  ./sc_top_a/RELEASE
+   e495101751315a34e63bdafac86ea126b891eaceac8b00a29a727ebfed40a128  ./sc_top_a/sc_top.gds
+   3dda906ec7de4b4311f931af2049cf0103ffc2fd9967a8b9c286e7f9f428df87  ./sc_top_a/sc_top.lef
+   3174e8b8f0e0c14247ab6d5cc4af195290102af1a3407a7dd4505af4fe5de840  ./sc_top_a/sc_top.sdc
+   503eede2c396c00c64bb9e886dc4b56680aed33c97fa0e4a755438b33539ba10  ./sc_top_a/sc_top.spef
+   119d7a0d9189c8ba88990519b99c5152eacd7bf33259e7afb20e967e329cee21  ./sc_top_a/sc_top.v
+   a8d84e4cab860f085b0bac15026f3cec6c075260dbc881dc50568068614a64d1  ./sc_top_a/sc_top_clocks.txt
+   252e2192df93face48b4f7b002e8a96c2631b4a27bae4ba8d8689e19e900bad2  ./sc_top_a/sc_top_fast.lib
+   2b1c452df903bd86ea85cf7f8e718bfad2df13a027cf20fe4c05f1b64f06b0b9  ./sc_top_a/sc_top_scan.txt
+   66b65f3f488a9f0ac754e7e0ca67b12d18cf2f392e316ba7094b06885f9d607a  ./sc_top_a/sc_top_signoff.txt
+   071fcfabd3b5966f1165f3ac5fa7689106dd538353f8ad4a197e7f27a4e36bd7  ./sc_top_a/sc_top_slow.lib
+   8eb31b42258612426b5291a04a545edbdc4cbf4f49a09313536360e943b36d61  ./sc_top_a/sc_top_spares.csv
+   7fb3b82472da3aaef12849c63462559a29eee3c62b2b8b271b45760392083814  ./sc_top_a/sc_top_typical.lib
+   34a9ced409177b65ceace2c3ed0f9d7c711bf9aa26f162764e82ca5a7e409179  ./sc_top_b/RELEASE
+   a0401e195b43b80c64bd7718d59864f8da2376348434feb77e609c96ca6638b8  ./sc_top_b/sc_top.gds
+   9f36e043c47a75e20506f3bfa79e22aa63efc8d5fcf1162be53564a5c7282a92  ./sc_top_b/sc_top.lef
+   1d0e6fd32f0f99567e33c2cdf4cfa803d6031a1d184dadebb3644bac0c807cce  ./sc_top_b/sc_top.sdc
+   d241a244c83e28605d13699ba8af890dc6c3deaa1fa7f337fdd066938b05a698  ./sc_top_b/sc_top.spef
+   395d0d5458d118cd0823fcf9beb2d00e4ec1731db65d4ffd1a6f1260677b9f86  ./sc_top_b/sc_top.v
+   52847c7600e8b26115a6e0b7dce5e5185f3662599128e51ccc53fbb4f0e457f0  ./sc_top_b/sc_top_clocks.txt
+   29d6d88e73a38b2ddd9c2f106d33801279bd33dee4e65b7435e437fc67370a53  ./sc_top_b/sc_top_fast.lib
+   c4e63e4566804d58a0985a288098d2586617e5e6046fe295267668f665d77529  ./sc_top_b/sc_top_scan.txt
+   a782c2db1a660786c6898e41ee05669edd87c116a061ac09767f48ec7626e30b  ./sc_top_b/sc_top_signoff.txt
+   cd230d6732d180af75e2cebc8959754a5ca5dce2201ee7303b887c3e3c5c87b5  ./sc_top_b/sc_top_slow.lib
+   0742e3551dd9ace552dc7203b2c631ce0591a9bc15b3aff778a8af254753c413  ./sc_top_b/sc_top_spares.csv
+   7960333ab80ee581ee9e54ae66300676a32f47dcfc4c799d746ad5023f7dbe15  ./sc_top_b/sc_top_typical.lib
+
 Release 3.0
 -----------
 

@@ -209,3 +209,19 @@ activity, throughput at 16, 64 and 80 inputs (100.27, 100.26, 100.46),
 changed path +132.0 / +91.8 ps routed, 0 router violations; ``frozen`` 11 of
 11, no cell added, removed, resized or moved), ``metal-eco-case`` and
 ``gds-stamp-case`` all passed.
+
+Release run
+~~~~~~~~~~~
+
+A clean clone of ``1de1a35`` with an empty ``build/`` built every level with
+``make`` in 8 minutes; every final database and GDS came out byte-identical
+to those of the record runs. Brought to ``f4434cf`` (records and documents
+only), ``make signoff`` under ``--release`` with ``record`` compared gave
+``sc_cluster`` SIGNOFF PASS (29 passed), ``sc_top`` A SIGNOFF PASS (30
+passed) and ``sc_top`` B SIGNOFF PASS (30 passed), then ran every project
+check of the target, all passed, in 53 minutes (``time``: 53:08). The
+hand-off's sums are in the release notes.
+
+A clean clone of ``f4434cf`` with an empty ``HOME`` ran the test command
+(``.ci/run``, ``THREADS=8``) alone on the machine: all 36 steps passed in
+12 minutes 53 seconds (CI PASS), the new one being ``reset-cones`` (116 s).
