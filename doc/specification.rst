@@ -237,8 +237,10 @@ changes between clock edges when its pin falls, so it reaches the next state
 only of registers that it resets: a register that it does not reset (the
 core's enables and seeds, ``STATUS``, the held transfer data, the ring stop's
 output data, the band's fields) loads under flops alone, and the registers
-that one transfer loads together follow one flop that decides it. At the edge
-where a reset falls they then load whole or not at all. ``make
+that one transfer loads together follow the same decision. Where a reset
+could part them (the core end of the ring crossings, and the served-or-refused
+choice of the ring stop) that decision is one flop. At the edge where a reset
+falls they then load whole or not at all. ``make
 check-reset-cones`` checks the rule on every netlist. ``test_mode`` selects
 the reset pins past the synchronizers. Each reset is also synchronized into the
 other domain and clears that domain's end of both handshakes.

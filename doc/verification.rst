@@ -172,7 +172,8 @@ Other checks
        reset net changes between edges when its pin falls, so it may reach
        only registers that it resets (``scripts/reset_cones.py``). It does
        not judge which registers must load together; that rests on the
-       design (one decision flop for each transfer) and the specification.
+       design (one decision for each transfer, in one flop where a reset
+       could part its registers) and the specification.
        The evaluation is exact for each cell and pessimistic across
        reconvergent logic, so a finding is read by hand
    * - Clock arrival across the hierarchy
