@@ -37,6 +37,12 @@ send a packet out half served. Nothing that the interface defines changes.
   and minimum length, the ring stop's fields in reset and when idle, the
   bounds of the image and of ``STATUS``, id reuse, the sum ranges, and S2.
 
+Open in 3.1: a core reset can still change ``STATUS`` once. The ring stop
+loads it under two handshake flops that the reset clears; where they part at
+the ring edge of the fall, ``STATUS`` takes a sample that the core did not
+send (``runs/release_3_1.rst``, section Review). A decision flop at the ring
+end, as at the core end, would close it with a new layout of both tops.
+
 .. list-table::
    :header-rows: 1
 

@@ -240,8 +240,17 @@ output data, the band's fields) loads under flops alone, and the registers
 that one transfer loads together follow the same decision. Where a reset
 could part them (the core end of the ring crossings, and the served-or-refused
 choice of the ring stop) that decision is one flop. At the edge where a reset
-falls they then load whole or not at all. ``make
-check-reset-cones`` checks the rule on every netlist. ``test_mode`` selects
+falls they then load whole or not at all. ``make check-reset-cones`` checks
+the rule on every netlist. One case is still open: the ring stop loads
+``STATUS`` under its two status handshake flops, which a core reset clears,
+and where they part at the ring edge where ``rst_n`` falls, ``STATUS`` loads
+once, at the next ring edge, a sample that the core did not send (a whole
+one, or a torn one when the core edge at the fall parted the counters as
+well). A decision flop there, as at the core end, would close it and add a
+ring cycle to the status path. While either reset holds the handshake, the
+stop reloads ``image_data`` from its registers; the core can still take the
+held image one core edge after the fall, before the stop's second ring edge,
+because ``clk`` is faster than ``ring_clk``. ``test_mode`` selects
 the reset pins past the synchronizers. Each reset is also synchronized into the
 other domain and clears that domain's end of both handshakes.
 

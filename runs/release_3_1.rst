@@ -84,7 +84,8 @@ The mend
   and the status word sent, one core cycle later than in 3.0; both stay
   within the interface's bounds (8 ring cycles plus 4 core cycles).
 - The ring stop loads ``image_data`` and ``status`` under the handshake
-  flops alone. The served-or-refused decision is one flop (``out_served``),
+  flops alone, without the reset net. For ``status`` that is not enough
+  (section Review). The served-or-refused decision is one flop (``out_served``),
   which ``ring_out_ack`` and ``ring_out_data`` both follow; the register
   read and the passing data have flops of their own. The ring edges at
   which the stop starts and stops serving are unchanged.
@@ -225,3 +226,29 @@ hand-off's sums are in the release notes.
 A clean clone of ``f4434cf`` with an empty ``HOME`` ran the test command
 (``.ci/run``, ``THREADS=8``) alone on the machine: all 36 steps passed in
 12 minutes 53 seconds (CI PASS), the new one being ``reset-cones`` (116 s).
+
+Review
+------
+
+A review of the mend after the release run found one case open. The ring
+stop loads ``status`` when ``status_req_sync ^ status_ack`` is high, two
+flops that the handshake reset clears. At the ring edge where a core reset
+falls inside their capture window they can part (one cleared, one not), and
+at the next ring edge ``status`` loads ``status_data``, which a core reset
+alone does not stop. The core end changes ``status_data`` only when
+``status_send`` fires, but that flop, set at the core edge where the reset
+falls, can still fire at the next one. The sample it loads is then never
+sent, and it is torn if the edge of the fall parted the counters. In a short
+simulation of the stop alone (not kept), with the split forced at that edge
+and the core reset held, ``STATUS`` went from ``aaaa0001`` to the
+``0000a001`` that the core end held. So a core reset can still change
+``STATUS`` once, where the interface keeps its last value. The reset-cone
+check does not see it, since no reset net reaches the load.
+
+The fix is a decision flop at the ring end, as at the core end, which
+``status`` and ``status_ack`` follow. It adds a ring cycle to the status
+path, whose bound must then be worked out again against the interface's 8
+ring cycles plus 4 core cycles, and it needs both tops laid out and signed
+off again. It is left open in this release. The same review found the core
+end, the served-or-refused output and the band's fields sound, and both
+bounds met at the documented clocks.
