@@ -501,8 +501,8 @@ ring cycle, or of the later reset pin's rise, the core has taken the enables
 and set every ``T[b]`` to its seed. Writes that come while a transfer is in
 flight are sent together when it ends. A prediction accepted while a new image may be arriving may see
 either image, so the testbench leaves predictions in that window unchecked.
-Each ``STATUS`` field shows its counter as it stood at most 8 ring cycles
-plus 4 core cycles before the end of the ring cycle after the read enters.
+Each ``STATUS`` field shows its counter as it stood at most 9 ring cycles
+plus 5 core cycles before the end of the ring cycle after the read enters.
 After a ring reset it reads zero until the first status transfer,
 and during and just after a core reset it keeps its last value until the next
 one, so the testbench reads it only after traffic has stopped.

@@ -238,21 +238,30 @@ only of registers that it resets: a register that it does not reset (the
 core's enables and seeds, ``STATUS``, the held transfer data, the ring stop's
 output data, the band's fields) loads under flops alone, and the registers
 that one transfer loads together follow the same decision. Where a reset
-could part them (the core end of the ring crossings, and the served-or-refused
-choice of the ring stop) that decision is one flop. At the edge where a reset
-falls they then load whole or not at all. ``make check-reset-cones`` checks
-the rule on every netlist. One case is still open: the ring stop loads
-``STATUS`` under its two status handshake flops, which a core reset clears,
-and where they part at the ring edge where ``rst_n`` falls, ``STATUS`` loads
-once, at the next ring edge, a sample that the core did not send (a whole
-one, or a torn one when the core edge at the fall parted the counters as
-well). A decision flop there, as at the core end, would close it and add a
-ring cycle to the status path. While either reset holds the handshake, the
-stop reloads ``image_data`` from its registers; the core can still take the
-held image one core edge after the fall, before the stop's second ring edge,
-because ``clk`` is faster than ``ring_clk``. ``test_mode`` selects
-the reset pins past the synchronizers. Each reset is also synchronized into the
-other domain and clears that domain's end of both handshakes.
+could part them (the ring link's image and status transfers, the ring stop's
+status load and its served-or-refused choice) that decision is one flop. At
+the edge where a reset falls they then load whole or not at all.
+``make check-reset-cones`` checks the rule on every netlist. It cannot see a
+load under two handshake flops that a reset clears, since no reset net
+reaches it, yet the two can part at that edge. The ring stop therefore loads
+``STATUS`` under its own decision flop (``status_take``), which
+``status_ack`` follows, and ``make reset-split`` simulates the status
+crossing with its handshake flops parted at random at the fall. While either
+reset holds the handshake, the stop reloads ``image_data`` from its
+registers; the core can still take the held image one core edge after the
+fall, before the stop's second ring edge, because ``clk`` is faster than
+``ring_clk``. ``test_mode`` selects the reset pins past the synchronizers.
+Each reset is also synchronized into the other domain and clears that
+domain's end of both handshakes.
+
+A status word is sampled at the core edge where ``status_req`` toggles, and
+``STATUS`` holds it until the next word loads. The toggle reaches the stop
+within half a ring cycle (its ``set_max_delay``), and ``STATUS`` loads at the
+fourth ring edge after that at most: two synchronizer flops, the decision
+flop, then the load, as the acknowledge leaves. The acknowledge reaches the
+core within a core cycle, and the next word is sampled at the fourth core
+edge after that at most. A word is therefore at most 9 ring cycles plus 5
+core cycles old when a read takes it, which is the interface's bound.
 
 .. list-table::
    :header-rows: 1

@@ -167,7 +167,7 @@ module sc_ring_stop (
 
   // Status receive
   logic status_req_sync;
-  logic status_arrive;
+  logic status_take;
 
   sc_sync #(.WIDTH(1)) u_status_req_sync (
     .clk   (ring_clk),
@@ -177,21 +177,26 @@ module sc_ring_stop (
   );
 
   // The core holds status_data from its toggle until it sees the
-  // acknowledge, and changes it under no reset.
-  assign status_arrive = status_req_sync ^ status_ack;
-
+  // acknowledge. The load is decided in one flop, as at the core end: the
+  // synchronizer and status_ack can part at the edge where a core reset
+  // falls, and their difference must then not load a word the core did not
+  // send.
   always_ff @(posedge ring_clk) begin
     if (!handshake_rst_n) begin
-      status_ack <= 1'b0;
+      status_take <= 1'b0;
+      status_ack  <= 1'b0;
     end else begin
-      status_ack <= status_req_sync;
+      status_take <= (status_req_sync ^ status_ack) & !status_take;
+      if (status_take) begin
+        status_ack <= !status_ack;
+      end
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       status <= '0;
-    end else if (status_arrive) begin
+    end else if (status_take) begin
       status <= status_data;
     end
   end
