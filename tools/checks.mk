@@ -10,9 +10,9 @@ CHECK_THREADS ?= 3
 SCAN_STAGE ?= final
 
 .PHONY: checks xcheck xcheck-case equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-case \
-  equivalence-top-layout scan-cluster scan-case scan-top_a scan-top_b scan-top-case \
+  equivalence-top-layout scan-cluster scan-case scan-top_a scan-top_b scan-top-case reset-split reset-split-case \
   $(addprefix equivalence-,$(CHANGES)) $(addprefix scan-,$(CHANGES)) equivalence-change-case
-checks: xcheck equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-top-layout scan-cluster scan-top_a scan-top_b
+checks: xcheck reset-split equivalence-cluster equivalence-cluster-layout equivalence-top equivalence-top-layout scan-cluster scan-top_a scan-top_b
 
 # X after reset
 xcheck:
@@ -25,6 +25,17 @@ xcheck-case:
 	! cmp -s rtl/sc_top.sv $(CHECKS_DIR)/xcheck-case/rtl/sc_top.sv
 	! tools/xcheck.sh $(CHECKS_DIR)/xcheck-case/rtl $(CHECKS_DIR)/xcheck-case/run
 	grep -q '^xcheck: unknown samples after core reset [1-9]' $(CHECKS_DIR)/xcheck-case/run/xcheck.log
+
+# STATUS across a core reset whose first edges part the handshake flops
+reset-split:
+	tools/reset_split.sh rtl/sc_ring_stop.sv $(CHECKS_DIR)/reset_split
+
+# The case is the ring stop of release 3.1, which loads STATUS under two flops
+reset-split-case:
+	rm -rf $(CHECKS_DIR)/reset_split-case
+	! tools/reset_split.sh tests/cases/reset_split/sc_ring_stop_3_1.sv $(CHECKS_DIR)/reset_split-case NO_STATUS_TAKE
+	grep -q '^FAIL status_split: STATUS took [1-9][0-9]* words that the core did not send' \
+	  $(CHECKS_DIR)/reset_split-case/status_split.log
 
 # Equivalence
 # eq_run: level, top, clocks, black boxes, netlist
