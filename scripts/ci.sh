@@ -82,8 +82,8 @@ sources() {
     step function-cluster signoff run signoff/sc_cluster.toml -j 2 --only lock,design,bench,coverage,mutants \
       --out "$out/signoff/cluster-function"
     step param-throughput tests/param_throughput.sh
-    step rtl-checks make xcheck check-targets-latency activity
-    step rtl-check-cases make xcheck-case activity-case
+    step rtl-checks make xcheck reset-split check-targets-latency activity
+    step rtl-check-cases make xcheck-case reset-split-case activity-case
     step floorplan-case make -f tests/cases/floorplan/check_floorplan.mk check-floorplan-case
     step slack-classes-case make slack-classes-case
 }
