@@ -245,8 +245,9 @@ the edge where a reset falls they then load whole or not at all.
 load under two handshake flops that a reset clears, since no reset net
 reaches it, yet the two can part at that edge. The ring stop therefore loads
 ``STATUS`` under its own decision flop (``status_take``), which
-``status_ack`` follows, and ``make reset-split`` simulates the status
-crossing with its handshake flops parted at random at the fall. While either
+``status_ack`` follows. ``make reset-split`` simulates the ring stop and
+the ring link with every flop parted at random at the first edges after a
+fall. While either
 reset holds the handshake, the stop reloads ``image_data`` from its
 registers; the core can still take the held image one core edge after the
 fall, before the stop's second ring edge, because ``clk`` is faster than

@@ -176,19 +176,24 @@ Other checks
        could part its registers) and the specification.
        The evaluation is exact for each cell and pessimistic across
        reconvergent logic, so a finding is read by hand
-   * - Status crossing across split reset edges
+   * - Ring stop and ring link across split reset edges
      - ``make reset-split``
-     - The ring stop and the ring link with the core's status counters, in
-       20,000 core resets at random times (half of them just before the
-       core decides to send): at the first core and ring edges after each
-       fall, every status handshake flop takes its reset value or the value
-       it would have taken without the reset, at random, and the counters
-       tear. ``STATUS`` must take only words that the core sent outside a
-       reset (``tests/reset_split/status_split_tb.sv``). The case
-       ``make reset-split-case`` runs it on the ring stop of release 3.1
-       (``tests/cases/reset_split``), which loads ``STATUS`` under two
-       handshake flops, and must fail. Metastability is not simulated, and
-       the image crossing is not split
+     - The ring stop and the ring link, with ring traffic, image writes and
+       the core's status counters, in 20,000 resets (core, ring or both) at
+       random times, a third of them just before the core decides to send a
+       status word and a third just before it takes an image. At the first
+       core and ring edges after each fall, every bit of every flop of the
+       two takes its reset value or the value it would have taken without
+       the reset, at random (a second copy of each, reset one edge later,
+       gives that value), and the counters tear. ``STATUS`` must take only
+       words that the core sent outside a reset, the enables and seeds only
+       images that the stop sent, and every packet to the stop must leave
+       served whole or refused whole
+       (``tests/reset_split/ring_split_tb.sv``). ``make reset-split-case``
+       runs it on the ring stop of release 3.1, which must fail on
+       ``STATUS`` alone, and on the stop and link of release 3.0, which
+       must fail on all three (``tests/cases/reset_split``). Metastability
+       is not simulated: a split flop settles to one value
    * - Clock arrival across the hierarchy
      - ``make clock-report-top_a clock-report-top_b``
      - Not a pass or fail target: the mean, least and greatest clock arrival
