@@ -26,16 +26,30 @@ xcheck-case:
 	! tools/xcheck.sh $(CHECKS_DIR)/xcheck-case/rtl $(CHECKS_DIR)/xcheck-case/run
 	grep -q '^xcheck: unknown samples after core reset [1-9]' $(CHECKS_DIR)/xcheck-case/run/xcheck.log
 
-# STATUS across a core reset whose first edges part the handshake flops
-reset-split:
-	tools/reset_split.sh rtl/sc_ring_stop.sv $(CHECKS_DIR)/reset_split
+# Ring stop and ring link across resets whose first edges part their flops
+reset_split_case := tests/cases/reset_split
+reset_split_log := ring_split.log
 
-# The case is the ring stop of release 3.1, which loads STATUS under two flops
+reset-split:
+	tools/reset_split.sh rtl/sc_ring_stop.sv rtl/sc_ring_link.sv $(CHECKS_DIR)/reset_split
+
+# Cases: the ring stop of release 3.1, which loads STATUS under two
+# handshake flops, and the stop and link of release 3.0, whose loads
+# followed the reset nets
 reset-split-case:
 	rm -rf $(CHECKS_DIR)/reset_split-case
-	! tools/reset_split.sh tests/cases/reset_split/sc_ring_stop_3_1.sv $(CHECKS_DIR)/reset_split-case NO_STATUS_TAKE
-	grep -q '^FAIL status_split: STATUS took [1-9][0-9]* words that the core did not send' \
-	  $(CHECKS_DIR)/reset_split-case/status_split.log
+	! tools/reset_split.sh $(reset_split_case)/sc_ring_stop_3_1.sv rtl/sc_ring_link.sv \
+	  $(CHECKS_DIR)/reset_split-case/3_1 STOP_3_1
+	grep -q '^FAIL ring_split: STATUS took [1-9][0-9]* words that the core did not send' \
+	  $(CHECKS_DIR)/reset_split-case/3_1/$(reset_split_log)
+	test $$(grep -c '^FAIL ring_split' $(CHECKS_DIR)/reset_split-case/3_1/$(reset_split_log)) -eq 1
+	! tools/reset_split.sh $(reset_split_case)/sc_ring_stop_3_0.sv $(reset_split_case)/sc_ring_link_3_0.sv \
+	  $(CHECKS_DIR)/reset_split-case/3_0 STOP_3_0 LINK_3_0
+	grep -q '^FAIL ring_split: STATUS took [1-9][0-9]* words' $(CHECKS_DIR)/reset_split-case/3_0/$(reset_split_log)
+	grep -q '^FAIL ring_split: the enables and seeds took [1-9][0-9]* images' \
+	  $(CHECKS_DIR)/reset_split-case/3_0/$(reset_split_log)
+	grep -q '^FAIL ring_split: [1-9][0-9]* packets left neither served whole nor refused whole' \
+	  $(CHECKS_DIR)/reset_split-case/3_0/$(reset_split_log)
 
 # Equivalence
 # eq_run: level, top, clocks, black boxes, netlist
