@@ -268,6 +268,12 @@ and nothing that the interface defines. For the chip:
   from the 3.1 layouts; the cluster's views are release 3.0's. The top's
   registers arrive at 366 ps (A) and 429 ps (B) on average at SS.
 
+Release 3.2 adds one flop to the ring stop, and one ring cycle to the age
+of ``STATUS``, whose bound in the interface is now 9 ring cycles plus 5
+core cycles (8 plus 4 before). A core reset no longer changes ``STATUS``.
+The timing models and every other view of ``sc_top`` are written again
+from the 3.2 layouts; the cluster's views are release 3.0's.
+
 Clocks and resets
 -----------------
 

@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 closes the case that release 3.1 left open: a core reset could
+still change ``STATUS`` once, because the ring stop loaded it under two
+handshake flops that the reset clears and that could part at the ring edge
+of the fall (``runs/release_3_2.rst``).
+
+- The ring stop loads ``STATUS`` under a decision flop, ``status_take``,
+  which either reset clears and which ``status_ack`` follows, as the ring
+  link does at the core end.
+- ``make reset-split`` simulates the ring stop and the ring link with every
+  flop parted at random at the first edges after a core reset, a ring
+  reset or both, in 20,000 resets. It passes on 3.2; the ring stop of 3.1
+  fails it on ``STATUS``, and the pair of 3.0 fails it on ``STATUS``, the
+  image and the ring packets (``make reset-split-case``).
+- The interface's bound on the age of ``STATUS`` becomes 9 ring cycles plus
+  5 core cycles (8 plus 4 before): the decision flop adds a ring cycle, and
+  the crossing delays are now counted at their constraints. Nothing else
+  that the interface defines changes.
+- Both outlines of ``sc_top`` are laid out again from ``008098f``. The
+  cluster's RTL, layout and views, the outlines, the pins and the clock are
+  release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Record run
+     - Setup / hold (ps)
+     - Static drop (worst rail)
+     - Overflow (edges)
+   * - ``sc_cluster``
+     - SIGNOFF PASS, 28 passed (release 3.0's layout)
+     - +22.7 / +17.2
+     - 0.47%
+     - 2
+   * - ``sc_top`` outline A
+     - SIGNOFF PASS, 29 passed
+     - +27.5 / +12.1
+     - 1.21%
+     - 22
+   * - ``sc_top`` outline B
+     - SIGNOFF PASS, 29 passed
+     - +45.1 / +13.0
+     - 1.20%
+     - 24
+
+The record runs ran on the layouts of ``008098f``, built at 8 threads;
+the cluster's on release 3.0's layout, unchanged. Flat timing of both
+outlines: +18.8 ps setup at SS in each, +10.6 ps (A) and +10.8 ps (B) hold
+at FF.
+
+Open in 3.2: global-route overflow is not zero (cluster 2, A 22, B 24
+edges, all cleared by detailed routing).
+
+RELEASE_RUN_NOTES
+
 Release 3.1
 -----------
 

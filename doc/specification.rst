@@ -342,10 +342,11 @@ two levels add. SRAM power for IR is taken as 1.2 mW per 256x64, 2.0 mW per
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1de1a35`` (release 3.1). From the freeze at
+The RTL is frozen at commit ``008098f`` (release 3.2). From the freeze at
 ``f30dd85``, the specification change for release 1.1 (section Release 1.1),
 ``5bae029`` and ``1de1a35`` changed ``sc_top``, ``sc_ring_stop`` and
-``sc_ring_link`` alone (section Release 3.1); the cluster's RTL is that of
+``sc_ring_link`` alone (section Release 3.1), and ``008098f`` changed
+``sc_ring_stop`` alone (section Release 3.2); the cluster's RTL is that of
 ``f30dd85``. Release
 1.0 was frozen at commit ``0d5af1a``. That commit gave each chain variable of
 ``sc_local_hist`` one driver, because IEEE 1800-2017 (section 9.2.2.2) lets
@@ -421,6 +422,19 @@ the other clock gates into them, and their other paths go to the
 ``partial`` pins, whose budget keeps 50 ps and more at 909 ps, and along
 the scan chain, whose hold is timed in both modes. The pipeline keeps its
 cycles, and the request-to-prediction latency stays at seven.
+
+Release 3.2
+-----------
+
+Release 3.2 loads ``STATUS`` under a decision flop of the ring stop
+(``status_take``), which ``status_ack`` follows, so that a core reset whose
+ring edge parts the status handshake flops loads no word that the core did
+not send (section Clocks, resets and test). The flop adds a ring cycle to
+the status path, and the interface's bound on the age of ``STATUS`` becomes
+9 ring cycles plus 5 core cycles. Nothing else that the interface defines
+changes. The cluster's RTL and layout, the outlines, the pins and the
+909 ps clock are those of release 3.0, and both outlines of ``sc_top`` are
+laid out again from the new RTL.
 
 Release 3.1
 -----------

@@ -102,3 +102,40 @@ release_2_0,top_a,groute,32.1,,17.1,24,,,58620,T6 u_cluster3 south margin kept o
 release_2_0,top_b,groute,28.5,,10.8,20,,,57276,T6 in outline B (kept)
 release_2_0,top_a,final,20.3,,14.6,24,0,8403.3,58622,T6 release layout; 0 ECO hold cells
 release_2_0,top_b,final,51.3,,13.4,20,0,8283.4,57277,T6 release layout; 0 ECO hold cells
+release_3_0,cluster,groute,-37.1,,1.6,1,,,,C1 the flow as it stood with every repair at 909 ps
+release_3_0,cluster,groute,-13.3,,11.5,2,,,,C2 one BUFx4 behind u_gate_partial
+release_3_0,cluster,groute,-3.4,,14.2,1,,,,C3 two buffers behind u_gate_partial
+release_3_0,cluster,final,17.0,,14.4,,,,,C3 as T1's cluster; SLVT 23.0%
+release_3_0,top_a,groute,-33.4,,3.1,29,,,,T1 2.0's spare sites
+release_3_0,top_a,final,15.4,,17.1,,,,,T1
+release_3_0,top_b,groute,10.4,,9.9,26,,,,T1
+release_3_0,top_b,final,30.8,,10.7,,,,,T1
+release_3_0,cluster,groute,-2.4,,17.7,4,,,,T2 spare sites for T1's reach
+release_3_0,cluster,final,15.1,,15.3,,,,,T2
+release_3_0,top_a,groute,-0.5,,6.0,10,,,,T2
+release_3_0,top_a,final,29.9,,14.4,,,,,T2
+release_3_0,top_b,groute,-7.8,,10.4,12,,,,T2
+release_3_0,top_b,final,15.2,,10.5,,,,,T2
+release_3_0,cluster,groute,-3.9,,18.2,2,,,,T3 (release cluster)
+release_3_0,cluster,final,18.8,,18.5,,0,,,T3 release layout; SLVT 29.1%
+release_3_0,top_a,groute,2.3,,16.9,13,,,,T3 (release A)
+release_3_0,top_a,final,28.6,,16.4,,0,,,T3 release layout
+release_3_0,top_b,groute,-51.0,,-62.1,18,,,,T3; sign-off failed one clock pin slew (336.8 ps)
+release_3_0,top_b,final,19.4,,11.0,,,,,T3
+release_3_0,top_b,groute,36.6,,16.6,27,,,,T4 CTS_BUF_DISTANCE 80 um (release B)
+release_3_0,top_b,final,46.3,,15.0,,0,,,T4 release layout
+release_3_1,top_a,groute,5.9,,13.8,,,,,L1 RTL 5bae029
+release_3_1,top_a,final,34.8,,14.8,,,,,L1
+release_3_1,top_b,groute,-13.6,,13.6,,,,,L1; sign-off slack group +2.8 ps on req_valid enables
+release_3_1,top_b,final,16.2,,16.8,,,,,L1
+release_3_1,top_a,groute,-17.5,,-15.2,8,,,,L2 RTL 1de1a35
+release_3_1,top_a,final,34.1,,13.2,8,0,,60930,L2 release layout
+release_3_1,top_b,groute,-6.8,,-20.2,23,,,,L2
+release_3_1,top_b,final,38.0,,10.3,23,0,,58159,L2 release layout
+release_3_2,top_a,groute,-12.4,,5.3,22,,,59358,RTL 008098f
+release_3_2,top_a,final,43.2,,10.5,22,0,8518.9,59367,release layout
+release_3_2,top_b,groute,-86.2,,13.1,24,,,57337,one path from band_local behind a clock gate into u_cluster1
+release_3_2,top_b,final,40.5,,10.5,24,0,8318.2,57346,release layout
+release_3_2,cluster,signoff,22.7,,17.2,2,0,,,SIGNOFF PASS on release 3.0's layout (run made again)
+release_3_2,top_a,signoff,27.5,,12.1,22,0,8518.9,,SIGNOFF PASS (record run)
+release_3_2,top_b,signoff,45.1,,13.0,24,0,8318.2,,SIGNOFF PASS (record run)
