@@ -12,8 +12,8 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain 
 
 # Release of each level's layout
 cluster_release := 3.0
-top_a_release := 3.1
-top_b_release := 3.1
+top_a_release := 3.2
+top_b_release := 3.2
 
 # Sign-off runs whose power and IR figures go with each level
 signoff_run_cluster ?= $(BUILD)/signoff/sc_cluster
