@@ -57,7 +57,62 @@ at FF.
 Open in 3.2: global-route overflow is not zero (cluster 2, A 22, B 24
 edges, all cleared by detailed routing).
 
-RELEASE_RUN_NOTES
+A clean clone of ``a337fcb`` with an empty ``build/`` built every level with
+``make`` in 9 minutes, and every final database and GDS came out
+byte-identical to the record runs'. ``make signoff`` there under the
+release bars, with ``record`` compared, gave ``sc_cluster`` SIGNOFF PASS
+(29 passed), ``sc_top`` A SIGNOFF PASS (30 passed) and ``sc_top`` B SIGNOFF
+PASS (30 passed), and every project check passed (reset split and reset
+cones with their cases, equivalence, scan, SLVT, IR split, latency, X after
+reset, pins, flat timing in every session, activity, flow results,
+floorplans, spare cases, models and their case, dont-use, abstract pins,
+change case, hand-off), in 52 minutes.
+
+The hand-off's ``SHA256SUMS`` from that run (the cluster's layout files are
+release 3.0's; the files that name a commit name ``a337fcb``):
+
+.. code-block:: text
+
+   c938d31cedfa852a2e4bbbc205acb03c1762ce8344c449e03edb42858f9de32b  ./sc_cluster/RELEASE
+   95af84733556535927ad9993ab8646c1f5e7a5df0b1f7f8b0d28e8ba6244c49b  ./sc_cluster/sc_cluster.gds
+   6a8a76db9d41d03764be1aa1852cc1c2d777dbf50872ec9aa4b6ffd6834f3aa8  ./sc_cluster/sc_cluster.lef
+   da006b392c062a5d13c9b0bad62bcade92c05ab6d2028ee8a2b531848f229cf1  ./sc_cluster/sc_cluster.sdc
+   dc1db1812d2dec125c48b2cc40a4a05a21c6b006a257b3b7166c8b63433634af  ./sc_cluster/sc_cluster.spef
+   3325c05c70a816c3c434ea64fd2ff3172706b5a4d8f16285cfd415bc904a7ec3  ./sc_cluster/sc_cluster.v
+   939c2aa10139010359fe9d5133fa09aa7ee0313b73de50a02964fcfff717f94b  ./sc_cluster/sc_cluster_clocks.txt
+   bc80eaadaf37807917ffcd31e6460e31bd56bcf8f3f154c4778f44635e888723  ./sc_cluster/sc_cluster_fast.lib
+   32ec079a3df183c3650871668c018b22b57ca1023dbd8a0c97d2eadd9c595d0e  ./sc_cluster/sc_cluster_scan.txt
+   9dca2c4a914f3c5878e0ee1a021f4050b1a4577127fa1d9cd792ed2b5b8e6496  ./sc_cluster/sc_cluster_signoff.txt
+   7c4617062189dcede7f5455575e6dd49506d243e31205aaa997caa0b95d01b60  ./sc_cluster/sc_cluster_slow.lib
+   7040b7bc4b5faacba6f7242d45284b195d64a81ea5bae6951f074c611557dd86  ./sc_cluster/sc_cluster_spares.csv
+   e9f382bd3dbf53e5f9d2947fd799fd4be1c7d4f871c4af154927e4be57f0d8e2  ./sc_cluster/sc_cluster_typical.lib
+   00f1694b5a23cca0210ecd1f66d2eca5f90ae1262410acbf28ae6d1bebec327b  ./sc_top.pins
+   df35b51c650cf2eb748edf776652580172f29d83301317516f7b58b83ea6f287  ./sc_top_a/RELEASE
+   220017da81fdbc169a59f1a2bd92aa7e3db93222215dd00684f6581ba091d988  ./sc_top_a/sc_top.gds
+   3dda906ec7de4b4311f931af2049cf0103ffc2fd9967a8b9c286e7f9f428df87  ./sc_top_a/sc_top.lef
+   2bb560156d94c955469494334af90e1178d172d0ed907287a447c916918e539b  ./sc_top_a/sc_top.sdc
+   6cb557e019f78e3a8f452494bf7f23d6a08468e3c4332232e7dc8f6aa3e2a589  ./sc_top_a/sc_top.spef
+   4c1812c2fe5a0538ee720611475bf61f1afb7f4f0bfde171af29296fd8692452  ./sc_top_a/sc_top.v
+   5b67428fda582e5e0d62d8a7e64e40259bfe839a9d5d24c33d722ede573b87ee  ./sc_top_a/sc_top_clocks.txt
+   d640cf8a5657fdc9aead5f4a67535fa889d7fb83acf7d4c116d90f9eaf2710e5  ./sc_top_a/sc_top_fast.lib
+   d7e875c9df25182d75fe73fff8a01e51b65a26a1974a95075d0919d1c3fcdc2e  ./sc_top_a/sc_top_scan.txt
+   40f8221976310a126138e80b03a34700a8e01d1ac7ee91d80ebcf84f6f0cc953  ./sc_top_a/sc_top_signoff.txt
+   4e2d6546a3deb5530206006c3095d2dc9319d2e9235016e5683f925573abf10a  ./sc_top_a/sc_top_slow.lib
+   7c8a1ffbc8c0d9b7c097ba4f96c2b2658f3cd6ef396f9d1d00faf097b5bbb32f  ./sc_top_a/sc_top_spares.csv
+   484dcd45eb7ea626e4f4e7b20e4e2464bedd8c25a0025b2a831a589d0b5fef7f  ./sc_top_a/sc_top_typical.lib
+   0439667d97dc20ce5386f61c53c17a24c230e749a2e31c6a1d0e0396e087f182  ./sc_top_b/RELEASE
+   0b7a328654839dd2f4039af2773a7b20ed9a07eae28c3ba81c624d96a2de5b37  ./sc_top_b/sc_top.gds
+   9f36e043c47a75e20506f3bfa79e22aa63efc8d5fcf1162be53564a5c7282a92  ./sc_top_b/sc_top.lef
+   8bc17017355fb81c8d461471061ab3aa80d6c1ba9c43f69ac2f2d20babee0447  ./sc_top_b/sc_top.sdc
+   e6e91b6d22971321d48d7d373cf3894c0bc940988d3ecd2c4cf69f74978c09db  ./sc_top_b/sc_top.spef
+   fa37179c67ebc7fb65847b9079bc551e6bed0027863b27d2d316de84cece8c16  ./sc_top_b/sc_top.v
+   639dbb5da3102a2f65df4bc6169233206579ed3e387c1f9b632cc5cb667c2b59  ./sc_top_b/sc_top_clocks.txt
+   242bf3c02a57ac5c860c5126b1a87e74623530d5271ed0fd0e32ceb5db97fba5  ./sc_top_b/sc_top_fast.lib
+   5ead145f73c81379b1f84846cca93e46f601ddac5b27f202309a6d052ef09d37  ./sc_top_b/sc_top_scan.txt
+   7180f9e2c7d22ab610b032bcda771066033e1e3159e011c41bdb409806bb0c75  ./sc_top_b/sc_top_signoff.txt
+   867df2f88d08c6c6f432bc00181fad543245829b24ee1f166bfbf06b0d25e7a4  ./sc_top_b/sc_top_slow.lib
+   d1262b849e4104e7ea2fec5fd0143ba03eae93e64e77df8cfde3a1578c9e5b3f  ./sc_top_b/sc_top_spares.csv
+   aee970d6b6ca28dbd7a71f1649ae416e0bbbced486cfe3e5848ad29cbd59eee8  ./sc_top_b/sc_top_typical.lib
 
 Release 3.1
 -----------

@@ -261,8 +261,9 @@ within half a ring cycle (its ``set_max_delay``), and ``STATUS`` loads at the
 fourth ring edge after that at most: two synchronizer flops, the decision
 flop, then the load, as the acknowledge leaves. The acknowledge reaches the
 core within a core cycle, and the next word is sampled at the fourth core
-edge after that at most. A word is therefore at most 9 ring cycles plus 5
-core cycles old when a read takes it, which is the interface's bound.
+edge after that at most. A word is therefore at most 8 ring cycles plus 4
+core cycles old when a read takes it, plus two crossings to the ring and
+one back, which is 9 ring cycles plus 5 core cycles, the interface's bound.
 
 .. list-table::
    :header-rows: 1

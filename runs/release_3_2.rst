@@ -26,12 +26,17 @@ fall can still load once, whole, since the core holds it until the
 acknowledge.
 
 The flop adds a ring cycle to the status path. The bound is worked out in
-the specification (section Clocks, resets and test): a word is at most 9
-ring cycles plus 5 core cycles old when a read takes it, counting the
-crossing delays at their ``set_max_delay`` (half a ring cycle to the ring,
-a core cycle back). The interface gave 8 ring plus 4 core cycles, which
-release 3.1's path met at 7 ring plus 5 core cycles with the same delays;
-the interface now gives the new figure. The image bound is unchanged.
+the specification (section Clocks, resets and test). In clock edges alone a
+word is at most 8 ring cycles plus 4 core cycles old when a read takes it,
+the interface's former bound; with the crossing delays at their
+``set_max_delay`` (half a ring cycle to the ring, twice, and a core cycle
+back) it is 9 ring cycles plus 5 core cycles, which the interface now
+gives. Release 3.1's path, one ring cycle shorter, met the former bound
+with the delays counted. No way was found to keep it with the decision
+flop: the acknowledge cannot leave before ``STATUS`` loads, since the core
+may then change ``status_data`` within three core cycles, and a load
+decided from the two handshake flops is the case being closed. The image
+bound is unchanged.
 
 The check
 ---------
@@ -179,4 +184,15 @@ latency (7 cycles in 4,001 requests), spares and their reach,
 ``change-case`` (7 buffer and 2 inverter spares, 32 nets rerouted, worst
 changed path +115.8 / +107.8 ps routed) and ``metal-eco-case`` all passed.
 
-RELEASE_RUN
+Release run
+~~~~~~~~~~~
+
+A clean clone of ``a337fcb`` (the RTL of ``008098f`` with the records)
+with an empty ``build/`` built every level with ``make`` in 8 minutes 35
+seconds; every final database and GDS came out byte-identical to those of
+the record runs. ``make signoff`` there under ``--release`` with ``record``
+compared gave ``sc_cluster`` SIGNOFF PASS (29 passed), ``sc_top`` A
+SIGNOFF PASS (30 passed) and ``sc_top`` B SIGNOFF PASS (30 passed), then
+ran every project check of the target, ``reset-split`` included, all
+passed, in 51 minutes 38 seconds. The hand-off's sums are in the release
+notes.
