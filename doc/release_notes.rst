@@ -66,7 +66,8 @@ PASS (30 passed), and every project check passed (reset split and reset
 cones with their cases, equivalence, scan, SLVT, IR split, latency, X after
 reset, pins, flat timing in every session, activity, flow results,
 floorplans, spare cases, models and their case, dont-use, abstract pins,
-change case, hand-off), in 52 minutes.
+change case, hand-off), in 52 minutes. A clean clone of ``b9989cc`` with
+an empty ``HOME`` passed CI's 36 steps in 13 minutes.
 
 The hand-off's ``SHA256SUMS`` from that run (the cluster's layout files are
 release 3.0's; the files that name a commit name ``a337fcb``):

@@ -196,3 +196,8 @@ SIGNOFF PASS (30 passed) and ``sc_top`` B SIGNOFF PASS (30 passed), then
 ran every project check of the target, ``reset-split`` included, all
 passed, in 51 minutes 38 seconds. The hand-off's sums are in the release
 notes.
+
+A clean clone of ``b9989cc`` with an empty ``HOME`` ran the test command
+(``.ci/run``, ``THREADS=8``) alone on the machine: all 36 steps passed in
+13 minutes 20 seconds (CI PASS); ``reset-split`` and its case run inside
+the ``rtl-checks`` and ``rtl-check-cases`` steps.
